@@ -1,0 +1,707 @@
+Treehopper-SQ interface
+=======================
+
+Treehopper-SQ sits between the rename stage, the three load pipes, the two
+store-address and two store-data pipes, commit and the data cache of one core.
+This document gives what you see at the ports and registers of the block
+``treehopper_sq``. It is written so that you can build a testbench or a
+reference model from it alone.
+
+Conventions
+-----------
+
+The block has one parameter, ``QUEUE_DEPTH`` (D), the number of entries of
+both the store queue (SQ) and the load queue (LQ). It may be set from 32 to 72.
+The widths below follow from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - D
+     - ``QUEUE_DEPTH``
+     - entries in each queue
+   * - I
+     - ceil(log2(D))
+     - width of a queue index (0 to D-1)
+   * - P
+     - I + 1
+     - width of a queue position, ``{wrap, index}``
+   * - W
+     - I - 1
+     - width of a store-data word number (index >> 1)
+
+A position is a queue index with a wrap bit above it. Positions are allocated
+in program order. The position after ``{w, D-1}`` is ``{~w, 0}``. Position a is
+older than position b when both lie in the same queue's live range and
+``(a.wrap == b.wrap) ? a.index < b.index : a.index > b.index``.
+
+Every port is sampled or driven on the rising edge of its clock. Cycle 0 is
+the cycle in which a request is at the input pins, and cycle n is n clock
+periods later. Bus ports carry one field per slot or pipe, slot or pipe k in
+bits ``[k*F +: F]`` for a field of F bits.
+
+All ports except ``rp_*`` belong to ``clk``. There is no ready signal on the
+load, store-address and store-data pipes: they accept one request per pipe in
+every cycle.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 0.952 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, synchronous to ``clk``, active low
+   * - ``rp_clk``
+     - in
+     - 1
+     - register-port clock, 20 ns, asynchronous to ``clk``
+   * - ``rp_rst_n``
+     - in
+     - 1
+     - register-port reset, synchronous to ``rp_clk``, active low
+   * - ``test_clk``
+     - in
+     - 1
+     - test clock, 5 ns, asynchronous to both
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 selects ``test_clk`` for every register; hold at 0 in function
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 shifts the scan chains (with ``test_mode`` at 1)
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs (driven 0 in the RTL, connected at scan stitching)
+
+Rename (north, ``rn_``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``rn_valid``
+     - in
+     - 4
+     - slot valid; the valid slots are a prefix (slot 0 first)
+   * - ``rn_store``
+     - in
+     - 4
+     - 1 for a store, 0 for a load
+   * - ``rn_pc``
+     - in
+     - 4 x 46
+     - PC bits [47:2] of the operation
+   * - ``rn_rob``
+     - in
+     - 4 x 8
+     - ROB tag of the operation
+   * - ``rn_ready``
+     - out
+     - 1
+     - registered; rename may send a group only in a cycle where it is 1
+   * - ``rn_resp_valid``
+     - out
+     - 4
+     - response for the slot of an accepted group, in cycle 5
+   * - ``rn_resp_sq_pos``
+     - out
+     - 4 x P
+     - a store's own SQ position; for a load, the position of the next
+       younger store (its SQ position)
+   * - ``rn_resp_lq_pos``
+     - out
+     - 4 x P
+     - a load's own LQ position; for a store, the position of the next
+       younger load
+   * - ``rn_resp_dep``
+     - out
+     - 4
+     - predicted dependent: the operation waits for one store
+   * - ``rn_resp_dep_pos``
+     - out
+     - 4 x P
+     - SQ position of that store (0 when ``rn_resp_dep`` is 0)
+
+Commit and flush (north, ``cm_``, ``fl_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``cm_valid``
+     - in
+     - 4
+     - retiring memory operations, oldest first; a prefix
+   * - ``cm_store``
+     - in
+     - 4
+     - 1 for a store, 0 for a load
+   * - ``fl_valid``
+     - in
+     - 1
+     - flush: squash every entry at or after the restored tails
+   * - ``fl_sq_tail``
+     - in
+     - P
+     - first squashed SQ position (the SQ tail to restore)
+   * - ``fl_lq_tail``
+     - in
+     - P
+     - first squashed LQ position (the LQ tail to restore)
+   * - ``fl_viol_valid``
+     - out
+     - 1
+     - a memory-order violation was found, one cycle
+   * - ``fl_viol_rob``
+     - out
+     - 8
+     - ROB tag of the oldest load that must be flushed and re-executed
+
+Load pipes (west, ``ld_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``ld_valid``
+     - in
+     - 3
+     - a load search in pipe k
+   * - ``ld_addr``
+     - in
+     - 3 x 45
+     - physical address bits [47:3] (the 8-byte word)
+   * - ``ld_mask``
+     - in
+     - 3 x 8
+     - bytes read; bit b is byte b of the word; never 0
+   * - ``ld_lq_pos``
+     - in
+     - 3 x P
+     - the load's LQ position
+   * - ``ld_sq_pos``
+     - in
+     - 3 x P
+     - the load's SQ position, from its rename response
+   * - ``ld_resp_valid``
+     - out
+     - 3
+     - result of the search that was at the pins six cycles earlier
+   * - ``ld_resp_lq_pos``
+     - out
+     - 3 x P
+     - the load's LQ position, as sent
+   * - ``ld_resp_forward``
+     - out
+     - 3
+     - the store queue supplies the bytes in ``ld_resp_mask``
+   * - ``ld_resp_replay``
+     - out
+     - 3
+     - the load must be sent again later
+   * - ``ld_resp_mask``
+     - out
+     - 3 x 8
+     - bytes supplied by the store queue (0 unless forwarding)
+   * - ``ld_resp_data``
+     - out
+     - 3 x 64
+     - the supplying store's data word; only the bytes in
+       ``ld_resp_mask`` are defined
+
+Store-address and store-data pipes (west, ``sa_``, ``sd_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``sa_valid``
+     - in
+     - 2
+     - a store address in pipe k
+   * - ``sa_idx``
+     - in
+     - 2 x I
+     - SQ index of the store
+   * - ``sa_addr``
+     - in
+     - 2 x 45
+     - physical address bits [47:3]
+   * - ``sa_mask``
+     - in
+     - 2 x 8
+     - bytes written; never 0
+   * - ``sd_valid``
+     - in
+     - 2
+     - store data in pipe k
+   * - ``sd_word``
+     - in
+     - 2 x W
+     - word number; pipe 0 writes SQ index 2 x word, pipe 1 index
+       2 x word + 1
+   * - ``sd_data``
+     - in
+     - 2 x 64
+     - the store's data word, byte b in bits [8b+7:8b]
+
+Drain (south, ``dc_``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``dc_valid``
+     - out
+     - 1
+     - a committed store is offered to the data cache
+   * - ``dc_ready``
+     - in
+     - 1
+     - the cache takes the store in this cycle
+   * - ``dc_addr``
+     - out
+     - 45
+     - address bits [47:3]
+   * - ``dc_mask``
+     - out
+     - 8
+     - bytes written
+   * - ``dc_data``
+     - out
+     - 64
+     - data word
+
+Register port (east, ``rp_``, on ``rp_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``rp_req``
+     - in
+     - 1
+     - request, held until ``rp_ack`` is 1
+   * - ``rp_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``rp_addr``
+     - in
+     - 3
+     - register number
+   * - ``rp_wdata``
+     - in
+     - 32
+     - write data
+   * - ``rp_ack``
+     - out
+     - 1
+     - the access is complete, held until ``rp_req`` is 0
+   * - ``rp_err``
+     - out
+     - 1
+     - with ``rp_ack``: the access failed and had no effect
+   * - ``rp_rdata``
+     - out
+     - 32
+     - with ``rp_ack`` on a read without error: the register's value
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+Every input, clocks included, is driven by a ``BUFx4_ASAP7_75t_R`` of the
+neighbour, and every output drives 4 fF. The input and output delays are in
+the timing section of the design specification.
+
+Rename
+------
+
+A group is one to four operations in slot order, sent in a cycle where
+``rn_ready`` is 1. The block gives each operation the next position of its
+queue: a store takes the next SQ position and a load the next LQ position,
+in slot order. In cycle 5 the block returns, for each slot of the group,
+``rn_resp_valid`` with the operation's positions and its prediction.
+
+``rn_ready`` is a register. It is 1 in cycle t+1 exactly when both queues
+have at least eight free entries after every group that was at the pins up to
+cycle t-1 is counted. Eight are needed because the group at the pins in cycle
+t is not yet counted. It is 0 while ``rst_n`` is 0 and in the cycle after.
+
+Rename sends no group in the cycle of a flush (``fl_valid`` at the pins) or
+in the cycle after it.
+
+Store-set prediction
+--------------------
+
+The store-set identifier table (SSIT) has 16,384 entries of
+``{valid, set[6:0]}``. An operation's table index is
+
+::
+
+   h = pc[15:2] ^ pc[29:16] ^ pc[43:30] ^ {10'b0, pc[47:44]}
+   bank = h[3:0]   row = h[10:4]   lane = h[13:11]
+
+The last-fetched-store table (LFST) has 128 entries of ``{valid, SQ
+position}``, one for each set.
+
+For each operation of a group, in slot order:
+
+1. The SSIT entry is read. If an older slot of the same group reads the same
+   bank, the entry counts as invalid (no prediction). While a clear sweep
+   runs, every entry counts as invalid.
+2. With a valid entry of set s, the operation reads LFST[s], including the
+   update of any older store of the same group in set s. It is predicted
+   dependent when that LFST entry is valid and its position is older than
+   the operation's own SQ position (for a store, its own position; for a
+   load, the next younger store's). ``rn_resp_dep_pos`` is then the LFST
+   entry's position.
+3. A store with a valid entry of set s then sets LFST[s] to its own SQ
+   position.
+
+An LFST entry is cleared when its store is handed to the cache, and when a
+flush squashes its store. After a flush, no response delivered from cycle f+2
+on (for a flush at the pins in cycle f) names a squashed store, and no
+squashed operation updates the LFST.
+
+Violations merge sets (see Store address). The merge of a load with SSIT
+index iL and predicted entry eL and a store with iS and eS writes the SSIT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - eL valid
+     - eS valid
+     - SSIT writes
+   * - no
+     - no
+     - iL and iS get a new set, the next value of a 7-bit counter
+   * - yes
+     - no
+     - iS gets eL's set
+   * - no
+     - yes
+     - iL gets eS's set
+   * - yes
+     - yes
+     - iL and iS get the smaller of the two sets
+
+The predicted entries are the ones read at rename, kept in the LQ and SQ
+entries, not the SSIT's current contents. Merges wait in a queue of four and
+are written in order, at most one merge a cycle; a merge that finds the queue
+full is dropped and counted. A merge that finds the queue empty is visible to
+lookups from rename groups at the pins eight or more cycles after its
+violation flush.
+
+The SSIT is cleared by a sweep of 128 cycles, which starts when ``rst_n``
+ends and when the clear-period counter expires. Merges are dropped while a
+sweep runs.
+
+Load search
+-----------
+
+A load search at the pins in cycle 0 finds, for each byte b in ``ld_mask``,
+the youngest store that is older than the load (its SQ position is older than
+``ld_sq_pos``), whose address arrived at ``sa_`` in cycle 0 or earlier, whose
+word address equals ``ld_addr`` and whose mask has byte b. A store is still
+searched after it is handed to the cache, through cycle c + w + 2 for a
+handshake in cycle c (see Drain).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stores found
+     - ``forward``
+     - ``replay``
+     - ``mask``
+   * - none
+     - 0
+     - 0
+     - 0
+   * - one store for every found byte, its data arrived at ``sd_`` in
+       cycle 0 or earlier
+     - 1
+     - 0
+     - the found bytes
+   * - one store, data not yet arrived
+     - 0
+     - 1
+     - 0
+   * - two or more stores
+     - 0
+     - 1
+     - 0
+
+The result is at ``ld_resp_*`` in cycle 6, with the load's LQ position. A
+forward gives that store's data word in ``ld_resp_data``. Bytes of the load
+that no store has come from the data cache.
+
+A load in pipe 2 that would forward may instead replay, when the drain takes
+the port of pair 2 that the load needs (see Drain). Pipes 0 and 1 never
+replay for that reason.
+
+The search also writes the load's address and mask into its LQ entry and
+marks it executed, at the end of cycle 1. A load whose LQ entry is not live
+(squashed or free) writes nothing, and its result is still delivered. The
+consumer drops results of squashed loads.
+
+Store address
+-------------
+
+A store address at ``sa_`` in cycle 0 writes the SQ entry's address and mask
+at the end of cycle 1. An address sent for an SQ index that is not live is
+ignored. In cycle 2 it is compared with every live, executed LQ entry whose
+load is younger than the store (the load's SQ position is younger than the
+store's position) and whose word address equals the store's and whose mask
+overlaps it. Loads whose search was at the pins in cycle 0 or earlier count
+as executed.
+
+If any such load exists, ``fl_viol_valid`` is 1 in cycle 5 with the ROB tag
+of the oldest of them. When both pipes find one in the same cycle, the older
+load is reported. Each finding also queues an SSIT merge of that load and
+the store. A load and a store that are at the pins in the same cycle see each
+other: the load searches the store's address, and the store finds the load
+as executed.
+
+The block takes no action itself on a violation. The core flushes through
+``fl_valid``. A violation found for a store or load that a flush at cycle f
+squashed is not reported from cycle f+2 on.
+
+Store data
+----------
+
+Store data at ``sd_`` in cycle 0 writes the data word and marks the entry's
+data valid at the end of cycle 1. Pipe 0 carries only even SQ indices and
+pipe 1 only odd ones. Data for an index that is not live is ignored.
+
+Commit
+------
+
+``cm_valid`` retires up to four memory operations a cycle, oldest first. A
+retired load frees its LQ entry. A retired store becomes committed and is
+drained in order.
+
+The core must keep to these rules, which the block does not check:
+
+- A store is retired only when its address and data have been sent.
+- A store, and every operation younger than it, is retired in cycle 6 or
+  later, where cycle 0 is the last cycle in which the store's address was at
+  ``sa_``. A violation flush for that store is at the pins in cycle 5.
+- An operation is not sent on ``ld_``, ``sa_`` or ``sd_`` after it is
+  retired, nor before the cycle in which its rename response is at the pins.
+
+Flush
+-----
+
+``fl_valid`` in cycle 0 squashes every SQ entry at or after ``fl_sq_tail``
+and every LQ entry at or after ``fl_lq_tail``, at the end of cycle 1, and the
+next allocation starts at those positions. The restored SQ tail is never
+older than the oldest store that is not yet retired, and the restored LQ tail
+never older than the LQ head.
+
+Requests of squashed operations may still arrive on ``ld_``, ``sa_`` and
+``sd_`` in cycles 0 and 1. They have no effect on the queues, and their load
+results may still be delivered. None may arrive from cycle 2 on. Since no
+group is accepted in cycles 0 and 1, a squashed entry is allocated again at
+the end of cycle 3 at the earliest.
+
+Drain
+-----
+
+Committed stores are offered to the cache in SQ order, one per handshake.
+``dc_valid`` is a register. The store is taken in a cycle where both
+``dc_valid`` and ``dc_ready`` are 1, and the next one can be offered in the
+next cycle. While ``dc_ready`` is 0 the offered store holds. The drain
+sustains one store a cycle while the cache is ready.
+
+The cache's write-to-read latency w is 2: a store taken in cycle c is seen by
+the cache reads of loads whose search is at ``ld_`` in cycle c + 2 or later.
+The SQ keeps searching the store through cycle c + w + 2, so every load that
+the cache could miss it for still finds it in the queue. Its SQ entry is free
+after that cycle.
+
+The data macros are read for the drain through ports that no load needs in
+that cycle. When the drain falls behind, it takes the port of load pipe 2's
+macro pair, and the load in pipe 2 that needed it replays.
+
+Registers
+---------
+
+Registers are 32 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0
+     - ``CLEAR_PERIOD``
+     - read/write
+     - 0x0004_0000
+     - clk cycles between SSIT clear sweeps; 0 turns the periodic sweep off
+   * - 1
+     - ``LOAD_COUNT``
+     - read
+     - 0
+     - load searches
+   * - 2
+     - ``FORWARD_COUNT``
+     - read
+     - 0
+     - searches that forwarded
+   * - 3
+     - ``REPLAY_COUNT``
+     - read
+     - 0
+     - searches that replayed
+   * - 4
+     - ``VIOLATION_COUNT``
+     - read
+     - 0
+     - violations reported on ``fl_viol_valid``
+   * - 5
+     - ``DRAIN_COUNT``
+     - read
+     - 0
+     - stores taken by the cache
+   * - 6
+     - ``MERGE_DROP_COUNT``
+     - read
+     - 0
+     - SSIT merges dropped because the queue was full
+   * - 7
+     - ``SWEEP_COUNT``
+     - read
+     - 0
+     - SSIT clear sweeps started
+
+Counters count in ``clk`` and wrap at 2^32. The clear-period counter
+restarts when ``CLEAR_PERIOD`` is written and when a sweep starts. A write
+to a read-only register has no effect and ends with ``rp_err``.
+
+An access is a four-phase handshake on ``rp_clk``. You raise ``rp_req`` with
+``rp_write``, ``rp_addr`` and ``rp_wdata`` while ``rp_ack`` is 0, and hold
+them until ``rp_ack`` is 1. You then lower ``rp_req``, and the block lowers
+``rp_ack`` after it. ``rp_rdata`` and ``rp_err`` are valid while ``rp_ack``
+is 1. A read returns the register's value at some moment between the rise of
+``rp_req`` and the rise of ``rp_ack``.
+
+Resets
+------
+
+Both resets are synchronous and active low. A reset of one domain clears
+that domain only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 89 ``clk`` cycles
+     - both queues, the LFST, every pipeline, the merge queue, the set
+       counter, the registers and counters; starts an SSIT sweep when it
+       ends
+   * - ``rp_rst_n``
+     - 2 ``rp_clk`` cycles
+     - the register port's own side
+
+While ``rst_n`` is 0, every output of the ``clk`` domain is 0 and every
+``clk`` input is ignored. A pending or new register access then ends with
+``rp_err`` once the register port sees the core's reset, and the block starts
+no register access until the core is out of reset and the port has seen that.
+The core side never starts an access again that ended with an error.
+
+The minimum length of ``rst_n`` covers the round trip of the in-reset flag:
+up to one ``clk`` cycle to set it, three ``rp_clk`` periods for the
+register port to see it and drop its request, and three ``clk`` cycles for the
+core side to see the request fall, which is 4 x 20 ns + 4 x 0.952 ns, or 89
+``clk`` cycles.
+
+While ``rp_rst_n`` is 0, ``rp_ack`` and ``rp_err`` are 0 and ``rp_req`` is
+ignored. An access that the core side has started finishes there, and the
+register port starts the next one only after the core side's acknowledge has
+fallen.
+
+Outcomes of meeting requests
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - load and store address of one word in the same cycle
+     - the load finds the store; the store reports the load as a violation
+   * - load and store data of one entry in the same cycle
+     - the load sees the data as arrived
+   * - two store addresses for one SQ index in one cycle
+     - pipe 1's address is kept
+   * - two searches of one word in one cycle
+     - independent; each gets its own result
+   * - violations in both store pipes in one cycle
+     - the older load is reported; both merges are queued, pipe 0's first
+   * - flush and requests of squashed operations
+     - see Flush
+   * - drain handshake and a load of the same word
+     - the load finds the store through cycle c + 2 of its arrival
+       (see Drain); from c + 2 on the cache has it too
+   * - rename group in the cycle where ``rn_ready`` is 0
+     - not allowed; the block's behaviour is then undefined
+   * - commit of a store and its drain
+     - a store retired in cycle c is offered to the cache in cycle c + 3 at
+       the earliest
+   * - sweep and merge
+     - the merge is dropped
