@@ -627,7 +627,10 @@ Registers are 32 bits wide.
      - SSIT clear sweeps started
 
 Counters count in ``clk`` and wrap at 2^32. The clear-period counter
-restarts when ``CLEAR_PERIOD`` is written and when a sweep starts. A write
+restarts when ``CLEAR_PERIOD`` is written and when a sweep starts. With a
+nonzero period p, a sweep starts p + 2 cycles after each restart, so
+periodic sweeps start every p + 2 cycles. ``SWEEP_COUNT`` also counts the
+sweep that starts when ``rst_n`` ends. A write
 to a read-only register has no effect and ends with ``rp_err``.
 
 An access is a four-phase handshake on ``rp_clk``. You raise ``rp_req`` with
@@ -662,7 +665,10 @@ While ``rst_n`` is 0, every output of the ``clk`` domain is 0 and every
 ``clk`` input is ignored. A pending or new register access then ends with
 ``rp_err`` once the register port sees the core's reset, and the block starts
 no register access until the core is out of reset and the port has seen that.
-The core side never starts an access again that ended with an error.
+The core side never starts an access again that ended with an error. An
+access that starts before the register port has seen the core leave reset,
+which takes up to three ``rp_clk`` cycles after ``rst_n`` rises, also ends
+with ``rp_err``.
 
 The minimum length of ``rst_n`` covers the round trip of the in-reset flag:
 up to one ``clk`` cycle to set it, three ``rp_clk`` periods for the
