@@ -1,0 +1,84 @@
+// Treehopper-SQ package
+
+package sq_pkg;
+
+  // Field widths
+  localparam int AddrWidth       = 45;
+  localparam int MaskWidth       = 8;
+  localparam int DataWidth       = 64;
+  localparam int RobWidth        = 8;
+  localparam int PcWidth         = 46;
+  localparam int SsitIndexWidth  = 14;
+  localparam int SsitEntryWidth  = 8;
+
+  // Pipes and slots
+  localparam int Slots       = 4;
+  localparam int LoadPipes   = 3;
+  localparam int StorePipes  = 2;
+
+  // Cache write-to-read latency. A drained store leaves the search after the
+  // loads that the cache could still miss it for have compared.
+  localparam int CacheWriteLatency = 2;
+  localparam int FreeDelay         = CacheWriteLatency + 2;
+  localparam int SearchDelay       = FreeDelay + 2;
+
+  // Drain buffer. The drain borrows load pipe 2's port while fewer than
+  // DrainBorrowBelow of its entries are filled or in flight, so that it keeps
+  // one store a cycle when every load of one parity forwards.
+  localparam int DrainBufferDepth = 4;
+  localparam int DrainBorrowBelow = 3;
+
+  // Queue entries per broadcast copy of the search and check addresses
+  localparam int BlockEntries = 16;
+
+  // Clock groups by region
+  localparam int GroupWest  = 0;
+  localparam int GroupStore = 1;
+  localparam int GroupLoad  = 2;
+  localparam int GroupNorth = 3;
+
+  localparam int LoadPipeGroup   = GroupWest;
+  localparam int StoreInputGroup = GroupWest;
+  localparam int DataGroup       = GroupWest;
+  localparam int DrainGroup      = GroupWest;
+  localparam int StoreArrayGroup = GroupStore;
+  localparam int ViolationGroup  = GroupLoad;
+  localparam int LoadArrayGroup  = GroupLoad;
+  localparam int RenameGroup     = GroupNorth;
+  localparam int RegisterGroup   = GroupNorth;
+
+  // Group balance. SQ entries below SqWestEntries and the copies of the
+  // first SqWestBlocks blocks join the west group, and SQ entries from
+  // SqEastEntries up join the LQ group beside them. LQ entries from
+  // LqEastEntries up and the blocks from LqEastBlocks up join the north and
+  // east group. Retune these after synthesis to keep every group near 25% of
+  // the flops, the register-port flops counted with group 3.
+  localparam int SqWestEntries = 28;
+  localparam int SqEastEntries = 59;
+  localparam int SqWestBlocks  = 1;
+  localparam int LqEastEntries = 38;
+  localparam int LqEastBlocks  = 4;
+
+  function automatic int sq_entry_group(int index);
+    if (index < SqWestEntries) begin
+      return GroupWest;
+    end
+    if (index >= SqEastEntries) begin
+      return GroupLoad;
+    end
+    return GroupStore;
+  endfunction
+
+  function automatic int sq_block_group(int block);
+    return (block < SqWestBlocks) ? GroupWest : GroupStore;
+  endfunction
+
+  function automatic int lq_entry_group(int index);
+    return (index < LqEastEntries) ? GroupLoad : GroupNorth;
+  endfunction
+
+  function automatic int lq_block_group(int block);
+    return (block < LqEastBlocks) ? GroupLoad : GroupNorth;
+  endfunction
+
+endpackage
