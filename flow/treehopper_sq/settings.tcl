@@ -1,0 +1,97 @@
+# Treehopper-SQ flow settings
+
+# Kit
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lib_dir [file join $platform_dir lib NLDM]
+set lef_dir [file join $platform_dir lef]
+
+# Threshold flavours, which synthesis and repair mix by cost. RVT must stay in
+# the list because the clock wrappers instantiate RVT cells.
+set vt_flavours {L R SL}
+set vt_names {L LVT R RVT SL SLVT}
+
+set tech_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+set cell_lefs {}
+foreach vt $vt_flavours {
+  lappend cell_lefs [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+set macro_names {fakeregfile_128x64 fakeregfile_64x64}
+set macro_lefs [lmap name $macro_names { file join $lef_dir $name.lef }]
+
+# Slow corner, SS 0.63 V 100 C. The macro views come last because the first
+# library sets the time and capacitance units.
+set slow_libs {}
+foreach vt $vt_flavours {
+  set tag [dict get $vt_names $vt]
+  lappend slow_libs \
+    [file join $lib_dir asap7sc7p5t_AO_${tag}_SS_nldm_211120.lib.gz] \
+    [file join $lib_dir asap7sc7p5t_INVBUF_${tag}_SS_nldm_220122.lib.gz] \
+    [file join $lib_dir asap7sc7p5t_OA_${tag}_SS_nldm_211120.lib.gz] \
+    [file join $lib_dir asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib] \
+    [file join $lib_dir asap7sc7p5t_SIMPLE_${tag}_SS_nldm_211120.lib.gz]
+}
+set macro_libs [lmap name $macro_names { file join $lib_dir $name.lib }]
+
+# Cells kept out of synthesis and repair. The small-drive cells are barred to
+# ease congestion, as the kit's own flow does. Flops without a scan twin,
+# asynchronous flops and latches are barred so that every register can take
+# an SDFH or SDFL at the scan swap. Scan flops come only from that swap.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* SDF*
+}
+
+# Synthesis
+set synth_effort medium
+
+# Scan swap: each plain flop and its scan twin, pin for pin on D, CLK and QN
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+# The shift phase counter runs on the raw test clock and stays out of the chains
+set scan_exclude {u_test_ctrl.shift_phase*}
+
+# Floorplan
+set target_utilization 0.62
+set aspect_ratio 1.4
+set site asap7sc7p5t
+set macro_halo 1.08
+set edge_channel 20.0
+set inner_channel 12.0
+set data_row_gap 6.0
+set pin_corner_avoidance 2.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_pitch 25.0
+set tap_row_min 1.0
+set keepout_size 25.0
+set keepout_layers {M1 M2 M3 M4 M5}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid, as {layer width spacing pitch offset} from the core edge.
+# The bumps sit on one grid at the bump pitch with VDD and VSS alternating,
+# and each bump row and column has a VDD and a VSS stripe on M8 and M9, a
+# pair gap apart, both under the pad.
+set rail_width 0.018
+set straps {
+  M5 0.12 0.072 5.4 0.3
+  M6 0.288 0.096 5.4 0.513
+  M7 0.544 4.856 10.8 1.0
+}
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_stripe_width 1.6
+set bump_pair_gap 4.0
+
+# Placement
+set place_density 0.70
+set thread_count 8
