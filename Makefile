@@ -60,7 +60,7 @@ $(OUT)/pdn.stamp: $(PDN_INPUTS) checksum
 
 $(OUT)/pdn.odb: $(OUT)/pdn.stamp ;
 
-PLACE_INPUTS := $(OUT)/pdn.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/treehopper_sq/place.tcl flow/picture.tcl
+PLACE_INPUTS := $(OUT)/pdn.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/treehopper_sq/place.tcl flow/treehopper_sq/scan.tcl flow/picture.tcl
 $(OUT)/place.stamp: $(PLACE_INPUTS) checksum
 	$(call stage,place,$(PLACE_INPUTS),$(OUT)/place.odb,$(call layout_command,place) && $(call picture,place))
 

@@ -53,10 +53,10 @@ package sq_pkg;
   // LqEastEntries up and the blocks from LqEastBlocks up join the north and
   // east group. Retune these after synthesis to keep every group near 25% of
   // the flops, the register-port flops counted with group 3.
-  localparam int SqWestEntries = 28;
-  localparam int SqEastEntries = 59;
+  localparam int SqWestEntries = 16;
+  localparam int SqEastEntries = 43;
   localparam int SqWestBlocks  = 1;
-  localparam int LqEastEntries = 38;
+  localparam int LqEastEntries = 31;
   localparam int LqEastBlocks  = 4;
 
   function automatic int sq_entry_group(int index);

@@ -7,8 +7,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Put a buffer on every data port
 buffer_ports
 
-# Place for timing, then repair slew, capacitance and fan-out
+# Place for timing
 global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains by location, ahead of repair so that the new scan
+# nets are buffered and the lockup latches legalized with the rest
+source [file join [file dirname [info script]] scan.tcl]
+
+# Repair slew, capacitance and fan-out
 estimate_parasitics -placement
 repair_design
 
