@@ -74,3 +74,40 @@ floorplan-check: $(OUT)/place.stamp
 	FLOORPLAN_DEF=$(OUT)/floorplan.def PLACED_DEF=$(OUT)/place.def \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	tests/check_floorplan.sh
+
+# Scan chains against the placed design, and the report's own failing cases
+# Small picture of the placed design for the readme, drawn by
+# flow/picture.tcl and scaled down
+.PHONY: doc-picture
+doc-picture: $(OUT)/place.stamp
+	mkdir -p doc/images
+	PICTURE_DEF=$(OUT)/place.def PICTURE_PNG=$(OUT)/doc_picture.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	convert $(OUT)/doc_picture.png -resize 640x -colors 64 PNG8:doc/images/placed.png
+
+.PHONY: scan-report
+scan-report: $(OUT)/place.stamp
+	python3 scripts/scan_report.py --chains $(OUT)/scan_chains.json --def $(OUT)/place.def
+	scripts/scan_report_cases.sh
+
+# Sign-off checks run by CI: the function group, and the early constraint
+# and tap checks on the placed design
+SIGNOFF := signoff run signoff/treehopper_sq.toml
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function early ci
+function:
+	$(SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+early: $(OUT)/place.stamp
+	$(SIGNOFF) --early $(OUT)/place.def --out build/signoff/early
+
+ci:
+	$(MAKE) -j2 function layout-ci
+
+.PHONY: layout-ci
+layout-ci:
+	$(MAKE) place
+	$(MAKE) floorplan-check
+	$(MAKE) scan-report
+	$(MAKE) early
