@@ -11,8 +11,8 @@ Conventions
 -----------
 
 The block has one parameter, ``QUEUE_DEPTH`` (D), the number of entries of
-both the store queue (SQ) and the load queue (LQ). It may be set from 32 to 72.
-The widths below follow from it.
+both the store queue (SQ) and the load queue (LQ). It may be set from 32 to 72
+in steps of four, and is 44 by default. The widths below follow from it.
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +513,7 @@ as executed.
 
 The block takes no action itself on a violation. The core flushes through
 ``fl_valid``. A violation found for a store or load that a flush at cycle f
-squashed is not reported from cycle f+2 on.
+squashed is not reported from cycle f+2 on, and queues no merge.
 
 Store data
 ----------
