@@ -1,0 +1,100 @@
+Integration notes
+=================
+
+Treehopper-SQ is placed once per core, 64 times on the chip, as a hard macro
+of 201.096 x 143.640 um at the default depth of 44. This note gives what you
+need to place it, clock it, feed it and connect it. The behaviour at its
+ports is in the interface document (Treehopper-SQ interface).
+
+Placement in the core
+---------------------
+
+The pins are grouped by edge so that each interface faces its neighbour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Neighbour
+     - Ports
+     - Layers
+   * - north
+     - rename, commit and the flush logic
+     - ``rn_``, ``cm_``, ``fl_``
+     - M5, M7
+   * - west
+     - the three load pipes and the store-address and store-data pipes
+     - ``ld_``, ``sa_``, ``sd_``
+     - M4, M6
+   * - south
+     - the data cache's store port
+     - ``dc_``, ``clk``, ``rst_n``
+     - M5, M7
+   * - east
+     - the register bus and the test controller
+     - ``rp_``, ``scan_``, ``test_``, ``rp_clk``, ``rp_rst_n``, ``test_clk``
+     - M4, M6
+
+The southeast corner holds a 25 x 25 um keep-out for the core's droop and
+thermal monitor. The block has no cells there and no wires on M1 to M5, so
+you can place the monitor and route its M1 to M5 wiring through the corner.
+Signals of the block use M1 to M7 only, and M8 and M9 carry the supply.
+
+Clocks and resets
+-----------------
+
+Drive ``clk`` from the core's clock tree. The budgets of the ``clk`` ports
+count from the mean clock arrival at the block's registers, so balance the
+core's tree to that arrival. The block's own insertion delay is given in its
+timing model. ``rp_clk`` and ``test_clk`` are asynchronous to ``clk`` and to
+each other.
+
+Both resets are synchronous. Hold ``rst_n`` low for at least 89 ``clk``
+cycles and ``rp_rst_n`` for at least 2 ``rp_clk`` cycles. Neither may be
+used as an asynchronous reset of the block.
+
+The core's rules
+----------------
+
+The block checks none of the following, and the core must keep to them:
+
+- Send a rename group only in a cycle where ``rn_ready`` is 1, and never in
+  the cycle of a flush or the cycle after it.
+- Retire a store, and every younger operation, no earlier than cycle 6 after
+  the last cycle in which the store's address was at ``sa_``.
+- Retire a store only after its address and data have been sent.
+- Send no request of a squashed operation on ``ld_``, ``sa_`` or ``sd_``
+  later than the cycle after the flush.
+- Keep the data cache's write-to-read latency at two cycles, or the block's
+  search window no longer covers every load that the cache could miss a
+  store for.
+
+Supply
+------
+
+VDD and VSS enter on M9 from bumps on one 50 um grid, with the two rails on
+alternating sites. The block's grid has a VDD and a VSS stripe on M8 and M9
+under every bump row and column of that grid. The bump sites that the
+floorplan assumes are written with the layout, centred on the block. When
+the chip's bump grid is placed differently over the block, give the block's
+IR run those sites.
+
+Test
+----
+
+Set ``test_mode`` to 1 for capture and shift, and ``scan_en`` to 1 for shift.
+The sixteen chains start at ``scan_in[15:0]`` and end at ``scan_out[15:0]``.
+Each of four consecutive ``test_clk`` edges shifts one group of chains. Apply
+one ``test_clk`` edge with ``scan_en`` low before shifting, to clear the shift
+phase counter. Every scan flop's output is inverted (the kit's scan flop has
+only an inverted output), and the scan-chain description lists the parity of
+every stage.
+
+Hand-off views
+--------------
+
+The flow writes the GDS, the LEF abstract, the Liberty timing model, the
+netlist, the parasitics, the constraints of each mode, the scan-chain
+description and the IR reports. At the commit of this note, the flow reaches
+placement, and only the scan-chain description and the placed design are
+made. The readme says which views exist.
