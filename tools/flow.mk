@@ -8,3 +8,9 @@ layout_command = FLOW_OUT=$(OUT) FLOW_SDC=$(FLOW_SDC) FLOW_NETLIST=$(OUT)/synth.
 
 # Tool versions, for the run logs
 tool_versions = gatesyn --version; laypnr --version
+
+# Timing of a saved stage in one mode, with the mode's constraints
+mode_report_command = FLOW_OUT=$(OUT) FLOW_SDC=$(FLOW_SDC) FLOW_STAGE=$(1) FLOW_MODE=$(2) laypnr -exit flow/treehopper_sq/report.tcl
+
+# Hand-off views: the SDC and LEF abstract, then one timing model a corner
+view_command = FLOW_OUT=$(OUT) FLOW_SDC=$(FLOW_SDC) FLOW_VIEW=$(1) laypnr -exit flow/treehopper_sq/views.tcl
