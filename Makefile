@@ -12,6 +12,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_LIBRARY := flow/lib.tcl flow/treehopper_sq/setup.tcl $(SETTINGS)
 
 include tools/flow.mk
+include model/model.mk
 
 # Draw a stage's DEF
 picture = PICTURE_DEF=$(OUT)/$(1).def PICTURE_PNG=$(OUT)/$(1).png QT_QPA_PLATFORM=offscreen \
@@ -29,13 +30,13 @@ define stage
 	else \
 	  echo "$(1): running, log in $(OUT)/$(1).log"; \
 	  ( $(tool_versions) ) > $(OUT)/$(1).log 2>&1; \
-	  { $(4); } 2>&1 | tee -a $(OUT)/$(1).log | awk '/^(synth|flow|floorplan|pdn|place):|ERROR|Error/ { print; fflush() }' && \
+	  { $(4); } 2>&1 | tee -a $(OUT)/$(1).log | awk '/^(synth|flow|floorplan|pdn|place|gds):|ERROR|Error/ { print; fflush() }' && \
 	  mv $(OUT)/$(1).sum.new $(OUT)/$(1).sum; \
 	fi
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn place cts route final floorplan-check checksum
+.PHONY: synth floorplan pdn place cts route eco final views floorplan-check checksum
 
 synth: $(OUT)/synth.stamp
 floorplan: $(OUT)/pdn.stamp
@@ -64,9 +65,58 @@ PLACE_INPUTS := $(OUT)/pdn.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/treehopper_sq
 $(OUT)/place.stamp: $(PLACE_INPUTS) checksum
 	$(call stage,place,$(PLACE_INPUTS),$(OUT)/place.odb,$(call layout_command,place) && $(call picture,place))
 
-cts route final:
-	@echo "$@: not written yet"
-	@exit 1
+$(OUT)/place.odb: $(OUT)/place.stamp ;
+
+cts: $(OUT)/cts.stamp
+route: $(OUT)/route.stamp
+eco: $(OUT)/eco.stamp
+final: $(OUT)/final.stamp
+views: $(OUT)/views.stamp
+
+# Time a saved stage in every mode with the mode constraints
+MODES := func capture shift
+mode_reports = $(foreach mode,$(MODES),$(call mode_report_command,$(1),$(mode)) && ) true
+LAYOUT_LIBRARY := $(FLOW_LIBRARY) flow/corners.tcl flow/treehopper_sq/report.tcl
+
+CTS_INPUTS := $(OUT)/place.odb $(CONSTRAINTS) $(LAYOUT_LIBRARY) flow/treehopper_sq/clock.tcl
+$(OUT)/cts.stamp: $(CTS_INPUTS) checksum
+	$(call stage,cts,$(CTS_INPUTS),$(OUT)/cts.odb,$(call layout_command,clock) && $(call mode_reports,cts))
+
+$(OUT)/cts.odb: $(OUT)/cts.stamp ;
+
+ROUTE_INPUTS := $(OUT)/cts.odb $(CONSTRAINTS) $(LAYOUT_LIBRARY) flow/treehopper_sq/route.tcl flow/picture.tcl
+$(OUT)/route.stamp: $(ROUTE_INPUTS) checksum
+	$(call stage,route,$(ROUTE_INPUTS),$(OUT)/route.odb,$(call layout_command,route) && $(call mode_reports,route) && $(call picture,route))
+
+$(OUT)/route.odb: $(OUT)/route.stamp ;
+
+ECO_INPUTS := $(OUT)/route.odb $(OUT)/route.spef $(CONSTRAINTS) $(LAYOUT_LIBRARY) flow/treehopper_sq/eco.tcl
+$(OUT)/eco.stamp: $(ECO_INPUTS) checksum
+	$(call stage,eco,$(ECO_INPUTS),$(OUT)/eco.odb,$(call layout_command,eco) && $(call mode_reports,eco))
+
+$(OUT)/eco.odb: $(OUT)/eco.stamp ;
+
+# Final database, netlist and SPEF, and the GDS merged by KLayout from the
+# kit's cell layouts
+KLAYOUT_TECH = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/KLayout/asap7.lyt
+gds_merge = klayout -zz -r flow/gds_merge.py -rd def=$(OUT)/final.def -rd inputs=$(OUT)/final.merge.txt \
+  -rd lyt=$(KLAYOUT_TECH) -rd out=$(OUT)/final.gds
+FINAL_INPUTS := $(OUT)/eco.odb $(CONSTRAINTS) $(LAYOUT_LIBRARY) flow/treehopper_sq/final.tcl flow/gds_merge.py flow/picture.tcl
+$(OUT)/final.stamp: $(FINAL_INPUTS) checksum
+	$(call stage,final,$(FINAL_INPUTS),$(OUT)/final.gds,$(call layout_command,final) && $(call mode_reports,final) && $(gds_merge) && $(call picture,final))
+
+$(OUT)/final.odb $(OUT)/final.gds $(OUT)/final.spef $(OUT)/final.v: $(OUT)/final.stamp ;
+
+# Hand-off views: GDS, LEF abstract, a Liberty model for each corner,
+# netlist, SPEF and SDC
+VIEWS := $(OUT)/views
+VIEWS_INPUTS := $(OUT)/final.odb $(OUT)/final.gds $(OUT)/final.spef $(OUT)/final.v $(CONSTRAINTS) \
+  $(LAYOUT_LIBRARY) flow/treehopper_sq/views.tcl
+$(OUT)/views.stamp: $(VIEWS_INPUTS) checksum
+	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS)/treehopper_sq.lef,$(call view_command,sdc) && \
+	  $(call view_command,slow) && $(call view_command,fast) && mkdir -p $(VIEWS) && \
+	  cp $(OUT)/final.gds $(VIEWS)/treehopper_sq.gds && cp $(OUT)/final.v $(VIEWS)/treehopper_sq.v && \
+	  cp $(OUT)/final.spef $(VIEWS)/treehopper_sq.spef)
 
 # Floorplan targets on the floorplan and the placed design, and the check's
 # own test on a layout that breaks them

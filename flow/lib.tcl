@@ -35,6 +35,21 @@ proc snap {value grid} {
   expr {round($value / $grid) * $grid}
 }
 
+# Move a west-facing macro's pin edge east onto the pin grid. The macros'
+# pin stubs are 24 nm long, and the router reaches them only where the M3 and
+# M5 tracks cross a stub as they do at an offset of 0.378 um on a 0.432 um
+# grid (the common grid of sites, M3 and M5 tracks, counted from the die
+# origin). SSIT banks placed at other offsets left every pin with spacing and
+# short markers against the macro's own M4 rails.
+proc snap_pin_edge {x} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set grid [expr {round(0.432 * $units)}]
+  set offset [expr {round(0.378 * $units)}]
+  set dbu [expr {round($x * $units)}]
+  set dbu [expr {$dbu + (($offset - $dbu) % $grid + $grid) % $grid}]
+  expr {double($dbu) / $units}
+}
+
 # Area of a master in square microns
 proc master_area {master} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]

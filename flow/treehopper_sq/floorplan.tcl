@@ -93,7 +93,7 @@ set pin_pitch [expr {double([[$tech findLayer M4] getPitch]) / $units}]
 set ssit_y [expr {floor(($core_top - $ssit_height) / $pin_pitch) * $pin_pitch}]
 puts "floorplan: SSIT row at y [format %.3f $ssit_y], channels [format %.3f $ssit_channel] um"
 for {set pair 0} {$pair < $pair_count} {incr pair} {
-  set x [snap [expr {$core_left + ($pair + 1) * $ssit_channel + 2 * $pair * $ssit_width}] $site_width]
+  set x [snap_pin_edge [expr {$core_left + ($pair + 1) * $ssit_channel + 2 * $pair * $ssit_width}]]
   place_macro -macro_name [lindex $ssit_macros [expr {2 * $pair}]] -location [list $x $ssit_y] -orientation R0
   place_macro -macro_name [lindex $ssit_macros [expr {2 * $pair + 1}]] -location [list [expr {$x + $ssit_width}] $ssit_y] -orientation MY
 }
@@ -110,8 +110,8 @@ set data_step [expr {ceil($data_height / $pin_pitch) * $pin_pitch}]
 set column_height [expr {($row_count - 1) * $data_step + $data_height}]
 set data_top [expr {$ssit_y - $data_row_gap}]
 set data_bottom [snap [expr {$core_bottom + ($data_top - $core_bottom - $column_height) / 2}] $pin_pitch]
-set outer_x [snap [expr {$core_left + $edge_channel}] $site_width]
-set inner_x [snap [expr {$outer_x + $data_width + $inner_channel}] $site_width]
+set outer_x [snap_pin_edge [expr {$core_left + $edge_channel}]]
+set inner_x [snap_pin_edge [expr {$outer_x + $data_width + $inner_channel}]]
 puts "floorplan: data columns at x [format %.3f $outer_x] and [format %.3f $inner_x], y [format %.3f $data_bottom] to [format %.3f [expr {$data_bottom + $column_height}]]"
 for {set row 0} {$row < $row_count} {incr row} {
   set y [expr {$data_bottom + ($row_count - 1 - $row) * $data_step}]

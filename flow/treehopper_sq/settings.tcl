@@ -36,6 +36,18 @@ foreach vt $vt_flavours {
 }
 set macro_libs [lmap name $macro_names { file join $lib_dir $name.lib }]
 
+# Fast corner, FF, for hold from the clock tree on
+set fast_libs {}
+foreach vt $vt_flavours {
+  set tag [dict get $vt_names $vt]
+  lappend fast_libs \
+    [file join $lib_dir asap7sc7p5t_AO_${tag}_FF_nldm_211120.lib.gz] \
+    [file join $lib_dir asap7sc7p5t_INVBUF_${tag}_FF_nldm_220122.lib.gz] \
+    [file join $lib_dir asap7sc7p5t_OA_${tag}_FF_nldm_211120.lib.gz] \
+    [file join $lib_dir asap7sc7p5t_SEQ_${tag}_FF_nldm_220123.lib] \
+    [file join $lib_dir asap7sc7p5t_SIMPLE_${tag}_FF_nldm_211120.lib.gz]
+}
+
 # Cells kept out of synthesis and repair. The small-drive cells are barred to
 # ease congestion, as the kit's own flow does. Flops without a scan twin,
 # asynchronous flops and latches are barred so that every register can take
@@ -95,3 +107,45 @@ set bump_pair_gap 4.0
 # Placement
 set place_density 0.70
 set thread_count 8
+
+# Clock tree. LVT buffers cut the insertion delay of clk from 401-417 ps
+# (the tree builder's own RVT choice) to 337-353 ps at the slow corner, and
+# so the part of each path that the 5% derates act on. The skew limit keeps
+# the port registers within 30 ps of the mean arrival that the port budgets
+# count from. Without a limit the tree builder spends skew on timing.
+set clock_buffers {
+  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+# Clock nets route on M4 to M7. The kit's clock wire value of 51 ohm/um lies
+# far above M5's 19, which made stock trees too deep.
+set clock_wire_layer M5
+
+# Timing repair, in ps. The hold margin covers the change from estimated to
+# extracted wires, and the macros' 50 ps input hold is in their views.
+set setup_margin 0
+set hold_margin 10
+
+# Routing. Global routing keeps a quarter of each layer's tracks free for
+# the detailed router, as the kit's own flow does. Setup may miss by no more
+# than the given ps at global route for detailed routing to start.
+set route_adjustment 0.25
+set route_max_setup_miss 20
+set route_threads $thread_count
+# Each threshold flavour needs fillers of its own implant
+set fill_cells {}
+foreach vt $vt_flavours {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_$vt
+  }
+}
+
+# GDS merge. The register-file macros have no layout in the kit, so they
+# stay as their LEF abstracts and are allowed to have no GDS.
+set cell_gds [lmap vt $vt_flavours { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set gds_allow_empty {^fakeregfile_}
+
+# Physical cells left out of the netlist
+set physical_cells {TAPCELL_* DECAP* FILLER*}

@@ -1,0 +1,71 @@
+# Treehopper-SQ clock trees
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir corners.tcl]
+read_corner_views
+read_db [file join $out_dir place.odb]
+read_sdc $flow_sdc
+drop_mux_gating_checks
+source [file join $platform_dir setRC.tcl]
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+puts "flow: opened place at the slow and fast corners"
+
+# Estimate clock wires on the middle clock layer
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Build the trees of clk, rp_clk and test_clk. The four group gates and the
+# functional gates below them are balanced with every register, and the
+# macro clock pins are sinks of the subtree that their group gate drives.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+file mkdir [file join $out_dir reports]
+report_cts -out_file [file join $out_dir reports cts.tree.txt]
+
+# Read the constraints again on the built tree, so that the port budgets
+# count from the mean arrival and not from the clock source
+read_tree_sdc $flow_sdc
+drop_mux_gating_checks
+estimate_parasitics -placement
+
+# Report the arrival of each macro clock pin against the registers of clk
+lassign [lindex [cts::measure -by_clock] [lsearch -index 0 [cts::measure -by_clock] clk]] - first last
+puts "flow: clk registers arrive [format %.1f $first] to [format %.1f $last] ps"
+set macro_report [open [file join $out_dir reports cts.macros.txt] w]
+set outside 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term {rclk wclk} {
+    set pin [get_pins [$inst getName]/$term]
+    with_output_to_variable text [list report_arrival -scene slow -digits 1 $pin]
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      error "flow: no clk arrival at [get_full_name $pin]"
+    }
+    puts $macro_report "[get_full_name $pin] $early $late"
+    if {$early < $first - $clock_max_skew || $late > $last + $clock_max_skew} {
+      puts "flow: [get_full_name $pin] arrives at $early to $late ps, outside the registers' range"
+      incr outside
+    }
+  }
+}
+close $macro_report
+if {$outside} { error "flow: $outside macro clock pins are not balanced with the registers" }
+puts "flow: every macro clock pin lies within the registers' range"
+report_corners cts_tree
+
+# Repair setup, then hold at both corners, the macro inputs included
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew -scenes slow > [file join $out_dir reports cts.skew.txt]
+report_clock_skew -hold -scenes fast >> [file join $out_dir reports cts.skew.txt]
+report_corners cts
+save_stage cts

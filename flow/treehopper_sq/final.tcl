@@ -1,0 +1,34 @@
+# Treehopper-SQ final views
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir corners.tcl]
+open_stage_corners eco
+
+# Check the routed design once more
+set violations [drt::check_drc -output_file [file join $out_dir reports final.drc.rpt]]
+set faults [check_wiring]
+puts "flow: final $violations router violations, $faults wiring faults"
+check_placement
+
+# Write the database, the DEF and the netlist before extraction
+save_stage final
+set physical {}
+foreach pattern $physical_cells {
+  foreach cell [get_lib_cells -quiet */$pattern] { lappend physical [get_name $cell] }
+}
+write_verilog -remove_cells [lsort -unique $physical] [file join $out_dir final.v]
+puts "flow: wrote [file join $out_dir final.v]"
+
+# Extract for the flow's own reports
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $out_dir final.spef]
+report_corners final
+
+# List the inputs of the GDS merge
+set merge [open [file join $out_dir final.merge.txt] w]
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] { puts $merge "lef $lef" }
+foreach gds $cell_gds { puts $merge "gds $gds" }
+puts $merge "allow_empty $gds_allow_empty"
+close $merge
+
+if {$violations || $faults} { error "flow: final design has $violations router violations and $faults wiring faults" }

@@ -1,0 +1,41 @@
+# Treehopper-SQ timing by mode
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir corners.tcl]
+set stage $::env(FLOW_STAGE)
+set mode $::env(FLOW_MODE)
+
+# Open the stage with the mode's constraints
+read_corner_views
+read_db [file join $out_dir $stage.odb]
+read_tree_sdc [file normalize [file join constraints $mode.sdc]]
+source [file join $platform_dir setRC.tcl]
+
+# Time on the extracted wires once the design is routed
+set spef [file join $out_dir $stage.spef]
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "flow: $stage $mode on extracted wires"
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  puts "flow: $stage $mode on estimated wires"
+}
+
+# Summarize each corner and keep the worst paths
+set report_dir [file join $out_dir reports]
+file mkdir $report_dir
+set summary [open [file join $report_dir $stage.$mode.txt] w]
+foreach corner {slow fast} {
+  set line [format "%s %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $mode $corner \
+    [worst_slack_in $corner max] [total_negative_in $corner max] \
+    [worst_slack_in $corner min] [total_negative_in $corner min]]
+  puts "flow: $line"
+  puts $summary $line
+}
+close $summary
+set paths [file join $report_dir $stage.$mode.paths.txt]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 > $paths
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 >> $paths
+report_clock_skew -scenes slow >> $paths
+report_clock_skew -hold -scenes fast >> $paths

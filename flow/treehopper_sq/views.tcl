@@ -1,0 +1,47 @@
+# Treehopper-SQ hand-off views
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir corners.tcl]
+set view $::env(FLOW_VIEW)
+set view_dir [file join $out_dir views]
+file mkdir $view_dir
+
+# Write the functional constraints as timed on the final design, the copy
+# for the timing models and the LEF abstract
+if {$view eq "sdc"} {
+  read_one_corner slow
+  read_db [file join $out_dir final.odb]
+  read_tree_sdc [file normalize constraints/func.sdc]
+  read_spef [file join $out_dir final.spef]
+  write_sdc -digits 3 [file join $view_dir $design.sdc]
+
+  # Leave the input drivers out of the model's constraints. A model written
+  # with them counts the clock port's driver into every arc, and the parent
+  # then reads hold about 23 ps better than flat timing does.
+  set source [open [file join $view_dir $design.sdc]]
+  set model [open [file join $out_dir views_model.sdc] w]
+  set dropped 0
+  foreach line [split [read $source] \n] {
+    if {[string match set_driving_cell* $line]} {
+      incr dropped
+      continue
+    }
+    puts $model $line
+  }
+  close $source
+  close $model
+  puts "flow: views model constraints without $dropped set_driving_cell lines"
+
+  write_abstract_lef -bloat_occupied_layers [file join $view_dir $design.lef]
+  puts "flow: wrote the SDC and the LEF abstract"
+  return
+}
+
+# Write the timing model of one corner, alone in its session, so that no
+# other corner's delays reach it
+read_one_corner $view
+read_db [file join $out_dir final.odb]
+read_sdc [file join $out_dir views_model.sdc]
+read_spef [file join $out_dir final.spef]
+write_timing_model -library_name ${design}_$view [file join $view_dir ${design}_$view.lib]
+puts "flow: wrote the $view timing model"
