@@ -1,0 +1,369 @@
+Protocol models
+===============
+
+The ordering and replay protocol of Treehopper-SQ is checked by two Murphi
+models in ``model/``, written before the search and violation RTL. The
+message model (``sq_message.m``) follows the requests and responses between
+the core, the block and the data cache without timing. The pipeline model
+(``sq_pipeline.m``) follows the load search, store-address, store-data,
+rename, commit, flush and drain pipes cycle by cycle, with the SQ, LQ, LFST
+and data macro, at the stage timing of the interface specification. Both are
+checked with Rumur.
+
+Running the models
+------------------
+
+``make model`` runs ``model/run.sh``. It is not part of CI. For each run the
+script writes the model with its constants set, generates the C verifier
+with Rumur, compiles it with ``-O2 -mcx16`` and runs it on 4 threads with a
+limit of 300 s. A run that should pass must report no error and finish in
+time. A run with a protection removed must fail with the expected message.
+Anything else fails the script. Products, logs with the counterexample
+traces, and ``summary.txt`` are written to ``build/model/``.
+
+To repeat one run, give its name as a regular expression::
+
+   MODEL_ONLY='^pipe_stage2_kill$' model/run.sh
+
+The whole set takes about 12 minutes (704 s measured). Rumur is the Debian
+package ``rumur`` (version v2025.02.02).
+
+Message model
+-------------
+
+The core renames a program of three memory operations in order, choosing each
+one's kind, byte mask and data as it renames it. It sends store addresses,
+store data and load searches in any order, retires in order and flushes at
+any operation that has not retired. A violation report makes the core flush
+at the reported load. The block keeps one entry per operation, searches and
+forwards per byte, reports the oldest younger executed load on a store
+address, and drains committed stores in order to the cache, which applies
+them in order.
+
+Every handler checks that the message is one its receiver expects. A
+response or violation for an operation that the core has squashed is
+accepted only when it was in flight before the block took the flush. A
+request of a squashed operation may reach the block only while its entry is
+still the squashed one. The checks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Meaning
+   * - data
+     - a retired load's bytes equal a sequential execution of the program
+   * - order
+     - stores reach the cache in program order, and the cache equals the
+       sequential memory at the end
+   * - ownership
+     - no request is written into an entry of another operation
+   * - expected messages
+     - no response, result or violation reaches a state that does not expect
+       it, in particular no violation for a retired load
+   * - progress
+     - from every state the program can still complete (Rumur liveness)
+   * - deadlock
+     - every state other than the completed one has a successor
+
+Size: three operations, one word address, two bytes, one data bit per store
+(both bytes carry it). Three operations is the smallest program in which a
+load meets two stores.
+
+Pipeline model
+--------------
+
+Each step of the model is one cycle. The core chooses the inputs of the
+cycle, then every register is loaded from the state of the cycle, as the
+hardware does. The stage timing follows the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request at the pins in cycle 0
+     - Modelled action
+   * - rename group
+     - positions taken and entry allocated at the end of cycle 1, LFST read
+       in cycle 3 and written at the end of it, response at the pins in
+       cycle 5
+   * - load search
+     - cache read in cycle 0, LQ entry marked executed at the end of cycle 1,
+       SQ compare in cycle 2, macro read address at the end of cycle 4,
+       result at the pins in cycle 6
+   * - store address
+     - SQ address written at the end of cycle 1, LQ compare in cycle 2,
+       violation at the pins in cycle 5
+   * - store data
+     - data valid and macro write at the end of cycle 1
+   * - commit
+     - store committed or LQ entry freed at the end of cycle 1
+   * - flush
+     - entries squashed by position, rename stages killed, LFST entries
+       cleared and violations of squashed loads dropped, all at the end of
+       cycle 1
+   * - drain handshake in cycle c
+     - LFST entry cleared at the end of c, cache write seen by loads at the
+       pins from c + 2, SQ entry searched through c + 4 and free after it
+
+The model holds an SQ of two entries, an LQ of one, one load pipe, one
+store-address pipe, one store-data pipe, rename groups of one operation,
+commit of up to two operations a cycle, one LFST set, one word address, one
+byte and one data bit. Each store's data bit is chosen when it is sent. The
+SSIT lookup is a free choice of "in the set" or "no prediction" for each
+operation.
+
+Besides the data, ownership and expected-message checks of the message
+model, the pipeline model checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Meaning
+   * - search outcome
+     - each search result (none, forward from which store, or replay)
+       equals the outcome table of the interface specification, computed
+       from the cycles in which the addresses, data and handshakes were at
+       the pins
+   * - forwarded data
+     - the macro word read for a forward is the found store's data, and the
+       drain never reads a word before its write
+   * - LFST
+     - every valid LFST entry names a live store of the same allocation that
+       has not been handed to the cache, and every delivered prediction names
+       such a store
+   * - allocation
+     - the block allocates at the positions the core expects, never over a
+       live entry, and a flush kills only rename operations that the core
+       squashed
+   * - late messages
+     - no rename response or violation of a squashed operation is at the
+       pins from cycle f + 2 after a flush at cycle f
+
+The full model does not finish in five minutes, so it is checked in three
+cuts. Cover properties confirm that each cut reaches forwards, replays,
+violations, forwards from drained stores, predictions, late requests, flushes
+against operations in rename, and drains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Contents
+     - Leaves out
+   * - search
+     - loads and stores, violation flushes
+     - predictions, flushes other than violations
+   * - rename
+     - stores only, predictions, flushes at any operation
+     - loads
+   * - progress
+     - stores only, flushes at any operation, Rumur liveness
+     - loads, predictions
+
+Results
+-------
+
+Figures from one run of ``make model`` on this machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time (s)
+     - Result
+   * - message, 3 ops, violation flushes, with progress
+     - 1,070,807
+     - 44
+     - pass
+   * - message, 3 ops, all flushes, without progress
+     - 17,848,680
+     - 124
+     - pass
+   * - message, 2 ops, all flushes, with progress
+     - 65,120
+     - 1
+     - pass
+   * - pipeline, search cut
+     - 4,555,675
+     - 65
+     - pass
+   * - pipeline, rename cut
+     - 582,552
+     - 13
+     - pass
+   * - pipeline, progress cut
+     - 187,040
+     - 20
+     - pass
+
+Counterexamples
+---------------
+
+Each protection is a constant at the top of its model. Setting it as in the
+table makes the model fail, and ``run.sh`` checks that it does. The runs are
+multi-threaded, so the trace found can differ from run to run. The traces
+below are from the runs above, with the cycle of each request given from the
+first rename. Each row names the testbench case that the counterexample
+should become.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and setting
+     - Counterexample
+     - Testbench case
+   * - ``msg_no_violation``, ``CHECK_VIOLATION`` false
+     - Store 1 writes byte 1. The load reads byte 1 from the cache before
+       store 1's address arrives, and retires with the old byte.
+     - violation on a load that read before an older store's address
+   * - ``msg_no_two_store``, ``REPLAY_TWO_STORES`` false
+     - Stores 0 and 1 write bytes 0 and 1. A load of both bytes takes byte 1
+       from store 1 and byte 0 from the cache, while store 0 is not yet in the
+       cache.
+     - two stores supply one load, which must replay
+   * - ``msg_no_data_wait``, ``REPLAY_NO_DATA`` false
+     - The load finds a store without data and takes the byte from the cache.
+     - load hits a store whose data has not arrived
+   * - ``msg_early_retire``, ``RETIRE_AFTER_CHECK`` false
+     - A store retires while its violation report is in flight, and the
+       stale load after it retires too.
+     - see ``pipe_early_commit``
+   * - ``msg_early_free``, ``SEARCH_TILL_CACHED`` false
+     - Both stores drain and leave the SQ before the cache writes them. The
+       younger load then finds neither and reads the old cache word.
+     - see ``pipe_early_free``
+   * - ``msg_no_lq_squash``, ``SQUASH_LOADS`` false
+     - After a violation flush at load 1, the late search of load 2 finds its
+       entry still live.
+     - flush squashes LQ entries, then late requests
+   * - ``msg_early_reuse``, ``QUIET_BEFORE_REUSE`` false
+     - After a violation flush, op 2 is renamed again and its entry
+       allocated while the squashed store address of op 2 is still in
+       flight. That address is written into the new store.
+     - late requests after a flush (see ``pipe_late_request``)
+   * - ``pipe_write_lead``, ``WRITE_LEAD`` 0 (and ``CHECK_OUTCOME`` false)
+     - Invariant 1. A store (cycle 0) and a younger load (cycle 1) send
+       address and search in cycle 7. With both writes moved into the compare
+       stage, neither sees the other. The load retires in cycle 14 with the
+       cache value instead of the store's.
+     - load and store address of one word in the same cycle
+   * - ``pipe_macro_lag``, ``MACRO_LAG`` 2
+     - Invariant 2. Store data in cycle 11 and retirement in cycle 12. The
+       drain reads the word at the end of cycle 14, on the edge of the
+       delayed macro write.
+     - store retired in the cycle after its data, drained at once
+   * - ``pipe_stage2_kill``, ``UNKILLED_STAGE`` 2 (and ``CHECK_RESPONSES``
+       false)
+     - Invariant 3 and finding R2 of the design review. Store A (cycle 0),
+       store B in the set (cycle 1), flush at A in cycle 2. B is in stage 2
+       when the flush acts in cycle 3 and is not killed. It writes its
+       squashed position into the LFST at the end of cycle 4, and the next
+       store allocated there would be named by it.
+     - flush against a store in each rename stage, with the LFST checked
+   * - ``pipe_stage3_kill``, ``UNKILLED_STAGE`` 3
+     - Invariant 3. Flush in cycle 3 at the store of cycle 0. The store of
+       cycle 1 is in stage 3 when the flush acts and its response reaches
+       the pins in cycle 6.
+     - as above
+   * - ``pipe_stage4_kill``, ``UNKILLED_STAGE`` 4
+     - Invariant 3. Flush in cycle 3 at the store of cycle 0, which is in
+       stage 4 when the flush acts. Its response reaches the pins in cycle 5.
+     - as above
+   * - ``pipe_early_free``, ``SEARCH_WINDOW`` 0 (and ``CHECK_OUTCOME``
+       false)
+     - Invariant 4 and finding R5. Store A retires in cycle 14, a younger
+       load searches in cycle 16 and the cache takes A in cycle 17. A leaves
+       the SQ at once, the load's compare in cycle 18 misses it, and its
+       cache read of cycle 16 is old.
+     - drain handshake with loads of the same word 0 to 4 cycles before it
+   * - ``pipe_short_window``, ``SEARCH_WINDOW`` 3
+     - Handshake in cycle 15, load of the same word in cycle 17. The load
+       gets cache data, which is correct, but the interface promises a
+       forward through c + 2.
+     - as above
+   * - ``pipe_early_commit``, ``COMMIT_MIN`` 5
+     - Store B's address in cycle 16 finds the load that searched in cycle
+       14. B and the load retire in cycle 21, the cycle in which the
+       violation is at the pins.
+     - store and younger load retired in cycle 6 after the store address,
+       with a violation in cycle 5
+   * - ``pipe_late_request``, ``LATE_LAST`` 3
+     - Violation flush in cycle 13, a new load renamed in cycle 15 and
+       allocated at the end of cycle 16. The squashed load's search in cycle
+       16 marks the new entry executed at the end of cycle 17.
+     - requests of squashed ops in cycles 0 and 1 after a flush, and the
+       first group in cycle 2
+   * - ``pipe_early_rename``, ``RENAME_BLACKOUT`` 0
+     - A group sent in the cycle of the flush is killed by that flush,
+       although it belongs to the new path.
+     - as above
+   * - ``pipe_full_age``, ``FULL_QUEUE_AGE`` false
+     - Two stores fill the SQ, so the load after them has SQ position
+       {1, 0}. Under the interface's age rule the store at {0, 0} is not
+       older than it, and the search in cycle 10 misses it.
+     - load behind a full SQ, at every depth
+
+Three rules have a cycle of margin, which the runs ``pipe_margin_*`` show:
+the search cut passes with the macro write one cycle after data valid, and
+with late requests up to cycle 2 after a flush, and the rename cut passes
+with groups allowed from the cycle after a flush. The drain window needs only
+c + w + 1 for correct data. The extra cycle gives the overlap that the
+interface's outcome table promises.
+
+Decisions and findings
+----------------------
+
+These were decided where the interface specification is silent, or found to
+need a change in it.
+
+* The age rule of the Conventions section fails when a queue is full. The
+  next position then has the oldest entry's index with the other wrap, and
+  the rule calls the oldest entry not older (``pipe_full_age``). The models
+  use "older when ``(a.wrap == b.wrap) ? a.index < b.index : a.index >=
+  b.index``".
+* The Load search section's "through cycle c + w + 2" is a search cycle.
+  Stated for a load at the pins, the window is through c + w, and the entry
+  is free after cycle c + w + 2.
+* A write from ``ld_``, ``sa_`` or ``sd_`` at the end of cycle 1 goes to an
+  entry only if that entry was live in cycle 1. An entry allocated on the
+  same edge starts clean.
+* An address or data for an index that is not live is dropped with its
+  compare, so it raises no violation.
+* The flush kills a rename stage by the op's position, at the end of cycle 1
+  after the flush. The LFST squash by position wins over an LFST write on
+  the same edge.
+* Results reach the core with the LQ position only, which a load renamed
+  after a flush reuses. The core tells a squashed load's result by the fixed
+  six-cycle latency.
+* ``fl_valid`` may be asserted in consecutive cycles. The pipeline model
+  allows it and passes. The message model keeps one flush in flight.
+* The models retire a store at the earliest in the cycle after its data was
+  at ``sd_``. The interface says only that the data "has been sent".
+  Retirement in the same cycle was not checked.
+* In the message model a store retires only after the block has taken its
+  address and data. This stands for the cycle rules of the Commit section.
+
+What the models leave out
+-------------------------
+
+Neither model covers the SSIT contents, merges and the clear sweep, the
+register port, resets, scan, or the drain taking load pipe 2's macro port.
+Neither covers more than one address. The message model has no positions,
+wrap or cycle timing, and renaming is one step there, because the pipeline
+model covers its race with a flush. The pipeline model leaves out:
+
+* the two-store replay, which needs two bytes (the message model checks it)
+* more than one load, store-address or store-data pipe, and more than one op
+  in a rename group, and so the in-group LFST bypass and SSIT bank conflicts
+* the plan's ``rn_ready`` rule (room for two groups), which with two-entry
+  queues never lets two operations meet. The core sends a group whenever an
+  entry will be free, which admits every sequence that the rule admits.
+  ``PLAN_READY`` keeps the rule and needs an LQ of two or more.
+* a store address sent twice, retirement in the cycle of a flush, and a
+  first request in the cycle of the rename response (the model sends it in
+  the next cycle)
+* progress for loads, which only the message model checks. Rumur's
+  liveness proof ran at about 600 states a second on a search cut of 1.7
+  million states, so it is used only on the smaller cuts.
