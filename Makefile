@@ -157,7 +157,7 @@ ci:
 
 .PHONY: layout-ci
 layout-ci:
-	$(MAKE) place
+	$(MAKE) route
 	$(MAKE) floorplan-check
 	$(MAKE) scan-report
 	$(MAKE) early

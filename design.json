@@ -54,8 +54,8 @@
   "bench": {
     "top": "tb_treehopper_sq",
     "files": [
-      "tb/sq_core_pkg.sv",
       "tb/sq_ref_pkg.sv",
+      "tb/sq_core_pkg.sv",
       "tb/tb_treehopper_sq.sv"
     ],
     "inc": [],

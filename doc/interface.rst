@@ -36,7 +36,9 @@ in steps of four, and is 44 by default. The widths below follow from it.
 A position is a queue index with a wrap bit above it. Positions are allocated
 in program order. The position after ``{w, D-1}`` is ``{~w, 0}``. Position a is
 older than position b when both lie in the same queue's live range and
-``(a.wrap == b.wrap) ? a.index < b.index : a.index > b.index``.
+``(a.wrap == b.wrap) ? a.index < b.index : a.index >= b.index``. The
+last case matters for a full queue, whose head and the next position have
+the same index.
 
 Every port is sampled or driven on the rising edge of its clock. Cycle 0 is
 the cycle in which a request is at the input pins, and cycle n is n clock

@@ -79,7 +79,9 @@ module sq_dispatch
     if (a[IndexWidth] == b[IndexWidth]) begin
       return a[IndexWidth-1:0] < b[IndexWidth-1:0];
     end
-    return a[IndexWidth-1:0] > b[IndexWidth-1:0];
+    // Equal indexes with different wraps lie a full queue apart, and the
+    // one compared is then the older, as the head of a full queue is
+    return a[IndexWidth-1:0] >= b[IndexWidth-1:0];
   endfunction
 
   function automatic position_t advance(position_t pos, logic [SlotCountWidth-1:0] count);

@@ -53,7 +53,9 @@ module sq_drain
     if (a[IndexWidth] == b[IndexWidth]) begin
       return a[IndexWidth-1:0] < b[IndexWidth-1:0];
     end
-    return a[IndexWidth-1:0] > b[IndexWidth-1:0];
+    // Equal indexes with different wraps lie a full queue apart, and the
+    // one compared is then the older, as the head of a full queue is
+    return a[IndexWidth-1:0] >= b[IndexWidth-1:0];
   endfunction
 
   function automatic position_t advance(position_t pos, logic [1:0] count);

@@ -83,7 +83,9 @@ module sq_store_array
     if (a[IndexWidth] == b[IndexWidth]) begin
       return a[IndexWidth-1:0] < b[IndexWidth-1:0];
     end
-    return a[IndexWidth-1:0] > b[IndexWidth-1:0];
+    // Equal indexes with different wraps lie a full queue apart, and the
+    // one compared is then the older, as the head of a full queue is
+    return a[IndexWidth-1:0] >= b[IndexWidth-1:0];
   endfunction
 
   function automatic position_t advance(position_t pos, logic [2:0] count);
@@ -450,7 +452,7 @@ module sq_store_array
     !free_event || (entry_live[head[IndexWidth-1:0]] && older(head, commit_pos)));
 
   assert property (@(posedge pointer_clk) disable iff (!rst_n)
-    !older(sq_tail, commit_pos));
+    !older(sq_tail, commit_pos) || (sq_tail[IndexWidth-1:0] == commit_pos[IndexWidth-1:0]));
 
   // Check that the lanes line up across the wrap
   assert property (@(posedge pointer_clk) QUEUE_DEPTH % Lanes == 0);

@@ -80,6 +80,10 @@ set macro_halo 1.08
 set edge_channel 20.0
 set inner_channel 12.0
 set data_row_gap 6.0
+
+# Leave a gap between stacked data macros. Abutted on the M4 pitch, the
+# macros' own M4 rails stood 32 nm apart and broke M4 spacing.
+set data_stack_gap 0.288
 set pin_corner_avoidance 2.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_pitch 25.0
