@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow on the full-size design. Setup slack is at
 the slow corner with the flow constraints, OCV and uncertainty, before the
-clock tree (ideal clocks). Cells are placed cells without taps and macros.
+clock tree (ideal clocks) for runs that stop at placement, and on the flow's
+own extraction in function mode for routed runs. Hold is at the fast corner. Cells are placed cells without taps and macros.
 Records of the runs that decided something follow the table.
 
 .. list-table::
@@ -58,5 +59,31 @@ Records of the runs that decided something follow the table.
      - 18,018
      - `scan groups`_
 
+   * - route-macros
+     - 163eb47
+     - 44
+     - detailed route, not clean
+     - +27.7
+     - 0
+     - +10.0 (FF)
+     - 72 edges over the reserve
+     - 2,552, then 32
+     - not counted
+     - 18,802
+     - `routing at the macros`_
+   * - route-44
+     - 1889d06
+     - 44
+     - detailed route, clean
+     - +29.5
+     - 0
+     - +8.7 (FF)
+     - 161 edges over the reserve, none over capacity
+     - 0
+     - 79,441
+     - 18,645
+     - `routing at the macros`_
+
 .. _trial synthesis: trial_synthesis.rst
 .. _scan groups: scan_groups.rst
+.. _routing at the macros: routing_macros.rst
