@@ -143,7 +143,7 @@ scan-report: $(OUT)/place.stamp
 # Sign-off checks run by CI: the function group, and the early constraint
 # and tap checks on the placed design
 SIGNOFF := signoff run signoff/treehopper_sq.toml
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: function early ci
 function:

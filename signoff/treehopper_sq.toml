@@ -1,4 +1,4 @@
-include = "signoff/treehopper_sq.limits.toml"
+include = ["signoff/treehopper_sq.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -52,3 +52,11 @@ reason = "the scan chains are stitched after global placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join chains of groups that shift on different test-clock edges"
+
+# Power of the sustained workload, fed at the bump sites of the grid
+[power]
+workload = "test=workload"
+
+[[rebuilt]]
+committed = "signoff/bumps.toml"
+built = "build/treehopper_sq/bumps.toml"

@@ -18,7 +18,7 @@ if {!$misses} {
   puts "flow: route meets setup and hold at both corners, nothing to change"
   save_stage eco
   file copy -force [file join $out_dir route.spef] [file join $out_dir eco.spef]
-  return
+  exit 0
 }
 
 # Note every cell's master and place, so that the touched nets can be found

@@ -5,7 +5,11 @@ source [file join $flow_dir corners.tcl]
 open_stage_corners eco
 
 # Check the routed design once more
-set violations [drt::check_drc -output_file [file join $out_dir reports final.drc.rpt]]
+set drc_report [file join $out_dir reports final.drc.rpt]
+drt::check_drc -output_file $drc_report
+set channel [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
 set faults [check_wiring]
 puts "flow: final $violations router violations, $faults wiring faults"
 check_placement

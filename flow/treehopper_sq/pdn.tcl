@@ -94,6 +94,7 @@ foreach bump $bumps {
 }
 set bump_file [open [file join $out_dir bumps.toml] w]
 puts $bump_file "# Supply bumps of treehopper_sq, each on a $bump_pad um pad"
+puts $bump_file "# Written by the power grid stage, flow/treehopper_sq/pdn.tcl, and committed as signoff/bumps.toml"
 foreach bump $bumps {
   lassign $bump net x y
   puts $bump_file [format "# %s bump at %.3f, %.3f" $net $x $y]
