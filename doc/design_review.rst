@@ -172,3 +172,14 @@ that covers it. Bench runs are named by their plusargs (for example
        periods and four ``clk`` cycles, which is 89 cycles.
      - ``+test=reset`` (a register write pending when a minimum-length
        ``rst_n`` starts, at many phases of ``rp_clk``)
+   * - C5
+     - high
+     - Found by the pipeline model. The age rule took two positions with
+       equal indexes and different wraps as not older. Those are the head of
+       a full queue and the next position, so a load behind a full SQ missed
+       the oldest store, and a flush to the tail of a full queue squashed its
+       head.
+     - Equal indexes with different wraps count as older, in the interface
+       and in every age compare of the RTL.
+     - Pipeline model (full queues); ``+test=full``, which failed before the
+       fix and passes after it
