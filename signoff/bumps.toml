@@ -1,4 +1,5 @@
-# Supply bumps of treehopper_sq, each on a 16.0 um pad, as the power grid stage writes them (flow/treehopper_sq/pdn.tcl); [[rebuilt]] holds this copy to the built one
+# Supply bumps of treehopper_sq, each on a 16.0 um pad
+# Written by the power grid stage, flow/treehopper_sq/pdn.tcl, and committed as signoff/bumps.toml
 # VDD bump at 25.359, 21.685
 # VSS bump at 25.359, 71.685
 # VDD bump at 25.359, 121.685
