@@ -13,6 +13,7 @@ FLOW_LIBRARY := flow/lib.tcl flow/treehopper_sq/setup.tcl $(SETTINGS)
 
 include tools/flow.mk
 include model/model.mk
+include tools/scan.mk
 
 # Draw a stage's DEF
 picture = PICTURE_DEF=$(OUT)/$(1).def PICTURE_PNG=$(OUT)/$(1).png QT_QPA_PLATFORM=offscreen \
@@ -161,3 +162,12 @@ layout-ci:
 	$(MAKE) floorplan-check
 	$(MAKE) scan-report
 	$(MAKE) early
+
+# Shift simulation through every chain of the final netlist with the
+# staggered test-clock edges, and the same on a copy with two chains broken
+.PHONY: scan-sim
+scan-sim: $(OUT)/final.stamp
+	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --chains $(OUT)/scan_chains.json \
+	  --work build/scan/final --command "$(scan_sim_command)"
+	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --chains $(OUT)/scan_chains.json \
+	  --work build/scan/final_broken --command "$(scan_sim_command)" --swap-si

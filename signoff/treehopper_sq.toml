@@ -60,3 +60,19 @@ workload = "test=workload"
 [[rebuilt]]
 committed = "signoff/bumps.toml"
 built = "build/treehopper_sq/bumps.toml"
+
+# Register-port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.reg_ack", "u_rp_bridge.reg_request", "u_regs.reg_in_reset"]
+reason = "the request, acknowledge and core in-reset levels of the four-phase handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_rdata", "u_regs.reg_error"]
+reason = "held in the core while the acknowledge is high; the port loads them on the edge where its acknowledge synchronizer first shows it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rp_bridge.reg_write", "u_rp_bridge.reg_addr", "u_rp_bridge.reg_wdata"]
+reason = "held by the port while its request is high; the core uses them only once its request synchronizer shows the request"
