@@ -83,7 +83,20 @@ Records of the runs that decided something follow the table.
      - 79,441
      - 18,645
      - `routing at the macros`_
+   * - signoff-1
+     - 3e6772f
+     - 44
+     - whole sign-off run (partly read)
+     - met in every mode
+     - 0
+     - met in every mode
+     - none
+     - 0
+     - 79,441
+     - 18,645
+     - `first sign-off`_
 
 .. _trial synthesis: trial_synthesis.rst
 .. _scan groups: scan_groups.rst
 .. _routing at the macros: routing_macros.rst
+.. _first sign-off: signoff_first.rst
