@@ -26,7 +26,7 @@ and also electrical, clocks' corners, parasitics, equivalence with the
 synthesized netlist and with the RTL, structure, placement, grid, macros,
 routing, DRC, LVS, bench, coverage and power. It failed static IR drop
 (17.3% and 18.3% against 2.4%), one gate-level run (shift on the final
-netlist) and the crossing list, which has since been completed. The mutant,
+netlist) and the crossing list, which has since been completed and passes (`--only crossings`, 7 of 7 items). The mutant,
 clock, constraint and goal checks of that run had not finished when these
 figures were taken, and are open. Every miss stands in `signoff/pending`.
 Timing is sign-off's where the table says so, and the flow's own elsewhere.
