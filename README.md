@@ -60,6 +60,8 @@ Open items, in the order they will be worked:
 - The shift run of the bench judges the register port, which the stitched
   chains disturb on the final netlist.
 - The equivalence check in CI, the hand-off views, and RTL freeze.
+- The position-age function is written out in seven RTL modules; it belongs
+  in one place.
 
 ## Using the repository
 
