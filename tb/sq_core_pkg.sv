@@ -182,7 +182,8 @@ package sq_core_pkg;
       c.sd_delay = sd_delay;
       c.ld_delay = ld_delay;
       c.follow_dep = follow_dep;
-      c.after_sa = (after_sa != null && !after_sa.squashed) ? after_sa : null;
+      c.after_sa = null;
+      if (after_sa != null) if (!after_sa.squashed) c.after_sa = after_sa;
       c.replay_delay = replay_delay;
       c.name = name;
       return c;
@@ -197,6 +198,7 @@ package sq_core_pkg;
     bit [63:0] cache;
   endclass
 
+  // Per-pipe queues as objects, for the Verilator fault noted in the model
   class search_fifo;
     search_rec items[$];
 
@@ -433,6 +435,17 @@ package sq_core_pkg;
       return n;
     endfunction
 
+    // State of the oldest operation, for a stalled program
+    function string head_state();
+      core_op op;
+      if (rob.size() == 0) return $sformatf("empty ROB, %0d to rename, %0d stores in the SQ", fetch.size(), in_sq.size());
+      op = rob[0];
+      return $sformatf("%s %s at SQ %0d LQ %0d: dispatched %b, addresses %0d (last %0d), data %0d, searches %0d out %0d, good %b, dep %b on %0d, retry %0d, accepted %0d, response %0d, data delay %0d, data at %0d, squashed %b",
+                       op.is_store ? "store" : "load", op.name, op.sq_serial, op.lq_serial, op.dispatched, op.sa_count,
+                       op.last_sa_cycle, op.sd_count, op.search_count, op.searches_out, op.good, op.dep, op.dep_serial,
+                       op.retry_at, op.accept_cycle, op.resp_cycle, op.sd_delay, op.sd_at, op.squashed);
+    endfunction
+
     function core_op find_rob_tag(bit [7:0] tag);
       foreach (rob[k]) if (rob[k].rob == tag && !rob[k].is_store) return rob[k];
       return null;
@@ -498,10 +511,11 @@ package sq_core_pkg;
         op.dep = (outs.rn_resp_dep[op.slot] === 1'b1);
         op.dep_serial = op.dep ? serial_of(int'(outs.rn_resp_dep_pos[op.slot]), op.sq_serial) : 0;
         if (op.expect_dep_given) begin
-          if (op.expect_dep == null && op.dep)
-            fail($sformatf("%s is predicted dependent, expected no dependence", op.name));
-          if (op.expect_dep != null && (!op.dep || op.dep_serial != op.expect_dep.sq_serial))
+          if (op.expect_dep == null) begin
+            if (op.dep) fail($sformatf("%s is predicted dependent, expected no dependence", op.name));
+          end else if (!op.dep || op.dep_serial != op.expect_dep.sq_serial) begin
             fail($sformatf("%s should wait for %s", op.name, op.expect_dep.name));
+          end
         end
       end
 
@@ -525,7 +539,10 @@ package sq_core_pkg;
         violations_seen++;
         if (flush_on_violation) begin
           l = find_rob_tag(outs.fl_viol_rob);
-          if (l != null && (flush_op == null || l.lq_serial < flush_op.lq_serial)) flush_op = l;
+          if (l != null) begin
+            if (flush_op == null) flush_op = l;
+            else if (l.lq_serial < flush_op.lq_serial) flush_op = l;
+          end
         end
       end
     endfunction
@@ -589,9 +606,11 @@ package sq_core_pkg;
         void'(in_sq.pop_front());
 
       // flush, from a violation, a test or at random
-      if (flush_op == null && !flush_tail && flush_permille > 0 && rob.size() > 0
-          && $urandom_range(0, 999) < flush_permille && k > last_flush + 2)
-        flush_op = rob[$urandom_range(0, rob.size() - 1)];
+      if (flush_op == null) begin
+        if (!flush_tail && flush_permille > 0 && rob.size() > 0 && $urandom_range(0, 999) < flush_permille
+            && k > last_flush + 2)
+          flush_op = rob[$urandom_range(0, rob.size() - 1)];
+      end
       if (flush_op != null) do_flush(k, pins);
       else if (flush_tail) do_flush(k, pins);
 
@@ -648,8 +667,11 @@ package sq_core_pkg;
       int sq_t;
       int lq_t;
       int cut;
+      bit usable;
       core_op gone_ops[$];
-      if (flush_op != null && !flush_op.squashed && !flush_op.retired) begin
+      usable = 1'b0;
+      if (flush_op != null) usable = !flush_op.squashed && !flush_op.retired;
+      if (usable) begin
         sq_t = flush_op.sq_serial;
         lq_t = flush_op.lq_serial;
         cut = rob.size();
@@ -788,9 +810,11 @@ package sq_core_pkg;
     endfunction
 
     function bit order_ok(core_op op, int k);
-      if (op.after_sa != null && !op.after_sa.squashed && !op.after_sa.retired
-          && !(op.after_sa.sa_count > 0 && op.after_sa.first_sa_cycle < k)) return 1'b0;
-      if (op.after_result != null && !op.after_result.squashed && !op.after_result.good) return 1'b0;
+      if (op.after_sa != null)
+        if (!op.after_sa.squashed && !op.after_sa.retired
+            && !(op.after_sa.sa_count > 0 && op.after_sa.first_sa_cycle < k)) return 1'b0;
+      if (op.after_result != null)
+        if (!op.after_result.squashed && !op.after_result.good) return 1'b0;
       return dep_ok(op, k);
     endfunction
 
@@ -869,6 +893,7 @@ package sq_core_pkg;
     function void issue_store_data(int k, sq_pins pins);
       for (int p = 0; p < 2; p++) begin
         core_op pick;
+        bit none;
         if (pins.sd_valid[p]) continue;
         pick = null;
         foreach (rob[j]) begin
@@ -879,7 +904,8 @@ package sq_core_pkg;
           pick = op;
           break;
         end
-        if (pick == null && reissue_sd) begin
+        none = (pick == null);
+        if (none && reissue_sd) begin
           for (int j = rob.size() - 1; j >= 0; j--) begin
             core_op op;
             op = rob[j];

@@ -312,7 +312,9 @@ package sq_ref_pkg;
     endfunction
   endclass
 
-  // Queue of load results for one pipe; arrays of queues are reached only through methods
+  // Queue of load results for one pipe. Verilator 5.046 loses pushes and pops on a queue reached
+  // through an array index, so each per-pipe queue is an object used only through its methods.
+  // For a similar fault, a null test is never joined to another term in one condition.
   class m_ld_fifo;
     m_ld_exp items[$];
 
@@ -602,7 +604,8 @@ package sq_ref_pkg;
     function bit drain_pending();
       m_op next;
       next = sq_next_drain();
-      return next != null && next.committed;
+      if (next == null) return 1'b0;
+      return next.committed;
     endfunction
 
     //------------------------------------------------------------------
@@ -666,7 +669,7 @@ package sq_ref_pkg;
         if (recent_merge_cycle[k] >= lo - 14) ssit_unknown[recent_merge_index[k]] = 1'b1;
       if (clear_period != 0 && clear_period_known) begin
         sweep_scheduled = 1'b1;
-        sweep_next_lo = lo + clear_period - 1;
+        sweep_next_lo = lo + clear_period + 2;
         sweep_next_hi = hi + clear_period + 2;
       end else begin
         sweep_scheduled = 1'b0;
@@ -738,6 +741,8 @@ package sq_ref_pkg;
       int visible;
       bit known;
 
+      // A finding that a flush hides queues no merge.
+      if (!reported) return;
       creates_set = !(load.e_known && store.e_known) || (!load.e_valid && !store.e_valid);
       known = load.e_known && store.e_known && reported && !(creates_set && counter_unsure);
       sweep = merge_sweep_state(v);
@@ -817,9 +822,9 @@ package sq_ref_pkg;
         if (lfst_alt[s].serial < own && !(lfst_alt[s].drained && lfst_alt[s].drain_cycle < t - 3))
           pred.choice.push_back(lfst_alt[s]);
       end
-      if (!lfst_valid[s] && lfst_cleared[s] != null && lfst_cleared_cycle[s] >= t - 3
-          && lfst_cleared[s].serial < own)
-        pred.choice.push_back(lfst_cleared[s]);
+      if (lfst_cleared[s] != null)
+        if (!lfst_valid[s] && lfst_cleared_cycle[s] >= t - 3 && lfst_cleared[s].serial < own)
+          pred.choice.push_back(lfst_cleared[s]);
       return pred;
     endfunction
 
@@ -943,16 +948,18 @@ package sq_ref_pkg;
         m_op x;
         m_op keep;
         bit may_keep;
-        if (lfst_alt[s] != null && lfst_alt[s].squashed) lfst_alt[s] = null;
+        if (lfst_alt[s] != null)
+          if (lfst_alt[s].squashed) lfst_alt[s] = null;
         if (!lfst_valid[s] || !lfst_store[s].squashed) continue;
         x = lfst_store[s];
         may_keep = 1'b1;
         keep = null;
-        while (x != null && x.squashed) begin
+        while (x != null) begin
+          if (!x.squashed) break;
           if (x.accept_cycle < t - 6) may_keep = 1'b0;
           x = x.lfst_prev;
         end
-        if (may_keep && x != null) keep = x;
+        if (x != null) if (may_keep) keep = x;
         lfst_valid[s] = 1'b0;
         lfst_store[s] = null;
         lfst_alt[s] = keep;
@@ -998,7 +1005,8 @@ package sq_ref_pkg;
     function void store_address(int t, int pipe, sq_pins pins);
       m_op op;
       op = sq_find_index(pins.sa_idx[pipe]);
-      if (op == null || op.drained) return;
+      if (op == null) return;
+      if (op.drained) return;
       op.addr_valid = 1'b1;
       op.addr = pins.sa_addr[pipe];
       op.mask = pins.sa_mask[pipe];
@@ -1011,7 +1019,8 @@ package sq_ref_pkg;
       idx = 2 * int'(pins.sd_word[pipe]) + pipe;
       if (idx >= D) return;
       op = sq_find_index(idx);
-      if (op == null || op.drained) return;
+      if (op == null) return;
+      if (op.drained) return;
       op.data_valid = 1'b1;
       op.data = pins.sd_data[pipe];
     endfunction
@@ -1050,7 +1059,8 @@ package sq_ref_pkg;
       load = lq_find_serial(serial_of(pins.ld_lq_pos[pipe], lq_tail));
       exp.load = load;
       q = serial_of(pins.ld_sq_pos[pipe], sq_tail);
-      if (load != null && load.sq_serial != q) fail("bench sent a load with a wrong SQ position");
+      if (load != null)
+        if (load.sq_serial != q) fail("bench sent a load with a wrong SQ position");
 
       // youngest older store for every byte
       for (int b = 0; b < 8; b++) found[b] = null;
@@ -1060,7 +1070,8 @@ package sq_ref_pkg;
         if (s.serial >= q) continue;
         if (!s.addr_valid || s.addr != pins.ld_addr[pipe]) continue;
         for (int b = 0; b < 8; b++)
-          if (pins.ld_mask[pipe][b] && found[b] == null && s.mask[b]) found[b] = s;
+          if (found[b] == null)
+            if (pins.ld_mask[pipe][b] && s.mask[b]) found[b] = s;
       end
       source = null;
       sources = 0;
@@ -1145,7 +1156,8 @@ package sq_ref_pkg;
         m_finding f;
         if (!pins.sa_valid[p]) continue;
         store = sq_find_index(pins.sa_idx[p]);
-        if (store == null || store.drained) continue;
+        if (store == null) continue;
+        if (store.drained) continue;
         load = violation_compare(store, pins.sa_addr[p], pins.sa_mask[p]);
         if (load == null) continue;
         f = new();
@@ -1159,6 +1171,7 @@ package sq_ref_pkg;
       // drain handshake
       if (outs.dc_valid === 1'b1 && pins.dc_ready) begin
         m_op op;
+        bit same;
         op = sq_next_drain();
         if (op != null) begin
           op.drained = 1'b1;
@@ -1167,7 +1180,8 @@ package sq_ref_pkg;
           counter[REG_DRAIN_COUNT].add(epoch_id, t, t + 3, 1'b1);
           observed_drains++;
           for (int s = 0; s < 128; s++) begin
-            if (lfst_valid[s] && lfst_store[s] == op) begin
+            same = (lfst_store[s] == op);
+            if (lfst_valid[s] && same) begin
               lfst_valid[s] = 1'b0;
               lfst_store[s] = null;
               lfst_cleared[s] = op;
@@ -1252,13 +1266,16 @@ package sq_ref_pkg;
     // A named store is older than the op, was renamed before it, and is live or just gone
     function bit dep_sane(m_op op, int serial, int t, output string why);
       m_op x;
+      bit usable;
       why = "";
       if (serial >= op.sq_serial) begin
         why = "names a store that is not older";
         return 1'b0;
       end
       x = sq_find_serial(serial);
-      if (x != null && x.accept_cycle <= op.accept_cycle) begin
+      usable = 1'b0;
+      if (x != null) usable = (x.accept_cycle <= op.accept_cycle);
+      if (usable) begin
         if (x.drained && x.drain_cycle < op.accept_cycle - 3) begin
           why = "names a store drained before the lookup";
           return 1'b0;
@@ -1361,7 +1378,8 @@ package sq_ref_pkg;
           fail($sformatf("ld_resp_lq_pos[%0d] is %0h, expected %0h", p, outs.ld_resp_lq_pos[p], exp.lq_pos));
         if (outs.ld_resp_forward[p] === 1'b1 && outs.ld_resp_replay[p] === 1'b1)
           fail($sformatf("pipe %0d forwards and replays at once", p));
-        if (exp.load == null || exp.load.squashed) continue;
+        if (exp.load == null) continue;
+        if (exp.load.squashed) continue;
 
         // pipe 2 may replay a forward while the drain has a committed store
         alt_replay = 1'b0;
@@ -1400,7 +1418,10 @@ package sq_ref_pkg;
         bit hidden;
         hidden = (due[k].store.squashed && due[k].store.squash_cycle <= t - 2)
               || (due[k].load.squashed && due[k].load.squash_cycle <= t - 2);
-        if (!hidden && (oldest == null || due[k].load.serial < oldest.serial)) oldest = due[k].load;
+        if (!hidden) begin
+          if (oldest == null) oldest = due[k].load;
+          else if (due[k].load.serial < oldest.serial) oldest = due[k].load;
+        end
       end
       foreach (due[k]) begin
         bit hidden;
@@ -1430,11 +1451,15 @@ package sq_ref_pkg;
       if (dc_valid_last && !dc_ready_last && outs.dc_valid !== 1'b1)
         fail("dc_valid fell while dc_ready was 0");
       if (outs.dc_valid !== 1'b1) begin
-        if (next != null && next.committed && next.commit_cycle <= t - 10)
-          fail($sformatf("the drain idles with a store committed in cycle %0d", next.commit_cycle));
+        if (next != null)
+          if (next.committed && next.commit_cycle <= t - 10) fail($sformatf("the drain idles with a store committed in cycle %0d", next.commit_cycle));
         return;
       end
-      if (next == null || !next.committed) begin
+      if (next == null) begin
+        fail("dc_valid without a committed store");
+        return;
+      end
+      if (!next.committed) begin
         fail("dc_valid without a committed store");
         return;
       end
@@ -1506,8 +1531,9 @@ package sq_ref_pkg;
         int k;
         j = epoch_stop[e];
         k = (e + 1 < epoch_start.size()) ? epoch_start[e + 1] - 1 : NEVER;
-        if (ack_c >= j && req_c <= k + 90) state = 1;
-        if (req_c >= j + 70 && req_c <= k) return 2;
+        // The port sees the core leave reset within three rp_clk cycles.
+        if (ack_c >= j && req_c <= k + 75) state = 1;
+        if (req_c >= j + 2 && req_c <= k) return 2;
       end
       return state;
     endfunction
@@ -1522,7 +1548,7 @@ package sq_ref_pkg;
         fail({text, ": rp_err is unknown"});
         return;
       end
-      if (overlap == 2 && err !== 1'b1) fail({text, ": completes without rp_err during rst_n"});
+      if (overlap == 2 && err !== 1'b1) fail({text, ": starts during rst_n and completes without rp_err"});
       if (overlap == 0 && err === 1'b1 && !(write && addr != REG_CLEAR_PERIOD))
         fail({text, ": ends with rp_err"});
       if (write && addr != REG_CLEAR_PERIOD && err !== 1'b1) fail({text, ": a read-only register takes a write"});
@@ -1590,7 +1616,7 @@ package sq_ref_pkg;
         sweep_scheduled = 1'b0;
       end else begin
         sweep_scheduled = 1'b1;
-        sweep_next_lo = a + value - 1;
+        sweep_next_lo = a + value + 2;
         sweep_next_hi = b + value + 2;
       end
       note($sformatf("model: CLEAR_PERIOD %0d, next sweep %0d to %0d", value, sweep_next_lo, sweep_next_hi));

@@ -336,7 +336,7 @@ module tb_treehopper_sq;
     rp_ack_last = (rp_ack === 1'b1);
     if (!rst_ctl) core.progress_cycle = cycle;
     if (cycle - core.progress_cycle > watchdog_limit) begin
-      tb_fail($sformatf("no progress for %0d cycles", watchdog_limit));
+      tb_fail($sformatf("no progress for %0d cycles: %s", watchdog_limit, core.head_state()));
       finish_bench();
     end
     if (cycle > max_cycles) begin
@@ -346,7 +346,8 @@ module tb_treehopper_sq;
     if (total_errors() > 30) finish_bench();
   endfunction
 
-  // The cycle body runs once, in the engine, so that test code stays small where it calls step().
+  // Run the cycle body in one engine process. Verilator inlines module tasks at every call,
+  // and with the body inside step() the bench took more than twenty minutes to compile.
   bit step_wanted = 1'b0;
   event step_taken;
 
@@ -382,7 +383,7 @@ module tb_treehopper_sq;
     start = cycle;
     while (!core.idle()) begin
       if (cycle - start > limit) begin
-        tb_fail($sformatf("program not finished after %0d cycles", limit));
+        tb_fail($sformatf("program not finished after %0d cycles: %s", limit, core.head_state()));
         finish_bench();
       end
       step();
@@ -1112,7 +1113,7 @@ module tb_treehopper_sq;
         core.flush_op = s;
         step();
 
-        // the next set-5 load and a younger store that reuses the squashed position
+        // load of the trained set, and a younger store that reuses the squashed position
         if (variant == 0) begin
           l = load_op(pc_l, a + 5, 8'hff, "load after flush");
           y = store_op(pc_y, a + 6, 8'hff, "store at the old position");
@@ -1251,11 +1252,14 @@ module tb_treehopper_sq;
     keep_alive(12);
     if (rn_ready !== 1'b0) tb_fail("rn_ready is 1 with seven entries free");
     drain_one();
-    keep_alive(20);
+    keep_alive(4);
     say("two groups in consecutive cycles fill the SQ to the last entry");
     if (model.sq_used() != D) tb_fail($sformatf("SQ holds %0d entries, expected all %0d", model.sq_used(), D));
-    expect_ready(1'b0, "no SQ entry free");
+    if (rn_ready !== 1'b0) tb_fail("rn_ready is 1 with no SQ entry free");
+
+    // Drains start while the last stores still commit.
     say("single drains with the SQ full");
+    keep_alive(4);
     for (int j = 0; j < 3; j++) drain_one();
     expect_ready(1'b0, "three SQ entries free");
 
@@ -1263,6 +1267,26 @@ module tb_treehopper_sq;
     core.dc_override = -1;
     core.dc_mode = DC_ALWAYS;
     run_until_idle(2000);
+
+    say("a full SQ, with its first drain 6 to 14 cycles after the last group");
+    for (int offset = 6; offset <= 14; offset++) begin
+      core_op last;
+      core.dc_mode = DC_HOLD;
+      fill(D, 0);
+      last = core.fetch[$];
+      while (!last.accepted) keep_alive(1);
+      while (cycle < last.accept_cycle + offset) keep_alive(1);
+      if (model.sq_used() != D) tb_fail($sformatf("SQ holds %0d entries, expected all %0d", model.sq_used(), D));
+      for (int j = 0; j < 3; j++) begin
+        core.dc_override = 1;
+        keep_alive(1);
+        core.dc_override = 0;
+        keep_alive(1 + j);
+      end
+      core.dc_override = -1;
+      core.dc_mode = DC_ALWAYS;
+      run_until_idle(1000);
+    end
 
     say("fill the LQ to eight and then four free entries");
     fill(0, D - 8);
