@@ -14,6 +14,7 @@ FLOW_LIBRARY := flow/lib.tcl flow/treehopper_sq/setup.tcl $(SETTINGS)
 include tools/flow.mk
 include model/model.mk
 include tools/scan.mk
+include tools/sim.mk
 
 # Draw a stage's DEF
 picture = PICTURE_DEF=$(OUT)/$(1).def PICTURE_PNG=$(OUT)/$(1).png QT_QPA_PLATFORM=offscreen \
