@@ -50,21 +50,11 @@ module sq_drain
   typedef logic [PosWidth-1:0] position_t;
 
   function automatic logic older(position_t a, position_t b);
-    if (a[IndexWidth] == b[IndexWidth]) begin
-      return a[IndexWidth-1:0] < b[IndexWidth-1:0];
-    end
-    // Equal indexes with different wraps lie a full queue apart, and the
-    // one compared is then the older, as the head of a full queue is
-    return a[IndexWidth-1:0] >= b[IndexWidth-1:0];
+    return position_older(a, b, IndexWidth);
   endfunction
 
   function automatic position_t advance(position_t pos, logic [1:0] count);
-    logic [IndexWidth:0] sum;
-    sum = {1'b0, pos[IndexWidth-1:0]} + (IndexWidth + 1)'(count);
-    if (sum >= (IndexWidth + 1)'(QUEUE_DEPTH)) begin
-      return {~pos[IndexWidth], IndexWidth'(sum - (IndexWidth + 1)'(QUEUE_DEPTH))};
-    end
-    return {pos[IndexWidth], sum[IndexWidth-1:0]};
+    return position_t'(position_advance(pos, count, IndexWidth, QUEUE_DEPTH));
   endfunction
 
   position_t                        read_pos;

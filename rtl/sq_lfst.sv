@@ -40,12 +40,7 @@ module sq_lfst
   typedef logic [PosWidth-1:0] position_t;
 
   function automatic logic older(position_t a, position_t b);
-    if (a[IndexWidth] == b[IndexWidth]) begin
-      return a[IndexWidth-1:0] < b[IndexWidth-1:0];
-    end
-    // Equal indexes with different wraps lie a full queue apart, and the
-    // one compared is then the older, as the head of a full queue is
-    return a[IndexWidth-1:0] >= b[IndexWidth-1:0];
+    return position_older(a, b, IndexWidth);
   endfunction
 
   function automatic logic live(position_t pos, position_t head, position_t tail);

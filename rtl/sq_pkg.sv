@@ -81,4 +81,33 @@ package sq_pkg;
     return (block < LqEastBlocks) ? GroupLoad : GroupNorth;
   endfunction
 
+  // Queue positions: an entry index below the depth, with a wrap bit above
+  // it. The functions take positions of any width up to PositionMaxWidth.
+  localparam int PositionMaxWidth = 9;
+  typedef logic [PositionMaxWidth-1:0] any_position_t;
+
+  function automatic logic position_older(any_position_t a, any_position_t b, int index_width);
+    any_position_t index_mask;
+    index_mask = (any_position_t'(1) << index_width) - any_position_t'(1);
+    if (a[index_width] == b[index_width]) begin
+      return (a & index_mask) < (b & index_mask);
+    end
+    // Equal indexes with different wraps lie a full queue apart, and the
+    // one compared is then the older, as the head of a full queue is
+    return (a & index_mask) >= (b & index_mask);
+  endfunction
+
+  function automatic any_position_t position_advance(any_position_t pos, int count, int index_width, int depth);
+    any_position_t index_mask;
+    any_position_t wrap;
+    any_position_t sum;
+    index_mask = (any_position_t'(1) << index_width) - any_position_t'(1);
+    wrap       = pos & ~index_mask;
+    sum        = (pos & index_mask) + any_position_t'(count);
+    if (sum >= any_position_t'(depth)) begin
+      return (wrap ^ (any_position_t'(1) << index_width)) | (sum - any_position_t'(depth));
+    end
+    return wrap | sum;
+  endfunction
+
 endpackage
