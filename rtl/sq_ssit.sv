@@ -166,6 +166,7 @@ module sq_ssit
   for (genvar b = 0; b < Banks; b++) begin : g_bank
     sq_rf_128x64 u_bank (
       .clk          (clk),
+      .test_enable  (scan_en),
       .read_enable  (read_enable[b]),
       .read_row     (read_row[b]),
       .read_data    (read_data[b]),

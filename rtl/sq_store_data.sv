@@ -9,6 +9,7 @@ module sq_store_data
 ) (
   input  logic                                        clk,
   input  logic                                        rst_n,
+  input  logic                                        scan_en,
 
   // Store-data pins
   input  logic [StorePipes-1:0]                       sd_valid,
@@ -63,6 +64,7 @@ module sq_store_data
 
       sq_rf_64x64 u_macro (
         .clk          (clk),
+        .test_enable  (scan_en),
         .read_enable  (read_enable),
         .read_row     (read_row),
         .read_data    (read_data[p][parity]),

@@ -84,12 +84,7 @@ module treehopper_sq
   typedef logic [PosWidth-1:0] position_t;
 
   function automatic logic older(position_t a, position_t b);
-    if (a[IndexWidth] == b[IndexWidth]) begin
-      return a[IndexWidth-1:0] < b[IndexWidth-1:0];
-    end
-    // Equal indexes with different wraps lie a full queue apart, and the
-    // one compared is then the older, as the head of a full queue is
-    return a[IndexWidth-1:0] >= b[IndexWidth-1:0];
+    return position_older(a, b, IndexWidth);
   endfunction
 
   // Clocks
@@ -412,6 +407,7 @@ module treehopper_sq
   ) u_store_data (
     .clk         (group_clk[DataGroup]),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .sd_valid    (sd_valid),
     .sd_word     (sd_word),
     .sd_data     (sd_data),
