@@ -10,8 +10,6 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [expr {double([$die xMax]) / $units}]
 set die_height [expr {double([$die yMax]) / $units}]
-set core_left [expr {double([$core xMin]) / $units}]
-set core_bottom [expr {double([$core yMin]) / $units}]
 
 # Join the supply pins of every cell and macro
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -35,22 +33,14 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 puts "pdn: [llength $bumps] bumps, $columns columns and $rows rows at $bump_pitch um from ([format %.3f $first_x], [format %.3f $first_y])"
 
-# Build the core grid: rails on M1 and M2, straps on M5 to M7, and a VDD and
-# a VSS stripe on M8 and M9 under every bump row and column. Both stripes of a
-# pair lie under the pad, so each bump meets a stripe of its own rail. The
-# offset of a stripe places its left or lower edge.
+# Build the core grid: rails on M1 and M2, straps on M5 to M7, and the
+# VDD and VSS mesh on M8 and M9 that the bumps feed
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 foreach {layer width spacing pitch offset} $straps {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
-set pair_offset [expr {$bump_pair_gap / 2 + $bump_stripe_width}]
-set stripe_spacing [expr {$bump_pair_gap}]
-add_pdn_stripe -grid core -layer M8 -width $bump_stripe_width -spacing $stripe_spacing -pitch $bump_pitch \
-  -offset [expr {$first_y - $core_bottom - $pair_offset}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $bump_stripe_width -spacing $stripe_spacing -pitch $bump_pitch \
-  -offset [expr {$first_x - $core_left - $pair_offset}] -starts_with POWER
 
 # Join the layers. The cut pitches on M6 to M7 and M8 to M9 keep the kit's
 # cut spacing, which the default via arrays break.

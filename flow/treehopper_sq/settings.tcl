@@ -94,19 +94,19 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Power grid, as {layer width spacing pitch offset} from the core edge.
-# The bumps sit on one grid at the bump pitch with VDD and VSS alternating,
-# and each bump row and column has a VDD and a VSS stripe on M8 and M9, a
-# pair gap apart, both under the pad.
+# M8 and M9 carry a mesh of alternating VDD and VSS stripes at the widest
+# width (2.0 um, the M8 limit) and the wide-metal spacing of 1.0 um, so that
+# every 16 um bump pad lands on two or three stripes of its own rail.
 set rail_width 0.018
 set straps {
   M5 0.12 0.072 5.4 0.3
   M6 0.288 0.096 5.4 0.513
   M7 0.544 4.856 10.8 1.0
+  M8 2.0 1.0 6.0 0.5
+  M9 2.0 1.0 6.0 0.5
 }
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_stripe_width 1.6
-set bump_pair_gap 4.0
 
 # Placement
 set place_density 0.70
