@@ -34,14 +34,14 @@ if {$view eq "sdc"} {
 
   write_abstract_lef -bloat_occupied_layers [file join $view_dir $design.lef]
   puts "flow: wrote the SDC and the LEF abstract"
-  return
-}
+} else {
 
-# Write the timing model of one corner, alone in its session, so that no
-# other corner's delays reach it
-read_one_corner $view
-read_db [file join $out_dir final.odb]
-read_sdc [file join $out_dir views_model.sdc]
-read_spef [file join $out_dir final.spef]
-write_timing_model -library_name ${design}_$view [file join $view_dir ${design}_$view.lib]
-puts "flow: wrote the $view timing model"
+  # Write the timing model of one corner, alone in its session, so that no
+  # other corner's delays reach it
+  read_one_corner $view
+  read_db [file join $out_dir final.odb]
+  read_sdc [file join $out_dir views_model.sdc]
+  read_spef [file join $out_dir final.spef]
+  write_timing_model -library_name ${design}_$view [file join $view_dir ${design}_$view.lib]
+  puts "flow: wrote the $view timing model"
+}
