@@ -23,3 +23,10 @@ set_input_delay {*}$tester -max 2000 [get_ports {scan_in* test_mode scan_en}]
 set_input_delay {*}$tester -min 0 [get_ports {scan_in* test_mode scan_en}]
 set_output_delay {*}$tester -max 2000 [get_ports scan_out*]
 set_output_delay {*}$tester -min 0 [get_ports scan_out*]
+
+# Time the chain ends on clk as well, with the functional budgets, since in
+# operation they carry the state of the last register of each chain
+set_input_delay {*}$core -max 380 -add_delay [get_ports scan_in*]
+set_input_delay {*}$core -min 0 -add_delay [get_ports scan_in*]
+set_output_delay {*}$core -max 335 -add_delay [get_ports scan_out*]
+set_output_delay {*}$core -min 0 -add_delay [get_ports scan_out*]
