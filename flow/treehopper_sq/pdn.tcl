@@ -17,19 +17,22 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Lay the bump sites on one grid at the bump pitch, centred on the die, with
-# VDD and VSS on alternating sites. Every two bumps are then a full pitch
-# apart, and same-rail bumps a diagonal apart.
-set columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
-set rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
-set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
-set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+# Lay the bump sites on one grid at the bump pitch from the origin, with
+# VDD and VSS on alternating sites, and keep those whose pads lie wholly on
+# the die. Every two bumps are then a full pitch apart, and same-rail bumps
+# a diagonal apart.
+set half_pad [expr {$bump_pad / 2}]
+lassign $bump_origin first_x first_y
 set bumps {}
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    lappend bumps [list $net [expr {$first_x + $column * $bump_pitch}] [expr {$first_y + $row * $bump_pitch}]]
+set columns 0
+for {set x $first_x} {$x + $half_pad <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+  set rows 0
+  for {set y $first_y} {$y + $half_pad <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+    set net [expr {($columns + $rows) % 2 ? "VSS" : "VDD"}]
+    lappend bumps [list $net $x $y]
+    incr rows
   }
+  incr columns
 }
 puts "pdn: [llength $bumps] bumps, $columns columns and $rows rows at $bump_pitch um from ([format %.3f $first_x], [format %.3f $first_y])"
 
@@ -51,9 +54,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the M4 supply pins of the macros to the M5 straps that cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+# Give the macros denser straps on M5 to M7 of their own, joined to their
+# M4 supply pins and to the M8 mesh
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 0 -starts_with POWER
+foreach {layer width spacing pitch offset} $macro_straps {
+  add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
@@ -64,7 +74,6 @@ check_power_grid -net VSS -floorplanning
 # Write the feed points of each bump for the sign-off power sources. A bump
 # feeds every M9 stripe of its net under its pad, at points 2 um apart along
 # the stripe's centre line.
-set half_pad [expr {$bump_pad / 2}]
 set points {VDD {} VSS {}}
 foreach bump $bumps {
   lassign $bump net x y

@@ -105,8 +105,22 @@ set straps {
   M8 2.0 1.0 6.0 0.5
   M9 2.0 1.0 6.0 0.5
 }
+
+# Straps over the macros, which draw 0.8 to 4.4 mW each on 8.36 um widths
+# that the core straps cross only once or twice
+set macro_straps {
+  M5 0.12 0.072 1.08 0.3
+  M6 0.288 0.096 2.16 0.513
+  M7 0.544 0.128 2.7 1.0
+}
 set bump_pitch 50.0
 set bump_pad 16.0
+
+# Centre of the lower left bump site, at the block's worst alignment to the
+# chip's bump grid. Three columns and two rows of whole pads fit, the fewest
+# that any alignment gives, and the rows lie as far below the register-file
+# row and the columns as far left of the east edge as they can.
+set bump_origin {43.0 35.5}
 
 # Placement
 set place_density 0.70
