@@ -1,17 +1,11 @@
 # Supply bumps of treehopper_sq, each on a 16.0 um pad
 # Written by the power grid stage, flow/treehopper_sq/pdn.tcl, and committed as signoff/bumps.toml
-# VDD bump at 25.359, 21.685
-# VSS bump at 25.359, 71.685
-# VDD bump at 25.359, 121.685
-# VSS bump at 75.359, 21.685
-# VDD bump at 75.359, 71.685
-# VSS bump at 75.359, 121.685
-# VDD bump at 125.359, 21.685
-# VSS bump at 125.359, 71.685
-# VDD bump at 125.359, 121.685
-# VSS bump at 175.359, 21.685
-# VDD bump at 175.359, 71.685
-# VSS bump at 175.359, 121.685
+# VDD bump at 43.000, 35.500
+# VSS bump at 43.000, 85.500
+# VSS bump at 93.000, 35.500
+# VDD bump at 93.000, 85.500
+# VDD bump at 143.000, 35.500
+# VSS bump at 143.000, 85.500
 [power]
-sources.VDD = [["M9", 21.759, 13.685], ["M9", 21.759, 15.685], ["M9", 21.759, 17.685], ["M9", 21.759, 19.685], ["M9", 21.759, 21.685], ["M9", 21.759, 23.685], ["M9", 21.759, 25.685], ["M9", 21.759, 27.685], ["M9", 21.759, 29.685], ["M9", 21.759, 113.685], ["M9", 21.759, 115.685], ["M9", 21.759, 117.685], ["M9", 21.759, 119.685], ["M9", 21.759, 121.685], ["M9", 21.759, 123.685], ["M9", 21.759, 125.685], ["M9", 21.759, 127.685], ["M9", 21.759, 129.685], ["M9", 71.759, 63.685], ["M9", 71.759, 65.685], ["M9", 71.759, 67.685], ["M9", 71.759, 69.685], ["M9", 71.759, 71.685], ["M9", 71.759, 73.685], ["M9", 71.759, 75.685], ["M9", 71.759, 77.685], ["M9", 71.759, 79.685], ["M9", 121.759, 13.685], ["M9", 121.759, 15.685], ["M9", 121.759, 17.685], ["M9", 121.759, 19.685], ["M9", 121.759, 21.685], ["M9", 121.759, 23.685], ["M9", 121.759, 25.685], ["M9", 121.759, 27.685], ["M9", 121.759, 29.685], ["M9", 121.759, 113.685], ["M9", 121.759, 115.685], ["M9", 121.759, 117.685], ["M9", 121.759, 119.685], ["M9", 121.759, 121.685], ["M9", 121.759, 123.685], ["M9", 121.759, 125.685], ["M9", 121.759, 127.685], ["M9", 121.759, 129.685], ["M9", 171.759, 63.685], ["M9", 171.759, 65.685], ["M9", 171.759, 67.685], ["M9", 171.759, 69.685], ["M9", 171.759, 71.685], ["M9", 171.759, 73.685], ["M9", 171.759, 75.685], ["M9", 171.759, 77.685], ["M9", 171.759, 79.685]]
-sources.VSS = [["M9", 27.359, 63.685], ["M9", 27.359, 65.685], ["M9", 27.359, 67.685], ["M9", 27.359, 69.685], ["M9", 27.359, 71.685], ["M9", 27.359, 73.685], ["M9", 27.359, 75.685], ["M9", 27.359, 77.685], ["M9", 27.359, 79.685], ["M9", 77.359, 13.685], ["M9", 77.359, 15.685], ["M9", 77.359, 17.685], ["M9", 77.359, 19.685], ["M9", 77.359, 21.685], ["M9", 77.359, 23.685], ["M9", 77.359, 25.685], ["M9", 77.359, 27.685], ["M9", 77.359, 29.685], ["M9", 77.359, 113.685], ["M9", 77.359, 115.685], ["M9", 77.359, 117.685], ["M9", 77.359, 119.685], ["M9", 77.359, 121.685], ["M9", 77.359, 123.685], ["M9", 77.359, 125.685], ["M9", 77.359, 127.685], ["M9", 77.359, 129.685], ["M9", 127.359, 63.685], ["M9", 127.359, 65.685], ["M9", 127.359, 67.685], ["M9", 127.359, 69.685], ["M9", 127.359, 71.685], ["M9", 127.359, 73.685], ["M9", 127.359, 75.685], ["M9", 127.359, 77.685], ["M9", 127.359, 79.685], ["M9", 177.359, 13.685], ["M9", 177.359, 15.685], ["M9", 177.359, 17.685], ["M9", 177.359, 19.685], ["M9", 177.359, 21.685], ["M9", 177.359, 23.685], ["M9", 177.359, 25.685], ["M9", 177.359, 27.685], ["M9", 177.359, 29.685], ["M9", 177.359, 113.685], ["M9", 177.359, 115.685], ["M9", 177.359, 117.685], ["M9", 177.359, 119.685], ["M9", 177.359, 121.685], ["M9", 177.359, 123.685], ["M9", 177.359, 125.685], ["M9", 177.359, 127.685], ["M9", 177.359, 129.685]]
+sources.VDD = [["M9", 50.390, 27.500], ["M9", 50.390, 29.500], ["M9", 50.390, 31.500], ["M9", 50.390, 33.500], ["M9", 50.390, 35.500], ["M9", 50.390, 37.500], ["M9", 50.390, 39.500], ["M9", 50.390, 41.500], ["M9", 50.390, 43.500], ["M9", 44.390, 27.500], ["M9", 44.390, 29.500], ["M9", 44.390, 31.500], ["M9", 44.390, 33.500], ["M9", 44.390, 35.500], ["M9", 44.390, 37.500], ["M9", 44.390, 39.500], ["M9", 44.390, 41.500], ["M9", 44.390, 43.500], ["M9", 38.390, 27.500], ["M9", 38.390, 29.500], ["M9", 38.390, 31.500], ["M9", 38.390, 33.500], ["M9", 38.390, 35.500], ["M9", 38.390, 37.500], ["M9", 38.390, 39.500], ["M9", 38.390, 41.500], ["M9", 38.390, 43.500], ["M9", 98.390, 77.500], ["M9", 98.390, 79.500], ["M9", 98.390, 81.500], ["M9", 98.390, 83.500], ["M9", 98.390, 85.500], ["M9", 98.390, 87.500], ["M9", 98.390, 89.500], ["M9", 98.390, 91.500], ["M9", 98.390, 93.500], ["M9", 92.390, 77.500], ["M9", 92.390, 79.500], ["M9", 92.390, 81.500], ["M9", 92.390, 83.500], ["M9", 92.390, 85.500], ["M9", 92.390, 87.500], ["M9", 92.390, 89.500], ["M9", 92.390, 91.500], ["M9", 92.390, 93.500], ["M9", 86.390, 77.500], ["M9", 86.390, 79.500], ["M9", 86.390, 81.500], ["M9", 86.390, 83.500], ["M9", 86.390, 85.500], ["M9", 86.390, 87.500], ["M9", 86.390, 89.500], ["M9", 86.390, 91.500], ["M9", 86.390, 93.500], ["M9", 146.390, 27.500], ["M9", 146.390, 29.500], ["M9", 146.390, 31.500], ["M9", 146.390, 33.500], ["M9", 146.390, 35.500], ["M9", 146.390, 37.500], ["M9", 146.390, 39.500], ["M9", 146.390, 41.500], ["M9", 146.390, 43.500], ["M9", 140.390, 27.500], ["M9", 140.390, 29.500], ["M9", 140.390, 31.500], ["M9", 140.390, 33.500], ["M9", 140.390, 35.500], ["M9", 140.390, 37.500], ["M9", 140.390, 39.500], ["M9", 140.390, 41.500], ["M9", 140.390, 43.500], ["M9", 134.390, 27.500], ["M9", 134.390, 29.500], ["M9", 134.390, 31.500], ["M9", 134.390, 33.500], ["M9", 134.390, 35.500], ["M9", 134.390, 37.500], ["M9", 134.390, 39.500], ["M9", 134.390, 41.500], ["M9", 134.390, 43.500]]
+sources.VSS = [["M9", 47.390, 77.500], ["M9", 47.390, 79.500], ["M9", 47.390, 81.500], ["M9", 47.390, 83.500], ["M9", 47.390, 85.500], ["M9", 47.390, 87.500], ["M9", 47.390, 89.500], ["M9", 47.390, 91.500], ["M9", 47.390, 93.500], ["M9", 41.390, 77.500], ["M9", 41.390, 79.500], ["M9", 41.390, 81.500], ["M9", 41.390, 83.500], ["M9", 41.390, 85.500], ["M9", 41.390, 87.500], ["M9", 41.390, 89.500], ["M9", 41.390, 91.500], ["M9", 41.390, 93.500], ["M9", 35.390, 77.500], ["M9", 35.390, 79.500], ["M9", 35.390, 81.500], ["M9", 35.390, 83.500], ["M9", 35.390, 85.500], ["M9", 35.390, 87.500], ["M9", 35.390, 89.500], ["M9", 35.390, 91.500], ["M9", 35.390, 93.500], ["M9", 101.390, 27.500], ["M9", 101.390, 29.500], ["M9", 101.390, 31.500], ["M9", 101.390, 33.500], ["M9", 101.390, 35.500], ["M9", 101.390, 37.500], ["M9", 101.390, 39.500], ["M9", 101.390, 41.500], ["M9", 101.390, 43.500], ["M9", 95.390, 27.500], ["M9", 95.390, 29.500], ["M9", 95.390, 31.500], ["M9", 95.390, 33.500], ["M9", 95.390, 35.500], ["M9", 95.390, 37.500], ["M9", 95.390, 39.500], ["M9", 95.390, 41.500], ["M9", 95.390, 43.500], ["M9", 89.390, 27.500], ["M9", 89.390, 29.500], ["M9", 89.390, 31.500], ["M9", 89.390, 33.500], ["M9", 89.390, 35.500], ["M9", 89.390, 37.500], ["M9", 89.390, 39.500], ["M9", 89.390, 41.500], ["M9", 89.390, 43.500], ["M9", 149.390, 77.500], ["M9", 149.390, 79.500], ["M9", 149.390, 81.500], ["M9", 149.390, 83.500], ["M9", 149.390, 85.500], ["M9", 149.390, 87.500], ["M9", 149.390, 89.500], ["M9", 149.390, 91.500], ["M9", 149.390, 93.500], ["M9", 143.390, 77.500], ["M9", 143.390, 79.500], ["M9", 143.390, 81.500], ["M9", 143.390, 83.500], ["M9", 143.390, 85.500], ["M9", 143.390, 87.500], ["M9", 143.390, 89.500], ["M9", 143.390, 91.500], ["M9", 143.390, 93.500], ["M9", 137.390, 77.500], ["M9", 137.390, 79.500], ["M9", 137.390, 81.500], ["M9", 137.390, 83.500], ["M9", 137.390, 85.500], ["M9", 137.390, 87.500], ["M9", 137.390, 89.500], ["M9", 137.390, 91.500], ["M9", 137.390, 93.500]]

@@ -1,0 +1,11 @@
+# Treehopper-SQ shift power and IR drop
+
+include = ["signoff/treehopper_sq.limits.toml", "signoff/bumps.toml", "signoff/treehopper_sq.design.toml"]
+name = "treehopper_sq-shift"
+
+# Power of scan shift at 50% scan-data toggle on test_clk, fed at the bump
+# sites of the grid. The window starts once reset has ended.
+[power]
+workload = "test=shift"
+mode = "shift"
+from_ns = 200.0
