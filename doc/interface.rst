@@ -38,7 +38,8 @@ in program order. The position after ``{w, D-1}`` is ``{~w, 0}``. Position a is
 older than position b when both lie in the same queue's live range and
 ``(a.wrap == b.wrap) ? a.index < b.index : a.index >= b.index``. The
 last case matters for a full queue, whose head and the next position have
-the same index.
+the same index with different wraps: the head is then older. Every age
+compare in this document uses this rule.
 
 Every port is sampled or driven on the rising edge of its clock. Cycle 0 is
 the cycle in which a request is at the input pins, and cycle n is n clock
@@ -409,10 +410,8 @@ For each operation of a group, in slot order:
 3. A store with a valid entry of set s then sets LFST[s] to its own SQ
    position.
 
-An LFST entry is cleared when its store is handed to the cache, and when a
-flush squashes its store. After a flush, no response delivered from cycle f+2
-on (for a flush at the pins in cycle f) names a squashed store, and no
-squashed operation updates the LFST.
+An LFST entry is cleared when its store is handed to the cache (see Drain)
+and when a flush squashes its store (see Flush).
 
 Violations merge sets (see Store address). The merge of a load with SSIT
 index iL and predicted entry eL and a store with iS and eS writes the SSIT:
@@ -453,9 +452,9 @@ Load search
 A load search at the pins in cycle 0 finds, for each byte b in ``ld_mask``,
 the youngest store that is older than the load (its SQ position is older than
 ``ld_sq_pos``), whose address arrived at ``sa_`` in cycle 0 or earlier, whose
-word address equals ``ld_addr`` and whose mask has byte b. A store is still
-searched after it is handed to the cache, through cycle c + w + 2 for a
-handshake in cycle c (see Drain).
+word address equals ``ld_addr`` and whose mask has byte b. A store that the
+cache took in cycle c is still searched by loads at ``ld_`` in cycle
+c + w + 2 or earlier (see Drain).
 
 .. list-table::
    :header-rows: 1
@@ -491,16 +490,27 @@ the port of pair 2 that the load needs (see Drain). Pipes 0 and 1 never
 replay for that reason.
 
 The search also writes the load's address and mask into its LQ entry and
-marks it executed, at the end of cycle 1. A load whose LQ entry is not live
-(squashed or free) writes nothing, and its result is still delivered. The
-consumer drops results of squashed loads.
+marks it executed, at the end of cycle 1. It does so only when the entry is
+live in cycle 1 and a flush at the pins in cycle 0 does not squash it. A
+search for an entry that is not live (squashed or free) writes nothing, and
+its result is still delivered. An entry allocated on that same edge starts
+unexecuted.
+
+A result carries only the LQ position as sent, which a load renamed after a
+flush can reuse. The result at ``ld_resp_`` of pipe k in cycle t
+belongs to the search at ``ld_`` of pipe k in cycle t - 6, so you tell the
+result of a squashed load from that of a new one by this fixed latency. The
+core drops results of squashed loads.
 
 Store address
 -------------
 
 A store address at ``sa_`` in cycle 0 writes the SQ entry's address and mask
-at the end of cycle 1. An address sent for an SQ index that is not live is
-ignored. In cycle 2 it is compared with every live, executed LQ entry whose
+at the end of cycle 1. It takes effect only when the entry is live in cycle 1
+and a flush at the pins in cycle 0 does not squash it. Otherwise the address
+is dropped together with its compare, so it writes nothing and raises no
+violation. An entry allocated on that same edge starts without an address.
+In cycle 2 it is compared with every live, executed LQ entry whose
 load is younger than the store (the load's SQ position is younger than the
 store's position) and whose word address equals the store's and whose mask
 overlaps it. Loads whose search was at the pins in cycle 0 or earlier count
@@ -522,7 +532,9 @@ Store data
 
 Store data at ``sd_`` in cycle 0 writes the data word and marks the entry's
 data valid at the end of cycle 1. Pipe 0 carries only even SQ indices and
-pipe 1 only odd ones. Data for an index that is not live is ignored.
+pipe 1 only odd ones. Data takes effect only when the entry is live in
+cycle 1 and a flush at the pins in cycle 0 does not squash it, and otherwise
+has no effect. An entry allocated on that same edge starts without data.
 
 Commit
 ------
@@ -533,7 +545,9 @@ drained in order.
 
 The core must keep to these rules, which the block does not check:
 
-- A store is retired only when its address and data have been sent.
+- A store is retired only after its address and data have been sent, and
+  no earlier than the cycle after the last cycle in which its data was at
+  ``sd_``. Retirement in the same cycle as the data is not allowed.
 - A store, and every operation younger than it, is retired in cycle 6 or
   later, where cycle 0 is the last cycle in which the store's address was at
   ``sa_``. A violation flush for that store is at the pins in cycle 5.
@@ -543,17 +557,44 @@ The core must keep to these rules, which the block does not check:
 Flush
 -----
 
-``fl_valid`` in cycle 0 squashes every SQ entry at or after ``fl_sq_tail``
-and every LQ entry at or after ``fl_lq_tail``, at the end of cycle 1, and the
-next allocation starts at those positions. The restored SQ tail is never
-older than the oldest store that is not yet retired, and the restored LQ tail
-never older than the LQ head.
+``fl_valid`` in cycle f squashes every SQ entry at or after ``fl_sq_tail``
+and every LQ entry at or after ``fl_lq_tail``, and the next allocation starts
+at those positions. The restored SQ tail lies between the oldest store that
+is not yet retired and the current SQ tail, both included, and the restored
+LQ tail between the LQ head and the current LQ tail.
 
-Requests of squashed operations may still arrive on ``ld_``, ``sa_`` and
-``sd_`` in cycles 0 and 1. They have no effect on the queues, and their load
-results may still be delivered. None may arrive from cycle 2 on. Since no
-group is accepted in cycles 0 and 1, a squashed entry is allocated again at
-the end of cycle 3 at the earliest.
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - f and f + 1
+     - Requests of squashed operations may still arrive on ``ld_``, ``sa_``
+       and ``sd_``. They change no queue entry, and their load results are
+       still delivered.
+   * - f + 1
+     - The last cycle in which a rename response or a violation of a
+       squashed operation can be at the pins.
+   * - end of f + 1
+     - The queue entries are squashed and the tails restored. Every
+       operation in rename at or after the restored tail of its queue is
+       killed (groups at ``rn_`` in cycles f - 3 to f - 1). Every LFST entry
+       that names a store at or after ``fl_sq_tail`` is cleared.
+   * - f + 2
+     - Rename may send a group again. No request of a squashed operation
+       may arrive from this cycle on.
+   * - end of f + 3
+     - The earliest reallocation of a squashed entry.
+
+A killed operation gets no rename response and does not write the LFST. No
+killed store writes the LFST on the edge that clears it, so from cycle f + 2
+on no LFST entry and no response names a squashed store. Responses of groups
+sent up to cycle f - 4 are delivered, also for squashed operations, and the
+core drops those.
+
+``fl_valid`` may be 1 in consecutive cycles. Each flush acts as above on its
+own cycles, so rename may send a group only from the second cycle after the
+last flush.
 
 Drain
 -----
@@ -566,9 +607,14 @@ sustains one store a cycle while the cache is ready.
 
 The cache's write-to-read latency w is 2: a store taken in cycle c is seen by
 the cache reads of loads whose search is at ``ld_`` in cycle c + 2 or later.
-The SQ keeps searching the store through cycle c + w + 2, so every load that
-the cache could miss it for still finds it in the queue. Its SQ entry is free
-after that cycle.
+Loads at ``ld_`` in cycle c + w + 2 (c + 4) or earlier still find the store
+in the SQ, so every load that the cache could miss it for finds it in the
+queue, and loads in cycles c + 2 to c + 4 find it in both. Its SQ entry is
+free after cycle c + w + 2.
+
+The store's LFST entry can outlive the handshake by a few cycles, so a
+rename response can still name a store that the cache has taken. A group at
+``rn_`` in cycle c + 4 or later is never predicted dependent on it.
 
 The data macros are read for the drain through ports that no load needs in
 that cycle. When the drain falls behind, it takes the port of load pipe 2's
@@ -703,9 +749,14 @@ Outcomes of meeting requests
      - the older load is reported; both merges are queued, pipe 0's first
    * - flush and requests of squashed operations
      - see Flush
-   * - drain handshake and a load of the same word
-     - the load finds the store through cycle c + 2 of its arrival
-       (see Drain); from c + 2 on the cache has it too
+   * - flush and operations in rename
+     - killed by position at the end of cycle f + 1, with their LFST
+       updates and responses (see Flush)
+   * - flush in consecutive cycles
+     - each acts on its own cycles (see Flush)
+   * - drain handshake in cycle c and a load of the same word
+     - a load at ``ld_`` in cycle c + 4 or earlier finds the store in the
+       SQ, and from cycle c + 2 on the cache has it too (see Drain)
    * - rename group in the cycle where ``rn_ready`` is 0
      - not allowed; the block's behaviour is then undefined
    * - commit of a store and its drain
