@@ -280,7 +280,7 @@ should become.
      - drain handshake with loads of the same word 0 to 4 cycles before it
    * - ``pipe_short_window``, ``SEARCH_WINDOW`` 3
      - Handshake in cycle 15, load of the same word in cycle 17. The load
-       gets cache data, which is correct, but the interface promises a
+       gets cache data, which is correct, but the model's window promises a
        forward through c + 2.
      - as above
    * - ``pipe_early_commit``, ``COMMIT_MIN`` 5
@@ -310,40 +310,74 @@ the search cut passes with the macro write one cycle after data valid, and
 with late requests up to cycle 2 after a flush, and the rename cut passes
 with groups allowed from the cycle after a flush. The drain window needs only
 c + w + 1 for correct data. The extra cycle gives the overlap that the
-interface's outcome table promises.
+model's outcome check expects.
 
 Decisions and findings
 ----------------------
 
-These were decided where the interface specification is silent, or found to
-need a change in it.
+These rules were decided where the interface specification was silent, or
+found to need a change in it. Each now stands in the interface specification
+(Treehopper-SQ interface), in the section given, and the RTL and the
+testbench follow it.
 
-* The age rule of the Conventions section fails when a queue is full. The
-  next position then has the oldest entry's index with the other wrap, and
-  the rule calls the oldest entry not older (``pipe_full_age``). The models
-  use "older when ``(a.wrap == b.wrap) ? a.index < b.index : a.index >=
-  b.index``".
-* The Load search section's "through cycle c + w + 2" is a search cycle.
-  Stated for a load at the pins, the window is through c + w, and the entry
-  is free after cycle c + w + 2.
-* A write from ``ld_``, ``sa_`` or ``sd_`` at the end of cycle 1 goes to an
-  entry only if that entry was live in cycle 1. An entry allocated on the
-  same edge starts clean.
-* An address or data for an index that is not live is dropped with its
-  compare, so it raises no violation.
-* The flush kills a rename stage by the op's position, at the end of cycle 1
-  after the flush. The LFST squash by position wins over an LFST write on
-  the same edge.
-* Results reach the core with the LQ position only, which a load renamed
-  after a flush reuses. The core tells a squashed load's result by the fixed
-  six-cycle latency.
-* ``fl_valid`` may be asserted in consecutive cycles. The pipeline model
-  allows it and passes. The message model keeps one flush in flight.
-* The models retire a store at the earliest in the cycle after its data was
-  at ``sd_``. The interface says only that the data "has been sent".
-  Retirement in the same cycle was not checked.
-* In the message model a store retires only after the block has taken its
-  address and data. This stands for the cycle rules of the Commit section.
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - How the models settled it
+     - Interface section
+   * - Equal indexes with different wraps count as older, as the head of a
+       full queue does against the next position.
+     - The earlier rule called the oldest entry of a full queue not older
+       (``pipe_full_age``).
+     - Conventions
+   * - The drain's search window is stated for a load at the pins.
+     - The models read the earlier "through cycle c + w + 2" as a compare
+       cycle, which is c + w at the pins. The RTL and the testbench keep
+       c + w + 2 at the pins, as the interface now states (see below).
+     - Load search, Drain
+   * - A request at ``ld_``, ``sa_`` or ``sd_`` writes its entry at the end
+       of cycle 1 only if the entry was live in cycle 1 and is not squashed
+       on that edge. An entry allocated on that edge starts clean.
+     - Decided in the models. ``pipe_late_request`` shows a late request
+       reaching an entry allocated again.
+     - Load search, Store address, Store data
+   * - An address or data for an index that is not live is dropped, and an
+       address with its compare, so it raises no violation.
+     - Decided in the models.
+     - Store address
+   * - A flush kills each rename stage by the operation's position, at the
+       end of cycle 1 after the flush, and no killed store writes the LFST
+       on the edge that clears it.
+     - ``pipe_stage2_kill`` to ``pipe_stage4_kill``.
+     - Flush
+   * - The core tells a squashed load's result by the fixed six-cycle
+       latency, because a load renamed after a flush reuses the LQ position.
+     - Decided in the models.
+     - Load search
+   * - ``fl_valid`` may be 1 in consecutive cycles.
+     - The pipeline model allows it and passes. The message model keeps one
+       flush in flight.
+     - Flush
+   * - A store is retired no earlier than the cycle after its data was at
+       ``sd_``.
+     - The models retire it there at the earliest. Retirement in the same
+       cycle was not checked.
+     - Commit
+
+In the message model a store retires only after the block has taken its
+address and data. This stands for the cycle rules of the Commit section.
+
+The design differs from the pipeline model in two timings, both checked by
+the testbench and not by the model:
+
+* The RTL keeps a drained store searchable for loads at the pins through
+  cycle c + w + 2, where the model's window ends at c + w. The model checks
+  correct data for its shorter window only.
+* The RTL clears a drained store's LFST entry at the end of cycle c + 1, a
+  cycle after the model does, so a prediction can name a store that the
+  cache has taken. The interface allows that for groups sent before cycle
+  c + 4.
 
 What the models leave out
 -------------------------
