@@ -167,8 +167,15 @@ k. The phase counter is two flops on the raw ``test_clk``, cleared while
 ``scan_en`` is low, and these are the only flops outside the scan chains.
 The register-port multiplexer has its own gate, enabled in phase 3.
 
-The macros' clock pins are sinks of the subtree of their region and are
-balanced with its flops.
+Each register-file wrapper gates its macro's read clock (``rclk``) by
+``read_enable`` and its write clock (``wclk``) by ``write_enable``, each
+through its own clock gate, and ``scan_en`` holds both gates open in shift.
+The register-file model draws its clock-pin energy on every edge, whatever
+the enables, so without the gates the first sign-off power run counted
+168 mW of the block's 189 mW in the 22 macros.
+
+The macros' clock pins, each behind its gate, are sinks of the subtree of
+their region and are balanced with its flops.
 
 Resets
 ------
@@ -275,11 +282,54 @@ script, and a channel too narrow for them is a placement blockage.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps and M7 to M9 stripes. Supply
-enters from bumps on one 50 um grid on M9, with VDD and VSS on alternating
-sites, so that same-rail bumps are 70.7 um apart on the diagonal. Each bump
-feeds the M9 straps under its pad. The floorplan writes the bump sites for
-the sign-off IR runs.
+The grid has rails on M1 and M2, straps on M5 to M7, and a mesh of
+alternating VDD and VSS stripes over the whole of M8 and M9. Spacing is the
+gap between the VDD and the VSS stripe of a pair, and the pitch is that of
+the pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018
+     -
+     - row
+   * - M5
+     - straps
+     - 0.12
+     - 0.072
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 4.856
+     - 10.8
+   * - M8, M9
+     - mesh
+     - 2.0
+     - 1.0
+     - 6.0
+
+Each layer is joined to the next one that carries the grid, and the macros'
+M4 supply pins are joined to the M5 straps that cross them. The mesh
+stripes are at M8's widest width with the wide-metal spacing.
+
+Supply enters from bumps on one 50 um grid on M9, with VDD and VSS on
+alternating sites, so that same-rail bumps are 70.7 um apart on the
+diagonal. Each 16 um bump pad lands on two or three M9 stripes of its own
+rail. At depth 44 the die holds six bumps, three of each rail. The power
+grid stage writes the feed points under each pad for the sign-off IR runs.
 
 The IR limit is 3% of the supply at 1.25 times the power of the sustained
 workload and of shift with 50% scan-data toggle, which is 2.4% at the
