@@ -7,7 +7,9 @@ and reported only faults that they could show with a failing case. A second
 set of cases was raised later against the same plan. Every fault below is
 fixed in the specification as it stands, and each row names the test or run
 that covers it. Bench runs are named by their plusargs (for example
-``+test=full``), and each is one of the runs of the testbench in ``tb/``.
+``+test=full``), and each is one of the twelve runs of the testbench. Model
+runs are the runs of ``make model`` by name. Where a named test or run does
+not exist yet, the row says so and that part is open.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +32,9 @@ that covers it. Bench runs are named by their plusargs (for example
        both queues. ``dc_ready`` drives the load enable of the drain output
        register. Rename sends no group in a flush cycle or the cycle after.
      - ``+test=full`` (exactly four and eight free entries with the drain
-       held), also at depths 32 and 72 by ``make sim-depths``;
-       ``+test=drain`` (back-to-back drains to one word with random
-       single-cycle drops of ``dc_ready``)
+       held), also at depths 32 and 72 by ``make sim-depths``.
+       ``+test=drain`` (back-to-back drains to one word while ``dc_ready``
+       drops for single cycles).
    * - R2
      - high
      - A store in rename stage 1 when a flush restores the SQ tail to its
@@ -42,20 +44,24 @@ that covers it. Bench runs are named by their plusargs (for example
      - A flush kills every rename stage at or beyond a restored tail, with
        its LFST update and prediction. An LFST entry that is not older
        than the reader's SQ position predicts nothing.
-     - Pipeline model with the flush against each rename stage;
-       ``+test=flush`` with a watchdog and a check that every prediction
-       names a live older store; an assertion in the RTL that every valid
-       LFST entry is live
+     - Model runs ``pipe_rename`` and ``pipe_stage2_kill`` to
+       ``pipe_stage4_kill``. ``+test=flush`` (a flush one to six cycles
+       after a store of a trained set), in which the reference model checks
+       that every prediction names a live older store and the watchdog
+       fails a stalled run. The RTL assertion that every valid LFST entry is
+       live, which every bench run evaluates.
    * - R3
      - high
      - Alternating VDD and VSS on one grid left about six bumps a rail, each
        carrying several times the current of the kit's reference case, for
        an estimated drop of 5 to 13% against 3%.
-     - Superseded by C3 below. The upper grid (M7 to M9) is sized from an
-       IR run on the first placement, and functional clock gates cut the
-       logic's power.
-     - Sign-off power and IR on the placed and on the final design, with
-       the bump sites as sources, for the workload and for shift
+     - Superseded by C3 below. After the first sign-off IR run, M8 and M9
+       carry a full mesh of alternating VDD and VSS stripes, and clock gates
+       cut the power of the logic and of the register-file macros.
+     - The sign-off ``power`` and ``ir`` checks on the final design, fed at
+       the bump sites that the power grid stage writes, for
+       ``+test=workload``. Open: no IR run on the placed design and no
+       shift IR run exist yet.
    * - R4
      - high
      - A short core reset between the register port seeing ack and taking
@@ -65,8 +71,8 @@ that covers it. Bench runs are named by their plusargs (for example
        synchronizer and ends a pending access with an error. The read word
        is held without reset, and the port takes it on the edge where its
        synchronizer first shows ack. See C4 for the minimum length.
-     - ``+test=reset`` (a minimum-length ``rst_n`` started in every clk
-       cycle of the 40 ns after ``rp_ack`` rises on a read)
+     - ``+test=reset`` (a minimum-length ``rst_n`` started in each ``clk``
+       cycle of the 40 ns after ``rp_ack`` rises on a read).
    * - R5
      - high
      - A store left the search on the edge after its drain handshake, so a
@@ -74,8 +80,9 @@ that covers it. Bench runs are named by their plusargs (for example
        write landed, got stale data with no violation after it.
      - A drained store stays searchable through cycle c + w + 2, with the
        cache's write-to-read latency w = 2 stated in the interface.
-     - ``+test=drain`` (a cache model with w = 2, loads to the word 0 to 4
-       cycles around the handshake); pipeline model
+     - ``+test=drain`` (a cache model with w = 2, loads to the word from
+       four cycles before to six cycles after the handshake). Model runs
+       ``pipe_early_free``, ``pipe_short_window`` and ``msg_early_free``.
    * - R6
      - medium
      - A drain reading one entry a cycle at the lowest priority fell to
@@ -85,7 +92,8 @@ that covers it. Bench runs are named by their plusargs (for example
        ports into a four-entry buffer, and takes load pipe 2's port when
        the buffer holds fewer than two, replaying that load.
      - ``+test=workload_forward`` (every load forwards, at random parity
-       and then from even entries only, with drains equal to the window)
+       and then from even entries only, with one drain in every cycle of
+       the window).
    * - R7
      - medium
      - The LQ kept only a load's SSIT index, so a merge could not find the
@@ -93,8 +101,8 @@ that covers it. Bench runs are named by their plusargs (for example
        alternate and every iteration flush.
      - LQ and SQ entries keep the predicted entry read at rename, and the
        merge applies the store-set rules to both sets.
-     - ``+test=violation`` (one load that depends on two store PCs, where
-       violations stop after the first two)
+     - ``+test=violation`` (one load that depends on two store PCs, which
+       fails unless violations stop after the first two).
    * - R8
      - medium
      - Groups of 25 +/- 2% of scan flops, with the register-port flops on
@@ -103,16 +111,17 @@ that covers it. Bench runs are named by their plusargs (for example
      - Each shift edge, the register-port flops counted in phase 3, clocks
        at most 26% of scan flops. Chains are balanced by crossings from a
        later-shifting group to an earlier one through a lockup latch.
-     - Shift-edge share and chain-length scripts on the stitched netlist,
-       in CI
+     - ``make scan-report`` (shift-edge share and chain lengths on the
+       placed design with stitched chains), run in CI.
    * - R9
      - medium
      - Macros clocked ahead of the group gates gave about 200 ps of lead,
        so hold into the load data flops and the drain buffer failed.
      - The macros' clock pins are balanced sinks of the subtree of their
        region, and hold at their inputs is met by repair.
-     - Hold in every mode at the fast and slow corners after the first
-       clock tree, on paths from and into the macros
+     - ``make cts`` (setup and hold reports in the function, capture and
+       shift modes at the slow and fast corners after the clock tree), and
+       the sign-off ``slack`` check on the final design.
    * - R10
      - medium
      - Channels between the eight SSIT macro pairs are at most 9.5 um, and
@@ -120,8 +129,10 @@ that covers it. Bench runs are named by their plusargs (for example
        so cells there broke the 30 um tap rule.
      - Every row in a channel gets taps by script, and a channel too narrow
        for them is a placement blockage.
-     - The placement check of sign-off on the first placed design, and the
-       tap count per channel row printed by the floorplan script
+     - ``make early`` (the sign-off tap rule on the placed design, in CI)
+       and the sign-off ``placement`` check on the final design. The
+       floorplan stage prints the taps placed and the row pieces blocked.
+       Open: no tap count per channel row is printed.
    * - R11
      - medium
      - The cell estimate left out the address write multiplexers, LFST read
@@ -129,7 +140,9 @@ that covers it. Bench runs are named by their plusargs (for example
        near 90,000 cells at depth 64.
      - Trial synthesis at depth 64 counts cells by unit, and the depth is
        set to come nearest 80,000 placed cells.
-     - Trial synthesis (``make synth``), recorded in the run records
+     - Trial synthesis at depths 40 to 64, recorded in the run record
+       "Trial synthesis and the queue depth". ``make synth`` repeats it at
+       the set depth.
    * - C1
      - high
      - The core could retire a store and a younger load that had read stale
@@ -139,9 +152,9 @@ that covers it. Bench runs are named by their plusargs (for example
      - A store, and every younger operation, is retired in cycle 6 or later
        after the store's last address at ``sa_`` in cycle 0. The flush is
        at the pins in cycle 5.
-     - Pipeline model with commit (the rule removed gives a
-       counterexample); the testbench's core model keeps to the rule and
-       asserts it
+     - Model run ``pipe_early_commit`` (the rule removed gives a
+       counterexample). The testbench's core model keeps to the rule. Open:
+       no bench check asserts it.
    * - C2
      - high
      - After a flush, a late address of a squashed store could write an SQ
@@ -151,7 +164,8 @@ that covers it. Bench runs are named by their plusargs (for example
        next one. Writes to entries that are not live are ignored, and the
        first reallocation is at the end of cycle 3.
      - ``+test=flush`` (late squashed ``ld_``, ``sa_`` and ``sd_`` requests
-       in both cycles); pipeline model
+       in both cycles of a flush). Model runs ``pipe_late_request`` and
+       ``msg_early_reuse``.
    * - C3
      - high
      - The fix for R3 put VDD and VSS each on a full 50 um grid offset by
@@ -159,9 +173,10 @@ that covers it. Bench runs are named by their plusargs (for example
        pitch does not allow. IR would be signed off with about twice the
        real bumps.
      - One 50 um bump grid with VDD and VSS on alternating sites. The grid
-       is sized and both IR workloads are run with those sources.
-     - Sign-off IR with the bump sites written by the floorplan, for the
-       workload and for shift
+       is sized, and both IR workloads are judged, with those sources.
+     - The sign-off ``ir`` check on the final design, fed at the bump sites
+       that the power grid stage writes, for ``+test=workload``. Open: no
+       shift IR run exists yet.
    * - C4
      - medium
      - A minimum core reset of 63 cycles covered only the in-reset flag's
@@ -170,8 +185,10 @@ that covers it. Bench runs are named by their plusargs (for example
        reported as failed.
      - The minimum ``rst_n`` covers the whole round trip, four ``rp_clk``
        periods and four ``clk`` cycles, which is 89 cycles.
-     - ``+test=reset`` (a register write pending when a minimum-length
-       ``rst_n`` starts, at many phases of ``rp_clk``)
+     - ``+test=reset`` (a ``CLEAR_PERIOD`` write pending when a
+       minimum-length ``rst_n`` starts, at one phase of ``rp_clk``). Open:
+       the sweep over ``rp_clk`` phases covers reads only, not a pending
+       write.
    * - C5
      - high
      - Found by the pipeline model. The age rule took two positions with
@@ -181,5 +198,6 @@ that covers it. Bench runs are named by their plusargs (for example
        head.
      - Equal indexes with different wraps count as older, in the interface
        and in every age compare of the RTL.
-     - Pipeline model (full queues); ``+test=full``, which failed before the
-       fix and passes after it
+     - Model run ``pipe_full_age``. ``+test=full`` (two groups in
+       consecutive cycles fill the SQ to its last entry, and a full SQ
+       drains 6 to 14 cycles after its last group).
