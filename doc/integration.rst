@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Treehopper-SQ is placed once per core, 64 times on the chip, as a hard macro
-of 201.096 x 143.640 um at the default depth of 44. This note gives what you
+of 200.718 x 143.370 um at the default depth of 44. This note gives what you
 need to place it, clock it, feed it and connect it. The behaviour at its
 ports is in the interface document (Treehopper-SQ interface).
 
@@ -62,7 +62,8 @@ The block checks none of the following, and the core must keep to them:
   the cycle of a flush or the cycle after it.
 - Retire a store, and every younger operation, no earlier than cycle 6 after
   the last cycle in which the store's address was at ``sa_``.
-- Retire a store only after its address and data have been sent.
+- Retire a store only after its address and data have been sent, and no
+  earlier than the cycle after its data was at ``sd_``.
 - Send no request of a squashed operation on ``ld_``, ``sa_`` or ``sd_``
   later than the cycle after the flush.
 - Keep the data cache's write-to-read latency at two cycles, or the block's
@@ -73,11 +74,12 @@ Supply
 ------
 
 VDD and VSS enter on M9 from bumps on one 50 um grid, with the two rails on
-alternating sites. The block's grid has a VDD and a VSS stripe on M8 and M9
-under every bump row and column of that grid. The bump sites that the
-floorplan assumes are written with the layout, centred on the block. When
-the chip's bump grid is placed differently over the block, give the block's
-IR run those sites.
+alternating sites. M8 and M9 carry a mesh of alternating VDD and VSS stripes
+over the whole block, 2.0 um wide at a pitch of 6.0 um for each pair, so a
+16 um bump pad lands on two or three stripes of its own rail wherever it
+sits. The bump sites that the block assumes are written by its power grid
+stage, centred on the block. When the chip's bump grid is placed
+differently over the block, give the block's IR run those sites.
 
 Test
 ----
@@ -95,6 +97,7 @@ Hand-off views
 
 The flow writes the GDS, the LEF abstract, the Liberty timing model, the
 netlist, the parasitics, the constraints of each mode, the scan-chain
-description and the IR reports. At the commit of this note, the flow reaches
-placement, and only the scan-chain description and the placed design are
-made. The readme says which views exist.
+description and the IR reports. ``make views`` writes the LEF abstract, the
+SDC and a Liberty model for the slow and the fast corner from the final
+layout, and copies the GDS, the netlist and the parasitics beside them. The
+readme says which views exist.
