@@ -60,8 +60,8 @@ not exist yet, the row says so and that part is open.
        cut the power of the logic and of the register-file macros.
      - The sign-off ``power`` and ``ir`` checks on the final design, fed at
        the bump sites that the power grid stage writes, for
-       ``+test=workload``. Open: no IR run on the placed design and no
-       shift IR run exist yet.
+       ``+test=workload``. No IR run on the placed design and no shift IR
+       run exist yet, so those parts are open.
    * - R4
      - high
      - A short core reset between the register port seeing ack and taking
@@ -132,7 +132,7 @@ not exist yet, the row says so and that part is open.
      - ``make early`` (the sign-off tap rule on the placed design, in CI)
        and the sign-off ``placement`` check on the final design. The
        floorplan stage prints the taps placed and the row pieces blocked.
-       Open: no tap count per channel row is printed.
+       No tap count per channel row is printed, so that part is open.
    * - R11
      - medium
      - The cell estimate left out the address write multiplexers, LFST read
@@ -153,8 +153,8 @@ not exist yet, the row says so and that part is open.
        after the store's last address at ``sa_`` in cycle 0. The flush is
        at the pins in cycle 5.
      - Model run ``pipe_early_commit`` (the rule removed gives a
-       counterexample). The testbench's core model keeps to the rule. Open:
-       no bench check asserts it.
+       counterexample). The testbench's core model keeps to the rule, but
+       no bench check asserts it, so that part is open.
    * - C2
      - high
      - After a flush, a late address of a squashed store could write an SQ
@@ -175,8 +175,8 @@ not exist yet, the row says so and that part is open.
      - One 50 um bump grid with VDD and VSS on alternating sites. The grid
        is sized, and both IR workloads are judged, with those sources.
      - The sign-off ``ir`` check on the final design, fed at the bump sites
-       that the power grid stage writes, for ``+test=workload``. Open: no
-       shift IR run exists yet.
+       that the power grid stage writes, for ``+test=workload``. No shift IR
+       run exists yet, so that part is open.
    * - C4
      - medium
      - A minimum core reset of 63 cycles covered only the in-reset flag's
@@ -186,9 +186,9 @@ not exist yet, the row says so and that part is open.
      - The minimum ``rst_n`` covers the whole round trip, four ``rp_clk``
        periods and four ``clk`` cycles, which is 89 cycles.
      - ``+test=reset`` (a ``CLEAR_PERIOD`` write pending when a
-       minimum-length ``rst_n`` starts, at one phase of ``rp_clk``). Open:
-       the sweep over ``rp_clk`` phases covers reads only, not a pending
-       write.
+       minimum-length ``rst_n`` starts, at one phase of ``rp_clk``). The
+       sweep over ``rp_clk`` phases covers reads only, so a pending write at
+       other phases is open.
    * - C5
      - high
      - Found by the pipeline model. The age rule took two positions with
