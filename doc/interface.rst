@@ -38,8 +38,8 @@ in program order. The position after ``{w, D-1}`` is ``{~w, 0}``. Position a is
 older than position b when both lie in the same queue's live range and
 ``(a.wrap == b.wrap) ? a.index < b.index : a.index >= b.index``. The
 last case matters for a full queue, whose head and the next position have
-the same index with different wraps: the head is then older. Every age
-compare in this document uses this rule.
+the same index with different wraps, and the head is then the older. Every
+age compare in this document uses this rule.
 
 Every port is sampled or driven on the rising edge of its clock. Cycle 0 is
 the cycle in which a request is at the input pins, and cycle n is n clock
