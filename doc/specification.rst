@@ -320,16 +320,36 @@ the pairs.
      - 2.0
      - 1.0
      - 6.0
+   * - M5 over a macro
+     - macro straps
+     - 0.12
+     - 0.072
+     - 1.08
+   * - M6 over a macro
+     - macro straps
+     - 0.288
+     - 0.096
+     - 2.16
+   * - M7 over a macro
+     - macro straps
+     - 0.544
+     - 0.128
+     - 2.7
 
-Each layer is joined to the next one that carries the grid, and the macros'
-M4 supply pins are joined to the M5 straps that cross them. The mesh
-stripes are at M8's widest width with the wide-metal spacing.
+Each layer is joined to the next one that carries the grid. The mesh
+stripes are at M8's widest width with the wide-metal spacing. A macro is
+8.36 um wide, so the core straps cross it only once or twice, and each macro
+therefore has denser straps of its own on M5 to M7. These join its M4
+supply pins to the M8 mesh.
 
 Supply enters from bumps on one 50 um grid on M9, with VDD and VSS on
 alternating sites, so that same-rail bumps are 70.7 um apart on the
 diagonal. Each 16 um bump pad lands on two or three M9 stripes of its own
-rail. At depth 44 the die holds six bumps, three of each rail. The power
-grid stage writes the feed points under each pad for the sign-off IR runs.
+rail. The bump sites are laid at the block's worst alignment to the chip's
+bump grid, with the first site at (43.0, 35.5) um from the die's lower left
+corner, where three columns and two rows of whole pads fit. At depth 44
+that is six bumps, three of each rail. The power grid stage writes the feed
+points under each pad for the sign-off IR runs.
 
 The IR limit is 3% of the supply at 1.25 times the power of the sustained
 workload and of shift with 50% scan-data toggle, which is 2.4% at the
