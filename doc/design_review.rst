@@ -60,8 +60,9 @@ not exist yet, the row says so and that part is open.
        cut the power of the logic and of the register-file macros.
      - The sign-off ``power`` and ``ir`` checks on the final design, fed at
        the bump sites that the power grid stage writes, for
-       ``+test=workload``. No IR run on the placed design and no shift IR
-       run exist yet, so those parts are open.
+       ``+test=workload``, and the same checks of the shift configuration
+       (``treehopper_sq-shift``) for ``+test=shift`` in shift mode. No IR
+       run on the placed design exists yet, so that part is open.
    * - R4
      - high
      - A short core reset between the register port seeing ack and taking
@@ -175,8 +176,9 @@ not exist yet, the row says so and that part is open.
      - One 50 um bump grid with VDD and VSS on alternating sites. The grid
        is sized, and both IR workloads are judged, with those sources.
      - The sign-off ``ir`` check on the final design, fed at the bump sites
-       that the power grid stage writes, for ``+test=workload``. No shift IR
-       run exists yet, so that part is open.
+       that the power grid stage writes, for ``+test=workload``, and the
+       same check of the shift configuration (``treehopper_sq-shift``) for
+       ``+test=shift`` in shift mode.
    * - C4
      - medium
      - A minimum core reset of 63 cycles covered only the in-reset flag's
