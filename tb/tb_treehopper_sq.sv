@@ -487,6 +487,10 @@ module tb_treehopper_sq;
       end
       if (!rp_enable) continue;
 
+      // The interface promises nothing at the outputs in test mode, where
+      // the port's flops shift with the chains, so the port is not judged.
+      if (test_mode !== 1'b0 || scan_en !== 1'b0) continue;
+
       case (rp_state)
         0: begin
           if (rp_ack === 1'b1) tb_fail("rp_ack without a request");
