@@ -142,6 +142,8 @@ module tb_treehopper_sq;
   sq_core core;
   sq_pins pins;
   sq_outs outs;
+  sq_pins extra;
+  bit extra_set = 1'b0;
   string test_name = "";
   int seed = 1;
   int cycle = 0;
@@ -313,10 +315,45 @@ module tb_treehopper_sq;
     $display("%s", line);
   endfunction
 
+  // Add a test's own requests in pipes that the core leaves free
+  function automatic void add_extra(sq_pins p);
+    for (int k = 0; k < 3; k++) begin
+      if (!extra.ld_valid[k]) continue;
+      if (p.ld_valid[k]) begin
+        tb_fail($sformatf("load pipe %0d is busy for a test's own search", k));
+        continue;
+      end
+      p.ld_valid[k] = 1'b1;
+      p.ld_addr[k] = extra.ld_addr[k];
+      p.ld_mask[k] = extra.ld_mask[k];
+      p.ld_lq_pos[k] = extra.ld_lq_pos[k];
+      p.ld_sq_pos[k] = extra.ld_sq_pos[k];
+      core.issue_fifo[k].push(cycle);
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (extra.sa_valid[k] && p.sa_valid[k]) tb_fail($sformatf("store-address pipe %0d is busy", k));
+      if (extra.sd_valid[k] && p.sd_valid[k]) tb_fail($sformatf("store-data pipe %0d is busy", k));
+      if (extra.sa_valid[k] && !p.sa_valid[k]) begin
+        p.sa_valid[k] = 1'b1;
+        p.sa_idx[k] = extra.sa_idx[k];
+        p.sa_addr[k] = extra.sa_addr[k];
+        p.sa_mask[k] = extra.sa_mask[k];
+      end
+      if (extra.sd_valid[k] && !p.sd_valid[k]) begin
+        p.sd_valid[k] = 1'b1;
+        p.sd_word[k] = extra.sd_word[k];
+        p.sd_data[k] = extra.sd_data[k];
+      end
+    end
+    extra.clear();
+    extra_set = 1'b0;
+  endfunction
+
   // One clk cycle: plan and drive the inputs, let the model take them, then check the next outputs
   function automatic void step_begin();
     if (rst_ctl) begin
       core.plan(cycle, outs, pins);
+      if (extra_set) add_extra(pins);
     end else begin
       pins.clear();
       if (garbage) scramble(pins);
@@ -1072,6 +1109,128 @@ module tb_treehopper_sq;
     r = rp_post(1'b0, REG_MERGE_DROP_COUNT, 0, 0);
     r = rp_post(1'b0, REG_VIOLATION_COUNT, 0, 0);
     rp_wait(1000);
+
+    say("a store set under every set number");
+    test_every_set(45'h0210_0000);
+  endtask
+
+  // Pair j has its store in bank j % 16 and its load in bank (j + 5) % 16, so that four pairs in a
+  // row share no bank, and their rows differ too. 128 merges in a row give each pair its own set.
+  function automatic bit [45:0] set_store_pc(int j);
+    return pc_bank(j % 16, 64 + 4 * (j / 16) + j % 4);
+  endfunction
+
+  function automatic bit [45:0] set_load_pc(int j);
+    return pc_bank((j + 5) % 16, 96 + 4 * (j / 16) + j % 4);
+  endfunction
+
+  task automatic test_every_set(bit [44:0] a);
+    core_op s[4];
+    core_op l[4];
+    core_op x;
+    for (int j = 0; j < 128; j++) train_pair(set_store_pc(j), set_load_pc(j), a + 45'(j), $sformatf("set pair %0d", j));
+
+    say("four stores of four sets in each slot order, then their loads in the next group");
+    for (int q = 0; q < 32; q++) begin
+      for (int v = 0; v < 4; v++) begin
+        for (int k = 0; k < 4; k++) begin
+          int j;
+          j = 4 * q + (k + v) % 4;
+          s[k] = store_op(set_store_pc(j), a + 45'(j), 8'hff, $sformatf("set pair %0d store", j));
+          l[k] = load_op(set_load_pc(j), a + 45'h200 + 45'(j), 8'hff, $sformatf("set pair %0d load", j));
+          l[k].follow_dep = 1'b1;
+          l[k].expect_dep_given = 1'b1;
+          l[k].expect_dep = s[k];
+        end
+        s[0].group_start = 1'b1;
+        l[0].group_start = 1'b1;
+        for (int k = 0; k < 4; k++) core.push(s[k]);
+        for (int k = 0; k < 4; k++) core.push(l[k]);
+      end
+    end
+    run_until_idle(4000);
+
+    say("every drained store has left the LFST");
+    for (int q = 0; q < 32; q++) begin
+      for (int k = 0; k < 4; k++) begin
+        l[k] = load_op(set_load_pc(4 * q + k), a + 45'h200 + 45'(4 * q + k), 8'hff, "load after the drain");
+        l[k].group_start = (k == 0);
+        l[k].expect_dep_given = 1'b1;
+        l[k].expect_dep = null;
+        core.push(l[k]);
+      end
+    end
+    run_until_idle(2000);
+
+    say("a flush behind four stores keeps their LFST entries");
+    core.refetch = 1'b0;
+    for (int q = 0; q < 32; q++) begin
+      for (int k = 0; k < 4; k++) begin
+        s[k] = store_op(set_store_pc(4 * q + k), a + 45'(4 * q + k), 8'hff, "store before the flush");
+        s[k].group_start = (k == 0);
+        s[k].hold_commit = 1'b1;
+        core.push(s[k]);
+      end
+      x = load_op(pc_bank(0, 63), a + 45'h400, 8'hff, "squashed load");
+      x.group_start = 1'b1;
+      core.push(x);
+      while (!x.accepted) step();
+      run(8);
+      core.flush_op = x;
+      step();
+      for (int k = 0; k < 4; k++) begin
+        l[k] = load_op(set_load_pc(4 * q + k), a + 45'h200 + 45'(4 * q + k), 8'hff, "load after the flush");
+        l[k].group_start = (k == 0);
+        l[k].follow_dep = 1'b1;
+        l[k].expect_dep_given = 1'b1;
+        l[k].expect_dep = s[k];
+        core.push(l[k]);
+      end
+      wait_dispatch(l[3], 100);
+      for (int k = 0; k < 4; k++) s[k].hold_commit = 1'b0;
+    end
+    run_until_idle(2000);
+
+    // Squashed entries from index 0 to 7 lie past the wrap, less than 16 indexes below the tail
+    say("a flush that squashes stores past the wrap clears their LFST entries");
+    for (int g = 0; g < 16; g++) begin
+      core_op keep;
+      core_op first;
+      core_op last;
+      pad_sq_to(15);
+      keep = store_op(pc_bank(14, 100), a + 45'h600, 8'hff, "kept store");
+      keep.group_start = 1'b1;
+      keep.hold_commit = 1'b1;
+      core.push(keep);
+      for (int f = 0; f < 28; f++) begin
+        x = store_op(pc_bank(14, 101), a + 45'h601 + 45'(f), 8'hff, "squashed filler");
+        if (f == 0) first = x;
+        core.push(x);
+      end
+      for (int m = 0; m < 8; m++) begin
+        last = store_op(set_store_pc(8 * g + m), a + 45'(8 * g + m), 8'hff, "squashed store past the wrap");
+        last.group_start = (m % 4 == 0);
+        core.push(last);
+      end
+      wait_dispatch(last, 400);
+      run(8);
+      core.flush_op = first;
+      step();
+      keep.hold_commit = 1'b0;
+      for (int f = 0; f < 36; f++) begin
+        x = store_op(pc_bank(14, 102), a + 45'h640 + 45'(f), 8'hff, "store in a squashed entry");
+        core.push(x);
+      end
+      for (int m = 0; m < 8; m++) begin
+        x = load_op(set_load_pc(8 * g + m), a + 45'h200 + 45'(8 * g + m), 8'hff, "load of a squashed set");
+        x.group_start = (m % 4 == 0);
+        x.expect_dep_given = 1'b1;
+        x.expect_dep = null;
+        core.push(x);
+      end
+      run_until_idle(3000);
+    end
+    core.refetch = 1'b1;
   endtask
 
   task automatic test_flush();
@@ -1359,6 +1518,18 @@ module tb_treehopper_sq;
     expect_pair(s1, l1, a + 5, 1'b1, "pair 1");
     expect_pair(s2, l2, a + 6, 1'b1, "pair 2");
 
+    say("a store in slot 1 updates the LFST");
+    ops[0] = load_op(pc_bank(7, 9), a + 30, 8'h01, "load ahead of S0");
+    ops[1] = store_op(s0, a + 31, 8'hff, "S0 in slot 1");
+    ops[2] = load_op(l0, a + 31, 8'h01, "L0 in the next group");
+    ops[0].group_start = 1'b1;
+    ops[2].group_start = 1'b1;
+    ops[2].ld_delay = 2;
+    ops[2].expect_dep_given = 1'b1;
+    ops[2].expect_dep = ops[1];
+    for (int j = 0; j < 3; j++) core.push(ops[j]);
+    run_until_idle(400);
+
     say("a store that shares a bank with an older slot predicts nothing and updates nothing");
     ops[0] = store_op(s0, a + 7, 8'hff, "S0");
     ops[1] = store_op(s1, a + 8, 8'hff, "S1 in S0's bank");
@@ -1434,6 +1605,29 @@ module tb_treehopper_sq;
     expect_pair(s0, l0, a + 20, 1'b1, "no periodic sweep with period 0");
     r = rp_post(1'b0, REG_SWEEP_COUNT, 0, 0);
     rp_wait(1000);
+
+    say("a store set in every bank, with the bank read by the store and by the load");
+    for (int b = 0; b < 16; b++) begin
+      train_pair(pc_bank(b, 90 + b), pc_bank((b + 5) % 16, 110 + b), a + 40 + 2 * b, $sformatf("bank %0d", b));
+      expect_pair(pc_bank(b, 90 + b), pc_bank((b + 5) % 16, 110 + b), a + 41 + 2 * b, 1'b1,
+                  $sformatf("bank %0d", b));
+    end
+
+    say("untrained entries of every bank predict nothing");
+    for (int b = 0; b < 16; b++) begin
+      core_op u;
+      core_op v;
+      u = store_op(pc_bank(b, 60), a + 80 + b, 8'hff, $sformatf("untrained store in bank %0d", b));
+      v = load_op(pc_bank(b, 61), a + 100 + b, 8'h01, $sformatf("untrained load in bank %0d", b));
+      u.group_start = 1'b1;
+      v.group_start = 1'b1;
+      v.ld_delay = 2;
+      v.expect_dep_given = 1'b1;
+      v.expect_dep = null;
+      core.push(u);
+      core.push(v);
+      run_until_idle(400);
+    end
   endtask
 
   task automatic test_regport();
@@ -1559,6 +1753,70 @@ module tb_treehopper_sq;
     core.gen_mode = GEN_OFF;
     core.reissue_ld = 1'b0;
     run_until_idle(2000);
+
+    say("requests for free entries after a reset leave no trace");
+    test_free_entries(45'h0073_0000);
+  endtask
+
+  // Search, address and data for every entry of empty queues, then a program on the same word. A
+  // reset comes after one lap of the LQ, so that every LQ entry holds a position of the first lap.
+  task automatic test_free_entries(bit [44:0] a);
+    core_op l2;
+    core_op s;
+    core_op l;
+    core_op l3;
+    int seen;
+    reset_core(89);
+    for (int j = 0; j < D; j++) begin
+      core_op f;
+      f = load_op(pc_bank(12, 80), a + 45'h100 + 45'(j), 8'hff, "filler");
+      core.push(f);
+    end
+    run_until_idle(2000);
+    reset_core(89);
+    for (int c = 0; c < D / 2; c++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (3 * c + k >= D) continue;
+        extra.ld_valid[k] = 1'b1;
+        extra.ld_addr[k] = a;
+        extra.ld_mask[k] = 8'hff;
+        extra.ld_lq_pos[k] = P'(3 * c + k);
+        extra.ld_sq_pos[k] = '0;
+      end
+      for (int k = 0; k < 2; k++) begin
+        extra.sa_valid[k] = 1'b1;
+        extra.sa_idx[k] = I'(2 * c + k);
+        extra.sa_addr[k] = a;
+        extra.sa_mask[k] = 8'hff;
+        extra.sd_valid[k] = 1'b1;
+        extra.sd_word[k] = W'(c);
+        extra.sd_data[k] = {$urandom, $urandom};
+      end
+      extra_set = 1'b1;
+      step();
+    end
+    run(8);
+
+    // only the store's own address and data count
+    seen = core.violations_seen;
+    l2 = load_op(pc_bank(12, 81), a, 8'hff, "older load of the word");
+    s = store_op(pc_bank(13, 81), a, 8'hff, "store to the word");
+    l = load_op(pc_bank(14, 81), a + 1, 8'hff, "younger load of another word");
+    l3 = load_op(pc_bank(15, 81), a, 8'hff, "younger load before the data");
+    l2.group_start = 1'b1;
+    l2.ld_delay = 0;
+    l2.expect_first = EXPECT_NONE;
+    s.sa_delay = 4;
+    s.sd_delay = 16;
+    l.ld_delay = 0;
+    l3.ld_delay = 9;
+    l3.expect_first = EXPECT_REPLAY;
+    core.push(l2);
+    core.push(s);
+    core.push(l);
+    core.push(l3);
+    run_until_idle(400);
+    if (core.violations_seen != seen) tb_fail("a search for a free LQ entry made it an executed load");
   endtask
 
   task automatic test_drain();
@@ -1668,6 +1926,7 @@ module tb_treehopper_sq;
     model = new();
     core = new(model);
     pins = new();
+    extra = new();
     outs = new();
     model.quiet = 1'b1;
     $display("[0] %s: clk %0.3f ns, rp_clk phase %0.2f ns, test_clk phase %0.2f ns, seed %0d, depth %0d", test_name,
