@@ -101,7 +101,7 @@ set rail_width 0.018
 set straps {
   M5 0.12 0.072 5.4 0.3
   M6 0.288 0.096 5.4 0.513
-  M7 0.544 4.856 10.8 1.0
+  M7 0.544 2.156 5.4 1.0
   M8 2.0 1.0 6.0 0.5
   M9 2.0 1.0 6.0 0.5
 }
@@ -117,10 +117,10 @@ set bump_pitch 50.0
 set bump_pad 16.0
 
 # Centre of the lower left bump site, at the block's worst alignment to the
-# chip's bump grid. Three columns and two rows of whole pads fit, the fewest
-# that any alignment gives, and the rows lie as far below the register-file
-# row and the columns as far left of the east edge as they can.
-set bump_origin {43.0 35.5}
+# chip's bump grid. Any alignment fits three to four columns and two to
+# three rows of whole pads. Of the four extreme alignments with three columns
+# and two rows, this one gave the largest static drop.
+set bump_origin {57.9 35.5}
 
 # Placement
 set place_density 0.70
