@@ -100,3 +100,4 @@ Records of the runs that decided something follow the table.
 .. _scan groups: scan_groups.rst
 .. _routing at the macros: routing_macros.rst
 .. _first sign-off: signoff_first.rst
+.. _power grid and IR drop: ir_grid.rst
