@@ -1064,6 +1064,31 @@ module tb_treehopper_sq;
     train_pair(pc_sa, pc_ld, a + 20, "merge e");
     expect_pair(pc_sa, pc_ld, a + 21, 1'b1, "set e");
 
+    // S' moves the store PC to the smaller set after S has read the larger one, and S's own merge
+    // then writes only the load's entry. No flushes, so that S stays live.
+    say("a merge with only the store's entry valid leaves the store's entry as it is");
+    train_pair(pc_bank(13, 9), pc_bank(14, 9), a + 23, "smaller set");
+    train_pair(pc_bank(15, 9), pc_bank(0, 10), a + 24, "larger set");
+    core.flush_on_violation = 1'b0;
+    s1 = store_op(pc_bank(15, 9), a + 25, 8'hff, "store S' of the larger set");
+    l1 = load_op(pc_bank(14, 9), a + 25, 8'hff, "load of the smaller set");
+    s2 = store_op(pc_bank(15, 9), a + 26, 8'hff, "store S of the larger set");
+    l2 = load_op(pc_bank(1, 10), a + 26, 8'hff, "untrained load");
+    s1.group_start = 1'b1;
+    s1.sa_delay = 6;
+    l1.ld_delay = 0;
+    s2.group_start = 1'b1;
+    s2.sa_delay = 20;
+    l2.ld_delay = 0;
+    core.push(s1);
+    core.push(l1);
+    core.push(s2);
+    core.push(l2);
+    run_until_idle(600);
+    core.flush_on_violation = 1'b1;
+    run(12);
+    expect_pair(pc_bank(15, 9), pc_bank(14, 9), a + 27, 1'b1, "store PC in the smaller set");
+
     say("one load that depends on two store PCs");
     seen = core.violations_seen;
     for (int it = 0; it < 6; it++) begin
