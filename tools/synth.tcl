@@ -41,8 +41,12 @@ set_dont_touch $wrapper_cells
 # start inputs a tree's depth early and build their logic too slow.
 set_layout_estimate -figures {latency 0}
 
-# Map for the clock at the slow corner
-synthesize -effort $synth_effort
+# Map for the clock at the slow corner, keeping the inner stages that guide
+# the equivalence check. Without them the check of the routed netlist had no
+# answer after 17 minutes, and with them it passed in half a minute.
+set stages_dir [file join $out_dir synth_stages]
+file delete -force $stages_dir
+synthesize -effort $synth_effort -stages $stages_dir
 report_estimate > $out_dir/synth_estimate.txt
 
 # Write the netlist and reports
