@@ -15,6 +15,7 @@ include tools/flow.mk
 include model/model.mk
 include tools/scan.mk
 include tools/sim.mk
+include tools/equiv.mk
 
 # Draw a stage's DEF
 picture = PICTURE_DEF=$(OUT)/$(1).def PICTURE_PNG=$(OUT)/$(1).png QT_QPA_PLATFORM=offscreen \
@@ -160,6 +161,8 @@ ci:
 .PHONY: layout-ci
 layout-ci:
 	$(MAKE) route
+	$(MAKE) equiv
+	$(MAKE) equiv-broken
 	$(MAKE) floorplan-check
 	$(MAKE) scan-report
 	$(MAKE) early
@@ -172,3 +175,71 @@ scan-sim: $(OUT)/final.stamp
 	  --work build/scan/final --command "$(scan_sim_command)"
 	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --chains $(OUT)/scan_chains.json \
 	  --work build/scan/final_broken --command "$(scan_sim_command)" --swap-si
+
+# Equivalence of a stage's netlist with the RTL, the routed one by default,
+# and the same check on a copy with one gate changed, which must find it
+EQUIV_STAGE ?= route
+EQUIV_DIR ?= build/equiv
+
+.PHONY: equiv equiv-netlist equiv-broken
+equiv: $(OUT)/$(EQUIV_STAGE).stamp
+	$(call stage_netlist_command,$(EQUIV_STAGE),$(EQUIV_DIR)/$(EQUIV_STAGE).v)
+	$(MAKE) --no-print-directory equiv-netlist NETLIST=$(EQUIV_DIR)/$(EQUIV_STAGE).v CHECK_DIR=$(EQUIV_DIR)/$(EQUIV_STAGE)
+
+equiv-netlist:
+	$(call equiv_command,$(NETLIST),$(CHECK_DIR))
+
+equiv-broken:
+	tests/equiv_broken.sh $(EQUIV_DIR)/$(EQUIV_STAGE).v build/equiv_broken
+
+# Sign-off from a clean checkout: check the work tree, rebuild every stage
+# to GDS, run the sign-off command on both configurations and then the
+# project's own checks. Every step runs, whatever failed before it, and a
+# summary line per step ends the run. The steps after the rebuild take the
+# layout as it stands, so that a failed stage is not run again.
+SIGNOFF_STEPS := checkout rebuild signoff signoff-shift scan-sim scan-report floorplan-check sim-poppy equiv
+SIGNOFF_LOGS := build/signoff/steps
+SHIFT_CONFIG := signoff/treehopper_sq_shift.toml
+STAGES := synth floorplan pdn place cts route eco final
+KEEP_LAYOUT := $(foreach stage,$(STAGES),-o $(OUT)/$(stage).stamp)
+
+.PHONY: signoff signoff-checkout signoff-rebuild signoff-signoff signoff-signoff-shift
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; summary=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  case $$step in \
+	    checkout|rebuild|signoff|signoff-shift) target=signoff-$$step; options= ;; \
+	    equiv) target=equiv; options="$(KEEP_LAYOUT) EQUIV_STAGE=final" ;; \
+	    *) target=$$step; options="$(KEEP_LAYOUT)" ;; \
+	  esac; \
+	  echo "signoff: step $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$options $$target > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	    result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  line=$$(printf "signoff: %-16s %-4s %6d s  %s" $$step $$result $$(( $$(date +%s) - start )) \
+	    "$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log | tail -1)"); \
+	  echo "$$line"; summary="$$summary$$line\n"; \
+	done; \
+	echo "signoff: summary"; printf "%b" "$$summary" | tee $(SIGNOFF_LOGS)/summary.txt; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	[ $$failed -eq 0 ]
+
+# The build must come from committed files alone
+signoff-checkout:
+	@changes=$$(git status --porcelain); \
+	if [ -n "$$changes" ]; then echo "$$changes"; echo "signoff: the work tree differs from the last commit"; exit 1; fi
+
+signoff-rebuild:
+	rm -rf $(OUT)
+	$(MAKE) final
+
+# The sign-off command passes a design only on SIGNOFF PASS
+signoff-signoff:
+	$(SIGNOFF) 2>&1 | tee build/signoff/main.log
+	tail -1 build/signoff/main.log | grep -qx 'SIGNOFF PASS'
+
+signoff-signoff-shift:
+	@if [ ! -f $(SHIFT_CONFIG) ]; then echo "signoff: $(SHIFT_CONFIG) does not exist"; exit 1; fi
+	signoff run $(SHIFT_CONFIG) 2>&1 | tee build/signoff/shift.log
+	tail -1 build/signoff/shift.log | grep -qx 'SIGNOFF PASS'
