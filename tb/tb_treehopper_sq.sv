@@ -368,6 +368,13 @@ module tb_treehopper_sq;
     cycle++;
     sample(outs);
     if (checking) model.check(cycle, outs);
+
+    // Fail on a control output that is unknown once its reset has ended
+    if (rst_ctl && test_mode === 1'b0 && $isunknown({rn_ready, rn_resp_valid, fl_viol_valid, ld_resp_valid, dc_valid}))
+      tb_fail($sformatf("a control output is unknown after reset: rn_ready %b, rn_resp_valid %b, fl_viol_valid %b, ld_resp_valid %b, dc_valid %b",
+                        rn_ready, rn_resp_valid, fl_viol_valid, ld_resp_valid, dc_valid));
+    if (rp_rst_n === 1'b1 && test_mode === 1'b0 && $isunknown({rp_ack, rp_err}))
+      tb_fail($sformatf("a register-port control output is unknown after reset: rp_ack %b, rp_err %b", rp_ack, rp_err));
     if (rst_ctl) core.observe(cycle, outs);
     if (rp_ack === 1'b1 && !rp_ack_last) rp_ack_rise_cycle = cycle;
     rp_ack_last = (rp_ack === 1'b1);
@@ -1919,10 +1926,13 @@ module tb_treehopper_sq;
     @(negedge clk);
     test_mode = 1'b1;
     scan_en = 1'b1;
-    for (int n = 0; n < 400; n++) begin
+    // Shift long enough to fill the 867-flop chains and then shift 333
+    // cycles more with every scan flop toggling, which the shift power
+    // window of sign-off takes
+    for (int n = 0; n < 1200; n++) begin
       @(negedge test_clk);
       for (int b = 0; b < 16; b++) if ($urandom_range(0, 1) == 1) scan_in[b] = ~scan_in[b];
-      if (n % 100 == 0) say($sformatf("%0d shift cycles", n));
+      if (n % 200 == 0) say($sformatf("%0d shift cycles", n));
     end
     @(negedge test_clk);
     scan_en = 1'b0;
