@@ -100,6 +100,15 @@ Clocks, resets and test
      - 16
      - chain outputs (driven 0 in the RTL, connected at scan stitching)
 
+While ``test_mode`` is 1, the functional outputs (``rn_``, ``fl_``, ``ld_``,
+``dc_`` and ``rp_``) carry whatever the scan flops behind them hold, and the
+core and the register port must ignore them. Only ``scan_out`` is defined
+then. After test, both resets must be applied before the block is used
+again. Once a reset has ended with ``test_mode`` at 0, the control outputs
+(``rn_ready``, ``rn_resp_valid``, ``fl_viol_valid``, ``ld_resp_valid`` and
+``dc_valid``, and ``rp_ack`` and ``rp_err`` after ``rp_rst_n``) are never
+unknown.
+
 Rename (north, ``rn_``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
