@@ -78,3 +78,17 @@ proc report_stage {stage} {
   report_wns -digits 1 >> [file join $report_dir $stage.summary.txt]
   report_design_area >> [file join $report_dir $stage.summary.txt]
 }
+
+# Masters of the tap, decap and filler cells, by name pattern, which the
+# written netlists leave out
+proc physical_masters {patterns} {
+  set masters {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$master getName]]} { lappend masters [$master getName] }
+      }
+    }
+  }
+  return [lsort -unique $masters]
+}

@@ -16,11 +16,7 @@ check_placement
 
 # Write the database, the DEF and the netlist before extraction
 save_stage final
-set physical {}
-foreach pattern $physical_cells {
-  foreach cell [get_lib_cells -quiet */$pattern] { lappend physical [get_name $cell] }
-}
-write_verilog -remove_cells [lsort -unique $physical] [file join $out_dir final.v]
+write_verilog -remove_cells [physical_masters $physical_cells] [file join $out_dir final.v]
 puts "flow: wrote [file join $out_dir final.v]"
 
 # Extract for the flow's own reports
