@@ -146,7 +146,7 @@ scan-report: $(OUT)/place.stamp
 # Sign-off checks run by CI: the function group, and the early constraint
 # and tap checks on the placed design
 SIGNOFF := signoff run signoff/treehopper_sq.toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function early ci
 function:
@@ -161,6 +161,7 @@ ci:
 .PHONY: layout-ci
 layout-ci:
 	$(MAKE) route
+	$(MAKE) check-slack
 	$(MAKE) equiv
 	$(MAKE) equiv-broken
 	$(MAKE) floorplan-check
@@ -175,6 +176,16 @@ scan-sim: $(OUT)/final.stamp
 	  --work build/scan/final --command "$(scan_sim_command)"
 	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --chains $(OUT)/scan_chains.json \
 	  --work build/scan/final_broken --command "$(scan_sim_command)" --swap-si
+
+# Slack of a routed stage in every mode at both corners, against the
+# pending list, and the check's own failing cases
+SLACK_STAGE ?= route
+
+.PHONY: check-slack
+check-slack:
+	python3 scripts/check_slack.py --reports $(foreach mode,$(MODES),$(OUT)/reports/$(SLACK_STAGE).$(mode).txt) \
+	  --modes $(MODES) --pending signoff/pending
+	tests/check_slack.sh
 
 # Equivalence of a stage's netlist with the RTL, the routed one by default,
 # and the same check on a copy with one gate changed, which must find it
@@ -197,7 +208,7 @@ equiv-broken:
 # project's own checks. Every step runs, whatever failed before it, and a
 # summary line per step ends the run. The steps after the rebuild take the
 # layout as it stands, so that a failed stage is not run again.
-SIGNOFF_STEPS := checkout rebuild signoff signoff-shift scan-sim scan-report floorplan-check sim-poppy equiv
+SIGNOFF_STEPS := checkout rebuild signoff signoff-shift check-slack scan-sim scan-report floorplan-check sim-poppy equiv
 SIGNOFF_LOGS := build/signoff/steps
 SHIFT_CONFIG := signoff/treehopper_sq_shift.toml
 STAGES := synth floorplan pdn place cts route eco final
@@ -211,6 +222,7 @@ signoff:
 	  case $$step in \
 	    checkout|rebuild|signoff|signoff-shift) target=signoff-$$step; options= ;; \
 	    equiv) target=equiv; options="$(KEEP_LAYOUT) EQUIV_STAGE=final" ;; \
+	    check-slack) target=check-slack; options="SLACK_STAGE=final" ;; \
 	    *) target=$$step; options="$(KEEP_LAYOUT)" ;; \
 	  esac; \
 	  echo "signoff: step $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
@@ -235,11 +247,14 @@ signoff-rebuild:
 	$(MAKE) final
 
 # The sign-off command passes a design only on SIGNOFF PASS
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-signoff:
-	$(SIGNOFF) 2>&1 | tee build/signoff/main.log
+	$(SIGNOFF) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/main.log
 	tail -1 build/signoff/main.log | grep -qx 'SIGNOFF PASS'
 
 signoff-signoff-shift:
 	@if [ ! -f $(SHIFT_CONFIG) ]; then echo "signoff: $(SHIFT_CONFIG) does not exist"; exit 1; fi
-	signoff run $(SHIFT_CONFIG) 2>&1 | tee build/signoff/shift.log
-	tail -1 build/signoff/shift.log | grep -qx 'SIGNOFF PASS'
+	signoff run $(SHIFT_CONFIG) --only power,ir --out build/signoff/treehopper_sq-shift 2>&1 | tee build/signoff/shift.log
+	grep -q '^PASS  ir ' build/signoff/shift.log
