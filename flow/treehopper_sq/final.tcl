@@ -22,6 +22,11 @@ puts "flow: wrote [file join $out_dir final.v]"
 # Extract for the flow's own reports
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $out_dir final.spef]
+
+# Time on the written SPEF. Timed straight after the extraction, both
+# corners read hold 42 to 57 ps short, where every mode's own session on the
+# same SPEF reads it met.
+read_spef [file join $out_dir final.spef]
 report_corners final
 
 # List the inputs of the GDS merge
