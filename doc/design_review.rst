@@ -61,8 +61,9 @@ not exist yet, the row says so and that part is open.
      - The sign-off ``power`` and ``ir`` checks on the final design, fed at
        the bump sites that the power grid stage writes, for
        ``+test=workload``, and the same checks of the shift configuration
-       (``treehopper_sq-shift``) for ``+test=shift`` in shift mode. No IR
-       run on the placed design exists yet, so that part is open.
+       (``treehopper_sq-shift``) for ``+test=shift`` in shift mode. The runs are recorded in the run
+       record "Power grid and IR drop". The workload's drop is still over
+       the limit at the worst bump alignment, so the row stays open.
    * - R4
      - high
      - A short core reset between the register port seeing ack and taking
