@@ -7,15 +7,17 @@ read_spef [file join $out_dir route.spef]
 set block [ord::get_db_block]
 report_corners eco_before
 
-# Keep the routed design as it is if it meets timing
+# Keep the routed design as it is if it meets timing and the slew limits
 set misses 0
 foreach corner {slow fast} {
   foreach side {max min} {
     if {[worst_slack_in $corner $side] < 0} { incr misses }
   }
 }
-if {!$misses} {
-  puts "flow: route meets setup and hold at both corners, nothing to change"
+set slew_misses [sta::max_slew_violation_count]
+puts "flow: eco_before $slew_misses pins over their slew limit"
+if {!$misses && !$slew_misses} {
+  puts "flow: route meets setup, hold and slew at both corners, nothing to change"
   save_stage eco
   file copy -force [file join $out_dir route.spef] [file join $out_dir eco.spef]
   exit 0
@@ -31,6 +33,7 @@ foreach inst [$block getInsts] {
 # the other cells stay locked through legalization.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set locked {}
@@ -77,6 +80,8 @@ save_stage eco
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $out_dir eco.spef]
 report_corners eco
-if {$violations || $antennas || $faults} {
-  error "flow: the ECO left $violations router violations, $antennas antenna violations and $faults wiring faults"
+set slew_misses [sta::max_slew_violation_count]
+puts "flow: eco $slew_misses pins over their slew limit"
+if {$violations || $antennas || $faults || $slew_misses} {
+  error "flow: the ECO left $violations router violations, $antennas antenna violations, $faults wiring faults and $slew_misses slew misses"
 }

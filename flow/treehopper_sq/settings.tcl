@@ -146,6 +146,10 @@ set clock_wire_layer M5
 set setup_margin 0
 set hold_margin 10
 
+# Slew margin of the routed ECO, in percent. On extracted wires one hold
+# buffer's net came 4 ps over the 320 ps limit that the estimates had met.
+set eco_slew_margin 10
+
 # Routing. Global routing keeps a quarter of each layer's tracks free for
 # the detailed router, as the kit's own flow does. Setup may miss by no more
 # than the given ps at global route for detailed routing to start.
