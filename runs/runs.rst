@@ -95,9 +95,22 @@ Records of the runs that decided something follow the table.
      - 79,441
      - 18,645
      - `first sign-off`_
+   * - signoff-2
+     - 37f4d23
+     - 44
+     - whole sign-off run
+     - +24.3 (func, SS)
+     - 0
+     - +9.6 (FF, every mode)
+     - none
+     - 0
+     - 80,642 (87,048 with the taps)
+     - 18,665
+     - `second sign-off`_
 
 .. _trial synthesis: trial_synthesis.rst
 .. _scan groups: scan_groups.rst
 .. _routing at the macros: routing_macros.rst
 .. _first sign-off: signoff_first.rst
 .. _power grid and IR drop: ir_grid.rst
+.. _second sign-off: signoff_second.rst
