@@ -78,7 +78,7 @@ alternating sites. M8 and M9 carry a mesh of alternating VDD and VSS stripes
 over the whole block, 2.0 um wide at a pitch of 6.0 um for each pair, so a
 16 um bump pad lands on two or three stripes of its own rail wherever it
 sits. The block's IR runs assume its worst alignment to the chip's bump
-grid, with the first site at (43.0, 35.5) um from the lower left corner and
+grid, with the first site at (57.9, 35.5) um from the lower left corner and
 six whole pads on the die. Its power grid stage writes those sites. When the
 chip's bump grid is placed differently over the block, give the block's IR
 run those sites.

@@ -313,8 +313,8 @@ the pairs.
    * - M7
      - straps
      - 0.544
-     - 4.856
-     - 10.8
+     - 2.156
+     - 5.4
    * - M8, M9
      - mesh
      - 2.0
@@ -346,15 +346,19 @@ Supply enters from bumps on one 50 um grid on M9, with VDD and VSS on
 alternating sites, so that same-rail bumps are 70.7 um apart on the
 diagonal. Each 16 um bump pad lands on two or three M9 stripes of its own
 rail. The bump sites are laid at the block's worst alignment to the chip's
-bump grid, with the first site at (43.0, 35.5) um from the die's lower left
-corner, where three columns and two rows of whole pads fit. At depth 44
+bump grid, with the first site at (57.9, 35.5) um from the die's lower left
+corner. Any alignment fits three or four columns and two or three rows of
+whole pads, and of the four extreme alignments with three columns and two
+rows, this one gave the largest drop. At depth 44
 that is six bumps, three of each rail. The power grid stage writes the feed
 points under each pad for the sign-off IR runs.
 
 The IR limit is 3% of the supply at 1.25 times the power of the sustained
 workload and of shift with 50% scan-data toggle, which is 2.4% at the
 measured power. For IR each ``fakeregfile_128x64`` counts 2.0 mW and each
-``fakeregfile_64x64`` 1.5 mW, 41 mW for the 22 macros.
+``fakeregfile_64x64`` 1.5 mW, 41 mW for the 22 macros. Note that sign-off
+adds these figures to the power that the macros' Liberty models give, 35.9
+mW in the sustained workload.
 
 Budgets
 -------
