@@ -80,8 +80,10 @@ Open items and known weaknesses:
   printed for each channel row), C1 (no bench check of the six-cycle commit
   rule), and C4 (a register write pending across a reset is tested at one
   `rp_clk` phase).
-- The two register-file wrappers repeat their clock-gate block, one per
-  macro size, as `duplicates` shows.
+- `duplicates` still lists repeated blocks. The two register-file wrappers
+  repeat their clock-gate block, one per macro size. The load and store
+  arrays share the shape of their port lists and entry logic, and the bench
+  repeats some directed sequences with other operands.
 
 ## Using the repository
 
