@@ -96,3 +96,8 @@ min = 1.0
 [[goal]]
 figure = "bench_load_result_cycles"
 max = 6
+
+# outline at RTL freeze: 62% starting utilization at 1.4:1, 200.718 x 143.370 um
+[[goal]]
+figure = "die_area_um2"
+max = 28777
