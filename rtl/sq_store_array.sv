@@ -183,14 +183,33 @@ module sq_store_array
     end
   end
 
+  // Decode the read indexes. An index past the last entry selects
+  // nothing and reads zeros, so that no read leaves the arrays.
+  logic [StorePipes-1:0][QUEUE_DEPTH-1:0] store_select;
+  logic [StorePipes-1:0][QUEUE_DEPTH-1:0] info_select;
+  logic [QUEUE_DEPTH-1:0]                 offer_select;
+
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      for (int q = 0; q < StorePipes; q++) begin
+        store_select[q][e] = (store_index[q] == IndexWidth'(e));
+        info_select[q][e]  = (info_index[q] == IndexWidth'(e));
+      end
+      offer_select[e] = (offer_index == IndexWidth'(e));
+    end
+  end
+
   // Pass addresses of live stores on to the LQ check. A store squashed on
   // the same edge is dropped by the violation select, to keep the squash
   // compare off the copy gates.
   always_comb begin
     for (int q = 0; q < StorePipes; q++) begin
-      check_valid[q] = store_valid[q] & entry_live[store_index[q]];
-      check_pos[q]    = {entry_wrap[store_index[q]], store_index[q]};
-      check_lq_pos[q] = entry_lq_pos[store_index[q]];
+      check_valid[q]  = store_valid[q] & |(store_select[q] & entry_live);
+      check_pos[q]    = {|(store_select[q] & entry_wrap), store_index[q]};
+      check_lq_pos[q] = '0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        check_lq_pos[q] = check_lq_pos[q] | (entry_lq_pos[e] & {PosWidth{store_select[q][e]}});
+      end
       check_addr[q]  = store_addr[q];
       check_mask[q]  = store_mask[q];
     end
@@ -199,15 +218,26 @@ module sq_store_array
   // Read the store fields for the merge
   always_comb begin
     for (int q = 0; q < StorePipes; q++) begin
-      info_ssit_index[q] = entry_ssit_index[info_index[q]];
-      info_entry[q]      = entry_pred[info_index[q]];
+      info_ssit_index[q] = '0;
+      info_entry[q]      = '0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        info_ssit_index[q] = info_ssit_index[q] | (entry_ssit_index[e] & {SsitIndexWidth{info_select[q][e]}});
+        info_entry[q]      = info_entry[q] | (entry_pred[e] & {SsitEntryWidth{info_select[q][e]}});
+      end
     end
   end
 
   // Read the offered store for the drain
-  assign offer_addr  = entry_addr[offer_index];
-  assign offer_mask  = entry_mask[offer_index];
-  assign offer_entry = entry_pred[offer_index];
+  always_comb begin
+    offer_addr  = '0;
+    offer_mask  = '0;
+    offer_entry = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      offer_addr  = offer_addr | (entry_addr[e] & {AddrWidth{offer_select[e]}});
+      offer_mask  = offer_mask | (entry_mask[e] & {MaskWidth{offer_select[e]}});
+      offer_entry = offer_entry | (entry_pred[e] & {SsitEntryWidth{offer_select[e]}});
+    end
+  end
 
   // Count the retiring stores
   always_comb begin
