@@ -21,8 +21,7 @@ EQUIV_THREADS ?= 4
 # folder, so it runs in the folder's real path with the inputs in in/.
 # The scan chains are held still by scan_en and test_mode at 0, and scan_out
 # is taken off both sides, since the RTL ties it to 0.
-# The RTL reads past the end of its 44-entry arrays, which the reference
-# writes as x, so an x of the reference matches either value.
+# An x of the reference must match the netlist whatever value it takes.
 # The inner stages of synthesis guide the search.
 # $(call equiv_command,NETLIST,FOLDER)
 define equiv_command
@@ -45,7 +44,7 @@ define equiv_command
 	  echo "verilog_design2_top: treehopper_sq"; \
 	  echo "liberty_files: [$(call equiv_list,$(equiv_libraries))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, rp_clk, test_clk]"; \
 	  echo "control_rule: off"; \
