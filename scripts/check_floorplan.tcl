@@ -73,8 +73,10 @@ if {[catch {
 set percent [utilization $floorplan]
 report utilization [expr {abs($percent - $target_percent) <= $utilization_tolerance}] \
   "[format %.2f $percent]% at the floorplan, target $target_percent +/- $utilization_tolerance; [format %.2f [utilization $placed]]% as placed"
-report utilization_setting [expr {abs(100 * $target_utilization - $target_percent) < 0.01}] \
-  "the flow sizes the core for [expr {100 * $target_utilization}]%"
+set die [$placed getDieArea]
+set die_size [format {%.3f x %.3f} [microns $placed [$die dx]] [microns $placed [$die dy]]]
+set frozen_size [format {%.3f x %.3f} $die_width $die_height]
+report outline [expr {$die_size eq $frozen_size}] "die $die_size um, frozen at $frozen_size um"
 
 # Aspect ratio of die and core
 foreach {label box} [list die [$placed getDieArea] core [$placed getCoreArea]] {

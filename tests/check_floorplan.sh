@@ -3,7 +3,7 @@
 
 cd "$(dirname "$0")/.."
 bad=tests/cases/floorplan_bad.def
-expected="utilization die_aspect core_aspect keepout_cells_placed keepout_blockage_M1 keepout_blockage_M5 keepout_grid pin_edges data_macros ssit_macros signal_layers"
+expected="utilization outline die_aspect core_aspect keepout_cells_placed keepout_blockage_M1 keepout_blockage_M5 keepout_grid pin_edges data_macros ssit_macros signal_layers"
 
 echo "check_floorplan test: running the check on $bad"
 output=$(FLOORPLAN_DEF=$bad PLACED_DEF=$bad openroad -no_init -exit scripts/check_floorplan.tcl 2>&1)

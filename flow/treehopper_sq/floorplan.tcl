@@ -40,19 +40,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# Size the core for the target utilization at 1.4:1
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width [snap [expr {$core_height * $aspect_ratio}] $site_width]
-# Leave five rows around the core, and keep the die at the same aspect
-set margin_y [expr {5 * $row_height}]
-set margin_x [snap [expr {$margin_y * $aspect_ratio}] $site_width]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+# Fit the core inside the frozen die, with five rows on each side and
+# the same margin in sites at 1.4:1 across
+set margin_y [expr {$core_margin_rows * $row_height}]
+set margin_x [snap [expr {$margin_y * $die_width / $die_height}] $site_width]
+set core_width [snap [expr {$die_width - 2 * $margin_x}] $site_width]
+set core_height [snap [expr {$die_height - 2 * $margin_y}] $row_height]
 puts "floorplan: cells [format %.1f $cell_area] um2 ($flop_count flops at scan size), macros [format %.1f $macro_area] um2"
-puts "floorplan: core area ([format %.1f $cell_area] + [format %.1f $macro_area]) / $target_utilization = [format %.1f $core_area] um2"
-puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, aspect [format %.4f [expr {$core_width / $core_height}]], utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, aspect [format %.4f [expr {$die_width / $die_height}]]"
+puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
 
 # Make the rows and tracks
 initialize_floorplan -site $site \

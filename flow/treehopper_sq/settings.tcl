@@ -72,9 +72,11 @@ set scan_twins {
 # The shift phase counter runs on the raw test clock and stays out of the chains
 set scan_exclude {u_test_ctrl.shift_phase*}
 
-# Floorplan
-set target_utilization 0.62
-set aspect_ratio 1.4
+# Floorplan. The outline is frozen at the size that 62% utilization at
+# 1.4:1 gave at RTL freeze, so that a later netlist no longer moves the die.
+set die_width 200.718
+set die_height 143.370
+set core_margin_rows 5
 set site asap7sc7p5t
 set macro_halo 1.08
 set edge_channel 20.0
