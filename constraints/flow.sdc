@@ -17,12 +17,8 @@ source constraints/crossings.sdc
 # the group gates, are shut by test_mode in operation.
 set_clock_groups -physically_exclusive -group [get_clocks {clk rp_clk}] -group [get_clocks test_clk]
 
-# Budget the scan and test ports on test_clk
-set tester [at_mean_arrival test_clk]
-set_input_delay {*}$tester -max 2000 [get_ports {scan_in* test_mode scan_en}]
-set_input_delay {*}$tester -min 0 [get_ports {scan_in* test_mode scan_en}]
-set_output_delay {*}$tester -max 2000 [get_ports scan_out*]
-set_output_delay {*}$tester -min 0 [get_ports scan_out*]
+# Budget every port on test_clk as well, as the test modes do
+source constraints/test_ports.sdc
 
 # Time the chain ends on clk as well, with the functional budgets, since in
 # operation they carry the state of the last register of each chain
