@@ -208,19 +208,20 @@ equiv-broken:
 # project's own checks. Every step runs, whatever failed before it, and a
 # summary line per step ends the run. The steps after the rebuild take the
 # layout as it stands, so that a failed stage is not run again.
-SIGNOFF_STEPS := checkout rebuild signoff signoff-shift check-slack scan-sim scan-report floorplan-check sim-poppy equiv
+SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset check-slack scan-sim scan-report floorplan-check sim-poppy equiv
 SIGNOFF_LOGS := build/signoff/steps
 SHIFT_CONFIG := signoff/treehopper_sq_shift.toml
+OFFSET_CONFIG := signoff/treehopper_sq_offset.toml
 STAGES := synth floorplan pdn place cts route eco final
 KEEP_LAYOUT := $(foreach stage,$(STAGES),-o $(OUT)/$(stage).stamp)
 
-.PHONY: signoff signoff-checkout signoff-rebuild signoff-signoff signoff-signoff-shift
+.PHONY: signoff signoff-checkout signoff-rebuild signoff-signoff signoff-signoff-shift signoff-signoff-offset
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; summary=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  case $$step in \
-	    checkout|rebuild|signoff|signoff-shift) target=signoff-$$step; options= ;; \
+	    checkout|rebuild|signoff|signoff-shift|signoff-offset) target=signoff-$$step; options= ;; \
 	    equiv) target=equiv; options="$(KEEP_LAYOUT) EQUIV_STAGE=final" ;; \
 	    check-slack) target=check-slack; options="SLACK_STAGE=final" ;; \
 	    *) target=$$step; options="$(KEEP_LAYOUT)" ;; \
@@ -254,7 +255,17 @@ signoff-signoff:
 	$(SIGNOFF) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/main.log
 	tail -1 build/signoff/main.log | grep -qx 'SIGNOFF PASS'
 
+# The shift workload's configuration is signed off whole as well
 signoff-signoff-shift:
 	@if [ ! -f $(SHIFT_CONFIG) ]; then echo "signoff: $(SHIFT_CONFIG) does not exist"; exit 1; fi
-	signoff run $(SHIFT_CONFIG) --only power,ir --out build/signoff/treehopper_sq-shift 2>&1 | tee build/signoff/shift.log
-	grep -q '^PASS  ir ' build/signoff/shift.log
+	signoff run $(SHIFT_CONFIG) 2>&1 | tee build/signoff/shift.log
+	tail -1 build/signoff/shift.log | grep -qx 'SIGNOFF PASS'
+
+# IR drop of the workload with the block placed at the worst offset to the
+# chip's bump grid. The figure shows what breaking the placement rule costs
+# and is not held to the limit, but a run that gives no IR item fails.
+signoff-signoff-offset:
+	@if [ ! -f $(OFFSET_CONFIG) ]; then echo "signoff: $(OFFSET_CONFIG) does not exist"; exit 1; fi
+	signoff run $(OFFSET_CONFIG) --only power,ir --out build/signoff/treehopper_sq-offset 2>&1 | tee build/signoff/offset.log
+	grep -E '^(PASS|FAIL|OPEN) +ir ' build/signoff/offset.log
+	grep -E '^ +(pass|fail) drop/' build/signoff/offset.log

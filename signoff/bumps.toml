@@ -1,11 +1,17 @@
 # Supply bumps of treehopper_sq, each on a 16.0 um pad
 # Written by the power grid stage, flow/treehopper_sq/pdn.tcl, and committed as signoff/bumps.toml
-# VDD bump at 57.900, 35.500
-# VSS bump at 57.900, 85.500
-# VSS bump at 107.900, 35.500
-# VDD bump at 107.900, 85.500
-# VDD bump at 157.900, 35.500
-# VSS bump at 157.900, 85.500
+# VDD bump at 25.400, 21.700
+# VSS bump at 25.400, 71.700
+# VDD bump at 25.400, 121.700
+# VSS bump at 75.400, 21.700
+# VDD bump at 75.400, 71.700
+# VSS bump at 75.400, 121.700
+# VDD bump at 125.400, 21.700
+# VSS bump at 125.400, 71.700
+# VDD bump at 125.400, 121.700
+# VSS bump at 175.400, 21.700
+# VDD bump at 175.400, 71.700
+# VSS bump at 175.400, 121.700
 [power]
-sources.VDD = [["M9", 62.390, 27.500], ["M9", 62.390, 29.500], ["M9", 62.390, 31.500], ["M9", 62.390, 33.500], ["M9", 62.390, 35.500], ["M9", 62.390, 37.500], ["M9", 62.390, 39.500], ["M9", 62.390, 41.500], ["M9", 62.390, 43.500], ["M9", 56.390, 27.500], ["M9", 56.390, 29.500], ["M9", 56.390, 31.500], ["M9", 56.390, 33.500], ["M9", 56.390, 35.500], ["M9", 56.390, 37.500], ["M9", 56.390, 39.500], ["M9", 56.390, 41.500], ["M9", 56.390, 43.500], ["M9", 50.390, 27.500], ["M9", 50.390, 29.500], ["M9", 50.390, 31.500], ["M9", 50.390, 33.500], ["M9", 50.390, 35.500], ["M9", 50.390, 37.500], ["M9", 50.390, 39.500], ["M9", 50.390, 41.500], ["M9", 50.390, 43.500], ["M9", 116.390, 77.500], ["M9", 116.390, 79.500], ["M9", 116.390, 81.500], ["M9", 116.390, 83.500], ["M9", 116.390, 85.500], ["M9", 116.390, 87.500], ["M9", 116.390, 89.500], ["M9", 116.390, 91.500], ["M9", 116.390, 93.500], ["M9", 110.390, 77.500], ["M9", 110.390, 79.500], ["M9", 110.390, 81.500], ["M9", 110.390, 83.500], ["M9", 110.390, 85.500], ["M9", 110.390, 87.500], ["M9", 110.390, 89.500], ["M9", 110.390, 91.500], ["M9", 110.390, 93.500], ["M9", 104.390, 77.500], ["M9", 104.390, 79.500], ["M9", 104.390, 81.500], ["M9", 104.390, 83.500], ["M9", 104.390, 85.500], ["M9", 104.390, 87.500], ["M9", 104.390, 89.500], ["M9", 104.390, 91.500], ["M9", 104.390, 93.500], ["M9", 164.390, 27.500], ["M9", 164.390, 29.500], ["M9", 164.390, 31.500], ["M9", 164.390, 33.500], ["M9", 164.390, 35.500], ["M9", 164.390, 37.500], ["M9", 164.390, 39.500], ["M9", 164.390, 41.500], ["M9", 164.390, 43.500], ["M9", 158.390, 27.500], ["M9", 158.390, 29.500], ["M9", 158.390, 31.500], ["M9", 158.390, 33.500], ["M9", 158.390, 35.500], ["M9", 158.390, 37.500], ["M9", 158.390, 39.500], ["M9", 158.390, 41.500], ["M9", 158.390, 43.500], ["M9", 152.390, 27.500], ["M9", 152.390, 29.500], ["M9", 152.390, 31.500], ["M9", 152.390, 33.500], ["M9", 152.390, 35.500], ["M9", 152.390, 37.500], ["M9", 152.390, 39.500], ["M9", 152.390, 41.500], ["M9", 152.390, 43.500]]
-sources.VSS = [["M9", 65.390, 77.500], ["M9", 65.390, 79.500], ["M9", 65.390, 81.500], ["M9", 65.390, 83.500], ["M9", 65.390, 85.500], ["M9", 65.390, 87.500], ["M9", 65.390, 89.500], ["M9", 65.390, 91.500], ["M9", 65.390, 93.500], ["M9", 59.390, 77.500], ["M9", 59.390, 79.500], ["M9", 59.390, 81.500], ["M9", 59.390, 83.500], ["M9", 59.390, 85.500], ["M9", 59.390, 87.500], ["M9", 59.390, 89.500], ["M9", 59.390, 91.500], ["M9", 59.390, 93.500], ["M9", 53.390, 77.500], ["M9", 53.390, 79.500], ["M9", 53.390, 81.500], ["M9", 53.390, 83.500], ["M9", 53.390, 85.500], ["M9", 53.390, 87.500], ["M9", 53.390, 89.500], ["M9", 53.390, 91.500], ["M9", 53.390, 93.500], ["M9", 113.390, 27.500], ["M9", 113.390, 29.500], ["M9", 113.390, 31.500], ["M9", 113.390, 33.500], ["M9", 113.390, 35.500], ["M9", 113.390, 37.500], ["M9", 113.390, 39.500], ["M9", 113.390, 41.500], ["M9", 113.390, 43.500], ["M9", 107.390, 27.500], ["M9", 107.390, 29.500], ["M9", 107.390, 31.500], ["M9", 107.390, 33.500], ["M9", 107.390, 35.500], ["M9", 107.390, 37.500], ["M9", 107.390, 39.500], ["M9", 107.390, 41.500], ["M9", 107.390, 43.500], ["M9", 101.390, 27.500], ["M9", 101.390, 29.500], ["M9", 101.390, 31.500], ["M9", 101.390, 33.500], ["M9", 101.390, 35.500], ["M9", 101.390, 37.500], ["M9", 101.390, 39.500], ["M9", 101.390, 41.500], ["M9", 101.390, 43.500], ["M9", 161.390, 77.500], ["M9", 161.390, 79.500], ["M9", 161.390, 81.500], ["M9", 161.390, 83.500], ["M9", 161.390, 85.500], ["M9", 161.390, 87.500], ["M9", 161.390, 89.500], ["M9", 161.390, 91.500], ["M9", 161.390, 93.500], ["M9", 155.390, 77.500], ["M9", 155.390, 79.500], ["M9", 155.390, 81.500], ["M9", 155.390, 83.500], ["M9", 155.390, 85.500], ["M9", 155.390, 87.500], ["M9", 155.390, 89.500], ["M9", 155.390, 91.500], ["M9", 155.390, 93.500], ["M9", 149.390, 77.500], ["M9", 149.390, 79.500], ["M9", 149.390, 81.500], ["M9", 149.390, 83.500], ["M9", 149.390, 85.500], ["M9", 149.390, 87.500], ["M9", 149.390, 89.500], ["M9", 149.390, 91.500], ["M9", 149.390, 93.500]]
+sources.VDD = [["M9", 32.390, 13.700], ["M9", 32.390, 15.700], ["M9", 32.390, 17.700], ["M9", 32.390, 19.700], ["M9", 32.390, 21.700], ["M9", 32.390, 23.700], ["M9", 32.390, 25.700], ["M9", 32.390, 27.700], ["M9", 32.390, 29.700], ["M9", 26.390, 13.700], ["M9", 26.390, 15.700], ["M9", 26.390, 17.700], ["M9", 26.390, 19.700], ["M9", 26.390, 21.700], ["M9", 26.390, 23.700], ["M9", 26.390, 25.700], ["M9", 26.390, 27.700], ["M9", 26.390, 29.700], ["M9", 20.390, 13.700], ["M9", 20.390, 15.700], ["M9", 20.390, 17.700], ["M9", 20.390, 19.700], ["M9", 20.390, 21.700], ["M9", 20.390, 23.700], ["M9", 20.390, 25.700], ["M9", 20.390, 27.700], ["M9", 20.390, 29.700], ["M9", 32.390, 113.700], ["M9", 32.390, 115.700], ["M9", 32.390, 117.700], ["M9", 32.390, 119.700], ["M9", 32.390, 121.700], ["M9", 32.390, 123.700], ["M9", 32.390, 125.700], ["M9", 32.390, 127.700], ["M9", 32.390, 129.700], ["M9", 26.390, 113.700], ["M9", 26.390, 115.700], ["M9", 26.390, 117.700], ["M9", 26.390, 119.700], ["M9", 26.390, 121.700], ["M9", 26.390, 123.700], ["M9", 26.390, 125.700], ["M9", 26.390, 127.700], ["M9", 26.390, 129.700], ["M9", 20.390, 113.700], ["M9", 20.390, 115.700], ["M9", 20.390, 117.700], ["M9", 20.390, 119.700], ["M9", 20.390, 121.700], ["M9", 20.390, 123.700], ["M9", 20.390, 125.700], ["M9", 20.390, 127.700], ["M9", 20.390, 129.700], ["M9", 80.390, 63.700], ["M9", 80.390, 65.700], ["M9", 80.390, 67.700], ["M9", 80.390, 69.700], ["M9", 80.390, 71.700], ["M9", 80.390, 73.700], ["M9", 80.390, 75.700], ["M9", 80.390, 77.700], ["M9", 80.390, 79.700], ["M9", 74.390, 63.700], ["M9", 74.390, 65.700], ["M9", 74.390, 67.700], ["M9", 74.390, 69.700], ["M9", 74.390, 71.700], ["M9", 74.390, 73.700], ["M9", 74.390, 75.700], ["M9", 74.390, 77.700], ["M9", 74.390, 79.700], ["M9", 68.390, 63.700], ["M9", 68.390, 65.700], ["M9", 68.390, 67.700], ["M9", 68.390, 69.700], ["M9", 68.390, 71.700], ["M9", 68.390, 73.700], ["M9", 68.390, 75.700], ["M9", 68.390, 77.700], ["M9", 68.390, 79.700], ["M9", 134.390, 13.700], ["M9", 134.390, 15.700], ["M9", 134.390, 17.700], ["M9", 134.390, 19.700], ["M9", 134.390, 21.700], ["M9", 134.390, 23.700], ["M9", 134.390, 25.700], ["M9", 134.390, 27.700], ["M9", 134.390, 29.700], ["M9", 128.390, 13.700], ["M9", 128.390, 15.700], ["M9", 128.390, 17.700], ["M9", 128.390, 19.700], ["M9", 128.390, 21.700], ["M9", 128.390, 23.700], ["M9", 128.390, 25.700], ["M9", 128.390, 27.700], ["M9", 128.390, 29.700], ["M9", 122.390, 13.700], ["M9", 122.390, 15.700], ["M9", 122.390, 17.700], ["M9", 122.390, 19.700], ["M9", 122.390, 21.700], ["M9", 122.390, 23.700], ["M9", 122.390, 25.700], ["M9", 122.390, 27.700], ["M9", 122.390, 29.700], ["M9", 134.390, 113.700], ["M9", 134.390, 115.700], ["M9", 134.390, 117.700], ["M9", 134.390, 119.700], ["M9", 134.390, 121.700], ["M9", 134.390, 123.700], ["M9", 134.390, 125.700], ["M9", 134.390, 127.700], ["M9", 134.390, 129.700], ["M9", 128.390, 113.700], ["M9", 128.390, 115.700], ["M9", 128.390, 117.700], ["M9", 128.390, 119.700], ["M9", 128.390, 121.700], ["M9", 128.390, 123.700], ["M9", 128.390, 125.700], ["M9", 128.390, 127.700], ["M9", 128.390, 129.700], ["M9", 122.390, 113.700], ["M9", 122.390, 115.700], ["M9", 122.390, 117.700], ["M9", 122.390, 119.700], ["M9", 122.390, 121.700], ["M9", 122.390, 123.700], ["M9", 122.390, 125.700], ["M9", 122.390, 127.700], ["M9", 122.390, 129.700], ["M9", 182.390, 63.700], ["M9", 182.390, 65.700], ["M9", 182.390, 67.700], ["M9", 182.390, 69.700], ["M9", 182.390, 71.700], ["M9", 182.390, 73.700], ["M9", 182.390, 75.700], ["M9", 182.390, 77.700], ["M9", 182.390, 79.700], ["M9", 176.390, 63.700], ["M9", 176.390, 65.700], ["M9", 176.390, 67.700], ["M9", 176.390, 69.700], ["M9", 176.390, 71.700], ["M9", 176.390, 73.700], ["M9", 176.390, 75.700], ["M9", 176.390, 77.700], ["M9", 176.390, 79.700], ["M9", 170.390, 63.700], ["M9", 170.390, 65.700], ["M9", 170.390, 67.700], ["M9", 170.390, 69.700], ["M9", 170.390, 71.700], ["M9", 170.390, 73.700], ["M9", 170.390, 75.700], ["M9", 170.390, 77.700], ["M9", 170.390, 79.700]]
+sources.VSS = [["M9", 29.390, 63.700], ["M9", 29.390, 65.700], ["M9", 29.390, 67.700], ["M9", 29.390, 69.700], ["M9", 29.390, 71.700], ["M9", 29.390, 73.700], ["M9", 29.390, 75.700], ["M9", 29.390, 77.700], ["M9", 29.390, 79.700], ["M9", 23.390, 63.700], ["M9", 23.390, 65.700], ["M9", 23.390, 67.700], ["M9", 23.390, 69.700], ["M9", 23.390, 71.700], ["M9", 23.390, 73.700], ["M9", 23.390, 75.700], ["M9", 23.390, 77.700], ["M9", 23.390, 79.700], ["M9", 17.390, 63.700], ["M9", 17.390, 65.700], ["M9", 17.390, 67.700], ["M9", 17.390, 69.700], ["M9", 17.390, 71.700], ["M9", 17.390, 73.700], ["M9", 17.390, 75.700], ["M9", 17.390, 77.700], ["M9", 17.390, 79.700], ["M9", 83.390, 13.700], ["M9", 83.390, 15.700], ["M9", 83.390, 17.700], ["M9", 83.390, 19.700], ["M9", 83.390, 21.700], ["M9", 83.390, 23.700], ["M9", 83.390, 25.700], ["M9", 83.390, 27.700], ["M9", 83.390, 29.700], ["M9", 77.390, 13.700], ["M9", 77.390, 15.700], ["M9", 77.390, 17.700], ["M9", 77.390, 19.700], ["M9", 77.390, 21.700], ["M9", 77.390, 23.700], ["M9", 77.390, 25.700], ["M9", 77.390, 27.700], ["M9", 77.390, 29.700], ["M9", 71.390, 13.700], ["M9", 71.390, 15.700], ["M9", 71.390, 17.700], ["M9", 71.390, 19.700], ["M9", 71.390, 21.700], ["M9", 71.390, 23.700], ["M9", 71.390, 25.700], ["M9", 71.390, 27.700], ["M9", 71.390, 29.700], ["M9", 83.390, 113.700], ["M9", 83.390, 115.700], ["M9", 83.390, 117.700], ["M9", 83.390, 119.700], ["M9", 83.390, 121.700], ["M9", 83.390, 123.700], ["M9", 83.390, 125.700], ["M9", 83.390, 127.700], ["M9", 83.390, 129.700], ["M9", 77.390, 113.700], ["M9", 77.390, 115.700], ["M9", 77.390, 117.700], ["M9", 77.390, 119.700], ["M9", 77.390, 121.700], ["M9", 77.390, 123.700], ["M9", 77.390, 125.700], ["M9", 77.390, 127.700], ["M9", 77.390, 129.700], ["M9", 71.390, 113.700], ["M9", 71.390, 115.700], ["M9", 71.390, 117.700], ["M9", 71.390, 119.700], ["M9", 71.390, 121.700], ["M9", 71.390, 123.700], ["M9", 71.390, 125.700], ["M9", 71.390, 127.700], ["M9", 71.390, 129.700], ["M9", 131.390, 63.700], ["M9", 131.390, 65.700], ["M9", 131.390, 67.700], ["M9", 131.390, 69.700], ["M9", 131.390, 71.700], ["M9", 131.390, 73.700], ["M9", 131.390, 75.700], ["M9", 131.390, 77.700], ["M9", 131.390, 79.700], ["M9", 125.390, 63.700], ["M9", 125.390, 65.700], ["M9", 125.390, 67.700], ["M9", 125.390, 69.700], ["M9", 125.390, 71.700], ["M9", 125.390, 73.700], ["M9", 125.390, 75.700], ["M9", 125.390, 77.700], ["M9", 125.390, 79.700], ["M9", 119.390, 63.700], ["M9", 119.390, 65.700], ["M9", 119.390, 67.700], ["M9", 119.390, 69.700], ["M9", 119.390, 71.700], ["M9", 119.390, 73.700], ["M9", 119.390, 75.700], ["M9", 119.390, 77.700], ["M9", 119.390, 79.700], ["M9", 179.390, 13.700], ["M9", 179.390, 15.700], ["M9", 179.390, 17.700], ["M9", 179.390, 19.700], ["M9", 179.390, 21.700], ["M9", 179.390, 23.700], ["M9", 179.390, 25.700], ["M9", 179.390, 27.700], ["M9", 179.390, 29.700], ["M9", 173.390, 13.700], ["M9", 173.390, 15.700], ["M9", 173.390, 17.700], ["M9", 173.390, 19.700], ["M9", 173.390, 21.700], ["M9", 173.390, 23.700], ["M9", 173.390, 25.700], ["M9", 173.390, 27.700], ["M9", 173.390, 29.700], ["M9", 167.390, 13.700], ["M9", 167.390, 15.700], ["M9", 167.390, 17.700], ["M9", 167.390, 19.700], ["M9", 167.390, 21.700], ["M9", 167.390, 23.700], ["M9", 167.390, 25.700], ["M9", 167.390, 27.700], ["M9", 167.390, 29.700], ["M9", 179.390, 113.700], ["M9", 179.390, 115.700], ["M9", 179.390, 117.700], ["M9", 179.390, 119.700], ["M9", 179.390, 121.700], ["M9", 179.390, 123.700], ["M9", 179.390, 125.700], ["M9", 179.390, 127.700], ["M9", 179.390, 129.700], ["M9", 173.390, 113.700], ["M9", 173.390, 115.700], ["M9", 173.390, 117.700], ["M9", 173.390, 119.700], ["M9", 173.390, 121.700], ["M9", 173.390, 123.700], ["M9", 173.390, 125.700], ["M9", 173.390, 127.700], ["M9", 173.390, 129.700], ["M9", 167.390, 113.700], ["M9", 167.390, 115.700], ["M9", 167.390, 117.700], ["M9", 167.390, 119.700], ["M9", 167.390, 121.700], ["M9", 167.390, 123.700], ["M9", 167.390, 125.700], ["M9", 167.390, 127.700], ["M9", 167.390, 129.700]]

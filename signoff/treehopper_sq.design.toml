@@ -58,6 +58,10 @@ reason = "lockup latches join chains of groups that shift on different test-cloc
 committed = "signoff/bumps.toml"
 built = "build/treehopper_sq/bumps.toml"
 
+[[rebuilt]]
+committed = "signoff/bumps_worst.toml"
+built = "build/treehopper_sq/bumps_worst.toml"
+
 # Register-port crossings
 [[crossing]]
 scheme = "synchroniser"

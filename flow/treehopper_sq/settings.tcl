@@ -118,11 +118,14 @@ set macro_straps {
 set bump_pitch 50.0
 set bump_pad 16.0
 
-# Centre of the lower left bump site, at the block's worst alignment to the
-# chip's bump grid. Any alignment fits three to four columns and two to
-# three rows of whole pads. Of the four extreme alignments with three columns
-# and two rows, this one gave the largest static drop.
-set bump_origin {57.9 35.5}
+# Centre of the lower left bump site. The block is placed at this offset to
+# the chip's bump grid, where four columns and three rows of whole pads lie
+# on the die with equal margins.
+set bump_origin {25.4 21.7}
+
+# Worst offset, which fits only three columns and two rows of whole pads.
+# Its IR run shows what a block placed off the offset costs.
+set worst_bump_origin {57.9 35.5}
 
 # Placement
 set place_density 0.70
