@@ -61,9 +61,10 @@ not exist yet, the row says so and that part is open.
      - The sign-off ``power`` and ``ir`` checks on the final design, fed at
        the bump sites that the power grid stage writes, for
        ``+test=workload``, and the same checks of the shift configuration
-       (``treehopper_sq-shift``) for ``+test=shift`` in shift mode. The runs are recorded in the run
-       record "Power grid and IR drop". The workload's drop is still over
-       the limit at the worst bump alignment, so the row stays open.
+       (``treehopper_sq-shift``) for ``+test=shift`` in shift mode, with the
+       block at its offset to the chip's bump grid (see C6). The runs are
+       recorded in the run records "Power grid and IR drop" and "Third
+       whole sign-off run".
    * - R4
      - high
      - A short core reset between the register port seeing ack and taking
@@ -131,10 +132,10 @@ not exist yet, the row says so and that part is open.
        so cells there broke the 30 um tap rule.
      - Every row in a channel gets taps by script, and a channel too narrow
        for them is a placement blockage.
-     - ``make early`` (the sign-off tap rule on the placed design, in CI)
-       and the sign-off ``placement`` check on the final design. The
-       floorplan stage prints the taps placed and the row pieces blocked.
-       No tap count per channel row is printed, so that part is open.
+     - The sign-off ``placement`` check on the final design, which judges
+       every cell's distance to a tap (``make signoff``), and ``make early``
+       (the same rule on the placed design, in CI). The floorplan stage
+       prints the taps placed and the row pieces blocked.
    * - R11
      - medium
      - The cell estimate left out the address write multiplexers, LFST read
@@ -204,3 +205,17 @@ not exist yet, the row says so and that part is open.
      - Model run ``pipe_full_age``. ``+test=full`` (two groups in
        consecutive cycles fill the SQ to its last entry, and a full SQ
        drains 6 to 14 cycles after its last group).
+   * - C6
+     - medium
+     - The block placed off its offset to the chip's bump grid. At the worst
+       offset only three columns and two rows of whole pads lie on the die,
+       three for each rail, and the workload's static drop misses the 2.4%
+       limit.
+     - The block is placed at a fixed offset to the chip's 50 um bump grid,
+       where four columns and three rows of whole pads lie on the die. The
+       integration notes give the offset as a placement rule, and the LEF
+       abstract gives the supply pins under the pads.
+     - The sign-off ``ir`` check of ``treehopper_sq`` and
+       ``treehopper_sq-shift`` at the offset, and the power and IR run of
+       ``treehopper_sq-offset`` at the worst offset, whose figure shows
+       the cost (``make signoff``).

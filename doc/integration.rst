@@ -76,12 +76,51 @@ Supply
 VDD and VSS enter on M9 from bumps on one 50 um grid, with the two rails on
 alternating sites. M8 and M9 carry a mesh of alternating VDD and VSS stripes
 over the whole block, 2.0 um wide at a pitch of 6.0 um for each pair, so a
-16 um bump pad lands on two or three stripes of its own rail wherever it
-sits. The block's IR runs assume its worst alignment to the chip's bump
-grid, with the first site at (57.9, 35.5) um from the lower left corner and
-six whole pads on the die. Its power grid stage writes those sites. When the
-chip's bump grid is placed differently over the block, give the block's IR
-run those sites.
+16 um bump pad lands on two or three stripes of its own rail.
+
+Place the block at a fixed offset to the chip's bump grid: a bump site must
+lie at (25.4, 21.7) um from the block's lower left corner, which puts the
+corner at x = 50 i - 25.4 um and y = 50 j - 21.7 um on the chip's grid for
+whole numbers i and j (with the block unrotated). Four columns and three
+rows of whole pads then lie on the die with equal margins, at these centres
+from the lower left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - x = 25.4
+     - x = 75.4
+     - x = 125.4
+     - x = 175.4
+   * - 121.7
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 71.7
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 21.7
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The LEF abstract gives each rail's pins as the M9 stripes under its six
+pads, so the pins show where the bumps must land. Every pad stays whole on
+the die for a shift of up to 17.3 um in x and 13.6 um in y from this offset,
+but the block's IR drop was judged only at the offset itself. At the
+offset, the sustained workload drops 1.35% on VDD and 1.47% on VSS, and
+shift drops 0.82% and 0.95%, against the 2.4% limit.
+
+A block placed off the offset can have as few as six whole pads, three for
+each rail. At the worst offset, with a site at (57.9, 35.5) um, the
+sustained workload drops 3.85% on VDD and 3.13% on VSS, so the limit is
+missed. ``make signoff`` runs that case as ``treehopper_sq-offset`` to show
+the cost. The figures are from the layout of commit 9be93e4 (make final).
 
 Test
 ----

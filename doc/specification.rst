@@ -233,9 +233,12 @@ low.
 Floorplan
 ---------
 
-The outline is derived from the trial netlist as (cell area + macro area) /
-0.62, as a rectangle of 1.4:1 with the long side east-west. The floorplan
-script computes it and prints the derivation.
+The outline was derived from the netlist at RTL freeze as (cell area + macro
+area) / 0.62, as a rectangle of 1.4:1 with the long side east-west, and is
+frozen at 200.718 x 143.370 um (28,777 um2). The core keeps five rows of
+margin on every side, 196.938 x 140.670 um. The floorplan script prints the
+utilization of the netlist that it reads, which must stay within two points
+of 62%.
 
 .. list-table::
    :header-rows: 1
@@ -345,20 +348,24 @@ supply pins to the M8 mesh.
 Supply enters from bumps on one 50 um grid on M9, with VDD and VSS on
 alternating sites, so that same-rail bumps are 70.7 um apart on the
 diagonal. Each 16 um bump pad lands on two or three M9 stripes of its own
-rail. The bump sites are laid at the block's worst alignment to the chip's
-bump grid, with the first site at (57.9, 35.5) um from the die's lower left
-corner. Any alignment fits three or four columns and two or three rows of
-whole pads, and of the four extreme alignments with three columns and two
-rows, this one gave the largest drop. At depth 44
-that is six bumps, three of each rail. The power grid stage writes the feed
-points under each pad for the sign-off IR runs.
+rail. The block is placed at a fixed offset to the chip's bump grid, with a
+site at (25.4, 21.7) um from the die's lower left corner, where four columns
+and three rows of whole pads lie on the die with equal margins. That is
+twelve bumps, six of each rail. The power grid stage writes the feed points
+under each pad for the sign-off IR runs, and makes the M9 stripes under the
+pads the supply pins of the abstract. It also writes the sites of the worst
+offset, (57.9, 35.5) um, where only six whole pads remain, for the run that
+shows what a block placed off its offset costs.
 
 The IR limit is 3% of the supply at 1.25 times the power of the sustained
 workload and of shift with 50% scan-data toggle, which is 2.4% at the
 measured power. For IR each ``fakeregfile_128x64`` counts 2.0 mW and each
-``fakeregfile_64x64`` 1.5 mW, 41 mW for the 22 macros. Note that sign-off
-adds these figures to the power that the macros' Liberty models give, 35.9
-mW in the sustained workload.
+``fakeregfile_64x64`` 1.5 mW, 41 mW for the 22 macros. Sign-off adds these
+figures to the power that the macros' Liberty models give (about 36 mW in
+the sustained workload), so it counts more current at every macro than the
+stated figures. The static drop at every node only grows with the current
+of any sink, so a pass under this count is also a pass at the stated macro
+power.
 
 Budgets
 -------
