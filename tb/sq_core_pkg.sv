@@ -9,6 +9,7 @@ package sq_core_pkg;
   localparam int ADDR_MODE_FIXED = 0;
   localparam int ADDR_MODE_FORWARD = 1;
   localparam int ADDR_MODE_FORWARD_EVEN = 2;
+  localparam int ADDR_MODE_FORWARD_PATTERN = 3;
 
   localparam int EXPECT_ANY = -1;
   localparam int EXPECT_NONE = 0;
@@ -20,6 +21,7 @@ package sq_core_pkg;
   localparam int GEN_FORWARD = 2;
   localparam int GEN_FORWARD_EVEN = 3;
   localparam int GEN_RANDOM = 4;
+  localparam int GEN_FORWARD_PATTERN = 5;
 
   localparam int DC_ALWAYS = 0;
   localparam int DC_HOLD = 1;
@@ -107,6 +109,7 @@ package sq_core_pkg;
     bit drained;
     int drain_cycle;
     int retry_at;
+    int source_parity;
     int search_at[$];
     string name;
 
@@ -163,6 +166,7 @@ package sq_core_pkg;
       drained = 1'b0;
       drain_cycle = NEVER;
       retry_at = 0;
+      source_parity = -1;
       name = "";
     endfunction
 
@@ -286,6 +290,8 @@ package sq_core_pkg;
     int dc_override;
     int reissue_ld_window;
     int pool_words;
+    int pattern_period;
+    int pattern_parity;
 
     // requests from a test for the next cycle
     core_op flush_op;
@@ -308,6 +314,7 @@ package sq_core_pkg;
     int fig_store_data;
     int fig_drains;
     int max_result_cycles;
+    int fig_borrows;
     int_fifo issue_fifo[3];
     int drains_total;
     int commits_total;
@@ -344,6 +351,8 @@ package sq_core_pkg;
       dc_override = -1;
       reissue_ld_window = 8;
       pool_words = 6;
+      pattern_period = 3;
+      pattern_parity = 0;
       window_start = NEVER;
       window_end = NEVER;
       fig_searches = 0;
@@ -351,6 +360,7 @@ package sq_core_pkg;
       fig_store_data = 0;
       fig_drains = 0;
       max_result_cycles = 0;
+      fig_borrows = 0;
       drains_total = 0;
       commits_total = 0;
       violations_seen = 0;
@@ -584,6 +594,9 @@ package sq_core_pkg;
           fail($sformatf("%s searched in cycle %0d returns %016h, program order gives %016h (mask %02h)",
                          (op.name == "") ? "load" : op.name, r.issue, value & want, r.truth & want, op.mask));
       end
+      // count pipe 2's replays, which in the forwarding workloads are the drain's borrowed reads
+      if (p == 2 && rep && r.issue >= window_start && r.issue < window_end) fig_borrows++;
+
       if (!rep) begin
         op.good = 1'b1;
         progress_cycle = k;
@@ -602,6 +615,7 @@ package sq_core_pkg;
       pins.rst_n = 1'b1;
       generate_ops(k);
       cache_advance(k);
+      pattern_parity = $urandom_range(0, 1);
       while (in_sq.size() > 0 && in_sq[0].drained && k > in_sq[0].drain_cycle + CACHE_LATENCY + 2)
         void'(in_sq.pop_front());
 
@@ -925,7 +939,7 @@ package sq_core_pkg;
     endfunction
 
     // Choose an older store for a load that must forward
-    function bit pick_source(core_op op, int k);
+    function bit pick_source(core_op op, int k, int parity);
       core_op cands[$];
       core_op s;
       foreach (in_sq[j]) begin
@@ -934,11 +948,13 @@ package sq_core_pkg;
         if (s.sa_count == 0 || s.first_sa_cycle + reissue_window > k - 1) continue;
         if (s.sd_count == 0 || s.last_sd_cycle >= k) continue;
         if (op.addr_mode == ADDR_MODE_FORWARD_EVEN && (s.sq_serial % D) % 2 != 0) continue;
+        if (parity >= 0 && (s.sq_serial % D) % 2 != parity) continue;
         cands.push_back(s);
       end
       if (cands.size() == 0) return 1'b0;
       s = cands[$urandom_range(0, cands.size() - 1)];
       s.sa_locked = 1'b1;
+      op.source_parity = (s.sq_serial % D) % 2;
       op.addr = s.addr;
       op.mask = random_submask(s.mask);
       op.addr_set = 1'b1;
@@ -967,6 +983,18 @@ package sq_core_pkg;
       progress_cycle = k;
     endfunction
 
+    // Source parity that pipe p's load must forward from in cycle k, or -1 for any. One cycle in
+    // pattern_period has every pipe on one parity, and the others have both parities in use.
+    function int pipe_parity(int k, int p);
+      if (gen_mode != GEN_FORWARD_PATTERN) return -1;
+      if (k % pattern_period == pattern_period - 1) return pattern_parity;
+      return p % 2;
+    endfunction
+
+    function bit parity_fits(core_op op, int k, int p);
+      return pipe_parity(k, p) < 0 || op.source_parity < 0 || op.source_parity == pipe_parity(k, p);
+    endfunction
+
     function void issue_loads(int k, sq_pins pins);
       int p;
       p = 0;
@@ -988,7 +1016,8 @@ package sq_core_pkg;
         op = rob[j];
         if (p >= 3) break;
         if (op.is_store || !op.dispatched || op.good || op.searches_out != 0 || !ld_ready(op, k)) continue;
-        if (!op.addr_set && !pick_source(op, k)) continue;
+        if (!parity_fits(op, k, p)) continue;
+        if (!op.addr_set && !pick_source(op, k, pipe_parity(k, p))) continue;
         send_ld(k, p, op, pins);
         p++;
         while (p < 3 && pins.ld_valid[p]) p++;
@@ -1000,6 +1029,7 @@ package sq_core_pkg;
         op = rob[j];
         if (op.is_store || !op.dispatched || !op.addr_set || op.search_count == 0) continue;
         if (k - op.first_search_cycle >= reissue_ld_window) continue;
+        if (!parity_fits(op, k, p)) continue;
         used = 1'b0;
         for (int q = 0; q < p; q++)
           if (pins.ld_valid[q] && pins.ld_lq_pos[q] == P'(pos_of(op.lq_serial))) used = 1'b1;
@@ -1037,6 +1067,7 @@ package sq_core_pkg;
           op = new_load(random_pc(), 45'h2000_0000 + 45'($urandom_range(0, 4095)), 8'($urandom_range(1, 255)));
           if (gen_mode == GEN_FORWARD) op.addr_mode = ADDR_MODE_FORWARD;
           if (gen_mode == GEN_FORWARD_EVEN) op.addr_mode = ADDR_MODE_FORWARD_EVEN;
+          if (gen_mode == GEN_FORWARD_PATTERN) op.addr_mode = ADDR_MODE_FORWARD_PATTERN;
           if (gen_mode == GEN_WORKLOAD && $urandom_range(0, 1) == 1) op.addr_mode = ADDR_MODE_FORWARD;
           op.addr_set = (op.addr_mode == ADDR_MODE_FIXED);
           op.replay_delay = 1;

@@ -721,14 +721,28 @@ module tb_treehopper_sq;
     core.gen_mode = mode;
     core.fig_drains = 0;
     core.fig_searches = 0;
+    core.fig_borrows = 0;
     core.window_start = cycle + 150;
     core.window_end = core.window_start + 800;
     while (cycle < core.window_end) step();
-    $display("workload_forward %s drains %0d window %0d searches %0d", label, core.fig_drains,
-             core.window_end - core.window_start, core.fig_searches);
+    run(6);
+    $display("workload_forward %s drains %0d window %0d searches %0d borrowed %0d", label, core.fig_drains,
+             core.window_end - core.window_start, core.fig_searches, core.fig_borrows);
     if (core.fig_drains != core.window_end - core.window_start)
       tb_fail($sformatf("%s: %0d drains in a window of %0d cycles", label, core.fig_drains,
                         core.window_end - core.window_start));
+  endtask
+
+  // Two cycles in three leave a port of each parity idle, so a drain that reads two entries a cycle
+  // stays ahead and never needs load pipe 2's port. A drain of one entry a cycle keeps the rate
+  // only by borrowing whenever the parity of its next store is the busy one.
+  task automatic forward_pattern_window();
+    say("every load forwards, from one parity in one cycle of three and from both in the others");
+    core.pattern_period = 3;
+    forward_window(GEN_FORWARD_PATTERN, "one parity in three");
+    if (core.fig_borrows != 0)
+      tb_fail($sformatf("the drain took load pipe 2's port %0d times with idle ports of both parities two cycles in three",
+                        core.fig_borrows));
   endtask
 
   task automatic test_workload_forward();
@@ -739,6 +753,7 @@ module tb_treehopper_sq;
     forward_window(GEN_FORWARD, "random parity");
     say("every load forwards from an even entry");
     forward_window(GEN_FORWARD_EVEN, "even entries");
+    forward_pattern_window();
     core.gen_mode = GEN_OFF;
     core.reissue_sa = 1'b0;
     core.reissue_sd = 1'b0;
