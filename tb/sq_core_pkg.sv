@@ -292,6 +292,7 @@ package sq_core_pkg;
     int pool_words;
     int pattern_period;
     int pattern_parity;
+    int retire_gap;
 
     // requests from a test for the next cycle
     core_op flush_op;
@@ -353,6 +354,7 @@ package sq_core_pkg;
       pool_words = 6;
       pattern_period = 3;
       pattern_parity = 0;
+      retire_gap = 6;
       window_start = NEVER;
       window_end = NEVER;
       fig_searches = 0;
@@ -721,7 +723,7 @@ package sq_core_pkg;
     function bit can_commit(core_op op, int k);
       if (op.hold_commit || !op.dispatched) return 1'b0;
       if (op.is_store)
-        return op.sa_count > 0 && op.last_sa_cycle <= k - 6 && op.sd_count > 0 && op.last_sd_cycle <= k - 1;
+        return op.sa_count > 0 && op.last_sa_cycle <= k - retire_gap && op.sd_count > 0 && op.last_sd_cycle <= k - 1;
       return op.good && op.searches_out == 0 && op.search_at.size() == 0;
     endfunction
 

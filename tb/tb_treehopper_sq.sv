@@ -442,6 +442,37 @@ module tb_treehopper_sq;
   endtask
 
   //--------------------------------------------------------------------
+  // Store retirement after the last store address
+
+  // Count retired stores from the SQ head, which every rst_n returns to index 0, and fail a store
+  // that retires before cycle 6 after its last address at sa_ (cycle 0).
+  int port_cycle = 0;
+  int stores_retired = 0;
+  int last_address_cycle [D];
+
+  always @(posedge clk) begin
+    port_cycle++;
+    if (rst_n !== 1'b1 || test_mode !== 1'b0) begin
+      stores_retired = 0;
+      foreach (last_address_cycle[j]) last_address_cycle[j] = -NEVER;
+    end else begin
+      for (int k = 0; k < 2; k++)
+        if (sa_valid[k] === 1'b1 && int'(sa_idx[I*k +: I]) < D) last_address_cycle[sa_idx[I*k +: I]] = port_cycle;
+      for (int k = 0; k < 4; k++) begin
+        int index;
+        int gap;
+        if (cm_valid[k] !== 1'b1 || cm_store[k] !== 1'b1) continue;
+        index = stores_retired % D;
+        gap = port_cycle - last_address_cycle[index];
+        store_retire_after_address: assert (gap >= 6)
+          else tb_fail($sformatf("the store at SQ index %0d retires %0d cycles after its last address, before cycle 6",
+                                 index, gap));
+        stores_retired++;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------
   // Register port
 
   class rp_access;
@@ -1979,6 +2010,9 @@ module tb_treehopper_sq;
     extra = new();
     outs = new();
     model.quiet = 1'b1;
+
+    // A core that retires stores earlier, for the failing case of the retirement check alone
+    void'($value$plusargs("retire_gap=%d", core.retire_gap));
     $display("[0] %s: clk %0.3f ns, rp_clk phase %0.2f ns, test_clk phase %0.2f ns, seed %0d, depth %0d", test_name,
              clk_period_ns, rp_phase_ns, test_phase_ns, seed, D);
 
