@@ -48,7 +48,10 @@ define bench_run
 	done; exit $$failed
 endef
 
-.PHONY: sim-verilator sim-poppy sim-depths sim-seeds
+.PHONY: sim-verilator sim-build sim-poppy sim-depths sim-seeds
+
+sim-build:
+	$(call bench_build,$(BENCH_DIR)/verilator,$(BENCH_DEPTH),$(BENCH_RTL))
 
 sim-verilator:
 	$(call bench_build,$(BENCH_DIR)/verilator,$(BENCH_DEPTH),$(BENCH_RTL))
