@@ -155,8 +155,11 @@ not exist yet, the row says so and that part is open.
        after the store's last address at ``sa_`` in cycle 0. The flush is
        at the pins in cycle 5.
      - Model run ``pipe_early_commit`` (the rule removed gives a
-       counterexample). The testbench's core model keeps to the rule, but
-       no bench check asserts it, so that part is open.
+       counterexample). The bench assertion ``store_retire_after_address``
+       checks the rule at the ports in every bench run, on the testbench's
+       own core model. Its failing case is ``tests/retire_early.sh``, which
+       runs ``+test=workload +retire_gap=5`` (stores retired in cycle 5)
+       and passes only when the assertion fails that run.
    * - C2
      - high
      - After a flush, a late address of a squashed store could write an SQ
