@@ -596,6 +596,7 @@ package sq_core_pkg;
           fail($sformatf("%s searched in cycle %0d returns %016h, program order gives %016h (mask %02h)",
                          (op.name == "") ? "load" : op.name, r.issue, value & want, r.truth & want, op.mask));
       end
+
       // count pipe 2's replays, which in the forwarding workloads are the drain's borrowed reads
       if (p == 2 && rep && r.issue >= window_start && r.issue < window_end) fig_borrows++;
 
@@ -617,7 +618,7 @@ package sq_core_pkg;
       pins.rst_n = 1'b1;
       generate_ops(k);
       cache_advance(k);
-      pattern_parity = $urandom_range(0, 1);
+      if (gen_mode == GEN_FORWARD_PATTERN) pattern_parity = $urandom_range(0, 1);
       while (in_sq.size() > 0 && in_sq[0].drained && k > in_sq[0].drain_cycle + CACHE_LATENCY + 2)
         void'(in_sq.pop_front());
 
