@@ -442,6 +442,37 @@ module tb_treehopper_sq;
   endtask
 
   //--------------------------------------------------------------------
+  // Store retirement after the last store address
+
+  // Count retired stores from the SQ head, which every rst_n returns to index 0, and fail a store
+  // that retires before cycle 6 after its last address at sa_ (cycle 0).
+  int port_cycle = 0;
+  int stores_retired = 0;
+  int last_address_cycle [D];
+
+  always @(posedge clk) begin
+    port_cycle++;
+    if (rst_n !== 1'b1 || test_mode !== 1'b0) begin
+      stores_retired = 0;
+      foreach (last_address_cycle[j]) last_address_cycle[j] = -NEVER;
+    end else begin
+      for (int k = 0; k < 2; k++)
+        if (sa_valid[k] === 1'b1 && int'(sa_idx[I*k +: I]) < D) last_address_cycle[sa_idx[I*k +: I]] = port_cycle;
+      for (int k = 0; k < 4; k++) begin
+        int index;
+        int gap;
+        if (cm_valid[k] !== 1'b1 || cm_store[k] !== 1'b1) continue;
+        index = stores_retired % D;
+        gap = port_cycle - last_address_cycle[index];
+        store_retire_after_address: assert (gap >= 6)
+          else tb_fail($sformatf("the store at SQ index %0d retires %0d cycles after its last address, before cycle 6",
+                                 index, gap));
+        stores_retired++;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------
   // Register port
 
   class rp_access;
@@ -721,14 +752,28 @@ module tb_treehopper_sq;
     core.gen_mode = mode;
     core.fig_drains = 0;
     core.fig_searches = 0;
+    core.fig_borrows = 0;
     core.window_start = cycle + 150;
     core.window_end = core.window_start + 800;
     while (cycle < core.window_end) step();
-    $display("workload_forward %s drains %0d window %0d searches %0d", label, core.fig_drains,
-             core.window_end - core.window_start, core.fig_searches);
+    run(6);
+    $display("workload_forward %s drains %0d window %0d searches %0d borrowed %0d", label, core.fig_drains,
+             core.window_end - core.window_start, core.fig_searches, core.fig_borrows);
     if (core.fig_drains != core.window_end - core.window_start)
       tb_fail($sformatf("%s: %0d drains in a window of %0d cycles", label, core.fig_drains,
                         core.window_end - core.window_start));
+  endtask
+
+  // Two cycles in three leave a port of each parity idle, so a drain that reads two entries a cycle
+  // stays ahead and never needs load pipe 2's port. A drain of one entry a cycle keeps the rate
+  // only by borrowing whenever the parity of its next store is the busy one.
+  task automatic forward_pattern_window();
+    say("every load forwards, from one parity in one cycle of three and from both in the others");
+    core.pattern_period = 3;
+    forward_window(GEN_FORWARD_PATTERN, "one parity in three");
+    if (core.fig_borrows != 0)
+      tb_fail($sformatf("the drain took load pipe 2's port %0d times with idle ports of both parities two cycles in three",
+                        core.fig_borrows));
   endtask
 
   task automatic test_workload_forward();
@@ -739,6 +784,7 @@ module tb_treehopper_sq;
     forward_window(GEN_FORWARD, "random parity");
     say("every load forwards from an even entry");
     forward_window(GEN_FORWARD_EVEN, "even entries");
+    forward_pattern_window();
     core.gen_mode = GEN_OFF;
     core.reissue_sa = 1'b0;
     core.reissue_sd = 1'b0;
@@ -1964,6 +2010,9 @@ module tb_treehopper_sq;
     extra = new();
     outs = new();
     model.quiet = 1'b1;
+
+    // A core that retires stores earlier, for the failing case of the retirement check alone
+    void'($value$plusargs("retire_gap=%d", core.retire_gap));
     $display("[0] %s: clk %0.3f ns, rp_clk phase %0.2f ns, test_clk phase %0.2f ns, seed %0d, depth %0d", test_name,
              clk_period_ns, rp_phase_ns, test_phase_ns, seed, D);
 
