@@ -93,10 +93,13 @@ not exist yet, the row says so and that part is open.
        stopped when three loads kept forwarding from one even store.
      - The drain reads up to one even and one odd entry a cycle from idle
        ports into a four-entry buffer, and takes load pipe 2's port when
-       the buffer holds fewer than two, replaying that load.
-     - ``+test=workload_forward`` (every load forwards, at random parity
-       and then from even entries only, with one drain in every cycle of
-       the window).
+       fewer than three of its entries are filled or in flight, replaying
+       that load.
+     - ``+test=workload_forward`` (every load forwards, in three windows:
+       at random parity, from even entries only, and with all three pipes
+       on one parity in one cycle of three). Every window needs one drain
+       a cycle, and the third allows no replay of pipe 2, which a drain
+       that reads one entry a cycle needs.
    * - R7
      - medium
      - The LQ kept only a load's SSIT index, so a merge could not find the
