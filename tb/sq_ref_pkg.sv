@@ -1502,10 +1502,17 @@ package sq_ref_pkg;
       end
       if (value == settled) ok = 1'b1;
       foreach (writes[k]) begin
-        if (writes[k].epoch != e) continue;
-        if (writes[k].early <= b && (writes[k].late >= a || !writes[k].certain) && writes[k].value == value) ok = 1'b1;
+        if (writes[k].epoch != e || writes[k].early > b || writes[k].value != value) continue;
+        if (writes[k].certain ? writes[k].late >= a : !overwritten(e, writes[k].late, a)) ok = 1'b1;
       end
       return ok;
+    endfunction
+
+    // A write of epoch e that surely landed after cycle late and before cycle a
+    function bit overwritten(int e, int late, int a);
+      foreach (writes[k])
+        if (writes[k].epoch == e && writes[k].certain && writes[k].early > late && writes[k].late <= a) return 1'b1;
+      return 1'b0;
     endfunction
 
     function bit counter_ok(int reg_num, int e, int a, int b, bit [31:0] value);
@@ -1596,13 +1603,14 @@ package sq_ref_pkg;
       end
     endfunction
 
-    // A write that the register port reset cut off may or may not have landed
+    // A write that the register port reset cut off may or may not have landed. The core side takes a request
+    // within a few clk cycles of the port's reset edge, which is half an rp_clk period after this call.
     function void rp_write_unsure(bit [31:0] wdata, int req_c);
       m_reg_write w;
       w = new();
       w.epoch = epoch_id;
       w.early = req_c;
-      w.late = NEVER;
+      w.late = cycle + 21;
       w.certain = 1'b0;
       w.value = wdata;
       writes.push_back(w);

@@ -468,6 +468,9 @@ module tb_treehopper_sq;
   int rp_done_count = 0;
   int rp_err_count = 0;
 
+  // Hold a write request on the pins through every rp_rst_n, which the block must ignore
+  bit rp_request_in_reset = 1'b0;
+
   function automatic rp_access rp_post(bit write, int addr, bit [31:0] wdata, int hold);
     rp_access a;
     a = new();
@@ -510,11 +513,20 @@ module tb_treehopper_sq;
       if (rp_reset_request > 0) begin
         if (rp_state != 0) begin
           rp_current.aborted = 1'b1;
-          if (rp_current.write && rp_current.addr == REG_CLEAR_PERIOD)
+          if (rp_state != 1)
+            model.rp_done(rp_current.write, rp_current.addr, rp_current.wdata, rp_current.rdata, rp_current.err,
+                          rp_current.req_cycle, rp_current.ack_cycle);
+          else if (rp_current.write && rp_current.addr == REG_CLEAR_PERIOD)
             model.rp_write_unsure(rp_current.wdata, rp_current.req_cycle);
           rp_state = 0;
         end
         rp_req = 1'b0;
+        if (rp_request_in_reset) begin
+          rp_req = 1'b1;
+          rp_write = 1'b1;
+          rp_addr = 3'(REG_CLEAR_PERIOD);
+          rp_wdata = 32'h0bad_0000;
+        end
         rp_rst_n = 1'b0;
         rp_reset_cycles++;
         rp_reset_request--;
@@ -526,8 +538,8 @@ module tb_treehopper_sq;
         if (rp_reset_cycles >= 2 && (rp_ack !== 1'b0 || rp_err !== 1'b0))
           tb_fail("rp_ack or rp_err is not 0 during rp_rst_n");
         rp_rst_n = 1'b1;
+        rp_req = 1'b0;
         rp_reset_cycles = 0;
-        continue;
       end
       if (!rp_enable) continue;
 
@@ -1786,8 +1798,155 @@ module tb_treehopper_sq;
     core.reissue_ld = 1'b0;
     run_until_idle(2000);
 
+    test_reset_transfer();
+
     say("requests for free entries after a reset leave no trace");
     test_free_entries(45'h0073_0000);
+  endtask
+
+  // Resets in each cycle of a register access
+  int rp_rises = 0;
+  int reset_cases = 0;
+  int reset_errors = 0;
+
+  task automatic count_rp_rises();
+    forever begin
+      @(posedge rp_clk);
+      rp_rises++;
+    end
+  endtask
+
+  // Start rst_n core_at clk cycles and rp_rst_n port_at rp_clk cycles after the rp_req of an access
+  // rises (-1 for none), then post the accesses that follow a register-port reset.
+  task automatic reset_across(rp_access target, int core_at, int port_at, bit [31:0] value, output rp_access again,
+                              output rp_access check);
+    int start;
+    int rises;
+    int core_left;
+    bit core_wanted;
+    bit port_wanted;
+    while (rp_current != target || rp_state == 0) begin
+      core.progress_cycle = cycle;
+      step();
+    end
+    start = target.req_cycle;
+    rises = rp_rises;
+    core_wanted = (core_at >= 0);
+    port_wanted = (port_at >= 0);
+    core_left = 0;
+    while (core_wanted || port_wanted || core_left > 0) begin
+      if (core_wanted && cycle >= start + core_at) begin
+        rst_ctl = 1'b0;
+        core.reset();
+        garbage = 1'b1;
+        core_left = 89;
+        core_wanted = 1'b0;
+      end
+      if (port_wanted && rp_rises >= rises + port_at) begin
+        rp_reset_request = 2;
+        port_wanted = 1'b0;
+        if (core_at < 0) begin
+          if (target.write) again = rp_post(1'b1, REG_CLEAR_PERIOD, value ^ 32'h00ff_0000, 0);
+          check = rp_post(1'b0, REG_CLEAR_PERIOD, 0, 0);
+        end
+      end
+      core.progress_cycle = cycle;
+      step();
+      if (core_left > 0) begin
+        core_left--;
+        if (core_left == 0) begin
+          rst_ctl = 1'b1;
+          garbage = 1'b0;
+        end
+      end
+    end
+    while (rp_reset_request > 0 || rp_rst_n !== 1'b1) begin
+      core.progress_cycle = cycle;
+      step();
+    end
+  endtask
+
+  // One access with resets at the given points, then the accesses that show its outcome
+  task automatic reset_case(bit write, int core_at, int port_at);
+    rp_access target;
+    rp_access again;
+    rp_access check;
+    bit [31:0] value;
+    string name;
+    string outcome;
+    value = 32'h0100_0000 | 32'(reset_cases);
+    name = $sformatf("%s with rst_n at clk cycle %0d and rp_rst_n at rp_clk cycle %0d", write ? "write" : "read",
+                     core_at, port_at);
+    reset_cases++;
+    again = null;
+    check = null;
+    if (!write) void'(rp_post(1'b1, REG_CLEAR_PERIOD, value, 0));
+    target = rp_post(write, REG_CLEAR_PERIOD, value, 0);
+    reset_across(target, core_at, port_at, value, again, check);
+    rp_wait(3000);
+
+    // read back once the port has seen the core leave reset
+    if (core_at >= 0) begin
+      keep_alive(80);
+      check = rp_post(1'b0, REG_CLEAR_PERIOD, 0, 0);
+      rp_wait(3000);
+      if (check.err !== 1'b0 || check.rdata !== CLEAR_PERIOD_RESET) begin
+        reset_errors++;
+        tb_fail($sformatf("%s: CLEAR_PERIOD reads %h after the reset, rp_err %b", name, check.rdata, check.err));
+      end
+    end else if (check.err !== 1'b0 || (again != null && again.err !== 1'b0) ||
+                 check.rdata !== ((again != null) ? again.wdata : value)) begin
+      reset_errors++;
+      tb_fail($sformatf("%s: CLEAR_PERIOD reads %h after the reset, rp_err %b", name, check.rdata, check.err));
+    end
+    if (target.ack_cycle == 0) outcome = "cut off by rp_rst_n before rp_ack";
+    else if (target.err === 1'b1) outcome = "rp_err";
+    else if (write) outcome = "rp_ack";
+    else outcome = $sformatf("rp_ack with %h", target.rdata);
+    if (target.aborted && target.ack_cycle != 0) outcome = {outcome, ", then rp_rst_n"};
+    say($sformatf("case %0d, %s: %s", reset_cases, name, outcome));
+  endtask
+
+  task automatic test_reset_transfer();
+    rp_access a;
+    int length;
+    int rp_cycles;
+    fork
+      count_rp_rises();
+    join_none
+    core.gen_mode = GEN_OFF;
+    run_until_idle(2000);
+
+    a = rp_post(1'b1, REG_CLEAR_PERIOD, 32'h0004_0000, 0);
+    rp_wait(2000);
+    a = rp_post(1'b0, REG_CLEAR_PERIOD, 0, 0);
+    rp_wait(2000);
+    length = cycle - a.req_cycle;
+    rp_cycles = length / 21 + 1;
+    max_cycles = cycle + 40000;
+    say($sformatf("rst_n at two clk phases in each of the %0d rp_clk cycles of a write", rp_cycles));
+    for (int k = 0; k < rp_cycles; k++) begin
+      reset_case(1'b1, 21 * k + 1 + (5 * k) % 21, -1);
+      reset_case(1'b1, 21 * k + 1 + (5 * k + 10) % 21, -1);
+    end
+
+    say("rst_n in each rp_clk cycle of a read");
+    for (int k = 0; k < rp_cycles; k++) reset_case(1'b0, 21 * k + 1 + (7 * k + 3) % 21, -1);
+
+    say("rp_rst_n in each rp_clk cycle of a write and of a read");
+    for (int k = 1; k < rp_cycles; k++) begin
+      reset_case(1'b1, -1, k);
+      reset_case(1'b0, -1, k);
+    end
+
+    say("both resets in each rp_clk cycle of a write, rp_rst_n starting before or after rst_n and across its end");
+    for (int k = 0; k < rp_cycles - 1; k++) begin
+      int j;
+      j = 2 + (5 * k) % 19;
+      reset_case(1'b1, 21 * k + j, (k % 2 == 1) ? k : k + 1);
+      reset_case(1'b1, 21 * k + j, k + 4);
+    end
+    say($sformatf("%0d reset cases, %0d with a wrong value read back", reset_cases, reset_errors));
   endtask
 
   // Search, address and data for every entry of empty queues, then a program on the same word. A
@@ -1951,6 +2110,7 @@ module tb_treehopper_sq;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.952;
     if ($value$plusargs("trace_from=%d", trace_from)) trace_to = trace_from + 200;
+    rp_request_in_reset = $test$plusargs("rp_request_in_reset");
     void'($value$plusargs("trace_to=%d", trace_to));
     code = seed;
     foreach (test_name[j]) code = code * 31 + int'(test_name[j]);
@@ -1975,9 +2135,10 @@ module tb_treehopper_sq;
       engine_loop();
     join_none
 
-    // both resets at power-up
-    rp_reset_request = 3;
-    reset_core(100);
+    // Apply both resets at power-up, at their minimum lengths in the reset run. rp_rst_n is 0 from the
+    // start, so one more rp_clk cycle gives its two.
+    rp_reset_request = (test_name == "reset") ? 1 : 3;
+    reset_core((test_name == "reset") ? 89 : 100);
     rp_enable = 1'b1;
 
     case (test_name)
