@@ -59,7 +59,11 @@ sim-seeds:
 	$(call bench_run,$(BENCH_DIR)/verilator/obj/tb,$(BENCH_DIR)/verilator/seeds,$(addprefix test=random$(,)seed=,$(shell seq 1 $(SEEDS))))
 
 
-# Poppy runs in four states, so outputs that stay unknown after reset fail
+# Poppy runs in four states, so outputs that stay unknown after reset fail.
+# The reset run then starts once from each random two-state start of the
+# block, so that its power-up resets at their minimum lengths clear any state.
+RANDOM_STARTS ?= 1 2 3
+
 sim-poppy:
 	@mkdir -p $(BENCH_DIR)/poppy/logs
 	@printf "%s\n" $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
@@ -71,6 +75,16 @@ sim-poppy:
 	  if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_DIR)/poppy/logs/$$run.log \
 	    && ! grep -q "BENCH FAIL" $(BENCH_DIR)/poppy/logs/$$run.log; then result=pass; else result=FAIL; failed=1; fi; \
 	  printf "bench: poppy %-24s %s\n" $$run $$result; \
+	done; \
+	for start in $(RANDOM_STARTS); do \
+	  log=$(BENCH_DIR)/poppy/logs/test=reset,random_start=$$start.log; \
+	  poppy sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed 1 --threads $(BENCH_THREADS) \
+	    --cache $(BENCH_DIR)/poppy/cache +define+SQ_TB_QUEUE_DEPTH=$(BENCH_DEPTH) \
+	    --two-state=random:$$start --two-state-module treehopper_sq +test=reset +seed=$$start +period_ns=0.952 \
+	    > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then result=pass; \
+	  else result=FAIL; failed=1; fi; \
+	  printf "bench: poppy %-24s %s\n" test=reset,random_start=$$start $$result; \
 	done; exit $$failed
 
 # Copies of the top with another default depth, since the bench may not override the parameter
