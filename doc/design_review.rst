@@ -188,10 +188,15 @@ not exist yet, the row says so and that part is open.
        reported as failed.
      - The minimum ``rst_n`` covers the whole round trip, four ``rp_clk``
        periods and four ``clk`` cycles, which is 89 cycles.
-     - ``+test=reset`` (a ``CLEAR_PERIOD`` write pending when a
-       minimum-length ``rst_n`` starts, at one phase of ``rp_clk``). The
-       sweep over ``rp_clk`` phases covers reads only, so a pending write at
-       other phases is open.
+     - ``+test=reset`` (a ``CLEAR_PERIOD`` write or read pending when a
+       minimum ``rst_n``, a minimum ``rp_rst_n`` or both start, in each
+       ``rp_clk`` cycle of the access at one or two ``clk`` phases, after
+       minimum power-up resets; the register must then read its reset
+       value, or the value written after ``rp_rst_n``). ``make sim-poppy``
+       runs it from three random two-state starts. A write request held on
+       the pins through ``rp_rst_n`` (``+rp_request_in_reset``, not a
+       sign-off run) is acted on after the reset, against the interface,
+       so that part is open.
    * - C5
      - high
      - Found by the pipeline model. The age rule took two positions with
