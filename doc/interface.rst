@@ -100,11 +100,8 @@ Clocks, resets and test
      - 16
      - chain outputs (driven 0 in the RTL, connected at scan stitching)
 
-While ``test_mode`` is 1, the functional outputs (``rn_``, ``fl_``, ``ld_``,
-``dc_`` and ``rp_``) carry whatever the scan flops behind them hold, and the
-core and the register port must ignore them. Only ``scan_out`` is defined
-then. After test, both resets must be applied before the block is used
-again. Once a reset has ended with ``test_mode`` at 0, the control outputs
+What the ports do while ``test_mode`` is 1 is given under Test mode below.
+Once a reset has ended with ``test_mode`` at 0, the control outputs
 (``rn_ready``, ``rn_resp_valid``, ``fl_viol_valid``, ``ld_resp_valid`` and
 ``dc_valid``, and ``rp_ack`` and ``rp_err`` after ``rp_rst_n``) are never
 unknown.
@@ -737,6 +734,98 @@ While ``rp_rst_n`` is 0, ``rp_ack`` and ``rp_err`` are 0 and ``rp_req`` is
 ignored. An access that the core side has started finishes there, and the
 register port starts the next one only after the core side's acknowledge has
 fallen.
+
+Test mode
+---------
+
+With ``test_mode`` at 1, ``test_clk`` clocks every register of the block in
+both domains, and ``clk`` and ``rp_clk`` are not used. With ``scan_en`` at 0
+(capture), the four group clock gates are open and the block works as in
+operation, on ``test_clk``. With ``scan_en`` at 1 (shift), the registers
+form sixteen chains from ``scan_in`` to ``scan_out`` in four clock groups,
+and each group shifts on one edge of every four. A two-bit phase counter
+on ``test_clk`` is cleared by every rising edge with ``test_mode`` or
+``scan_en`` at 0. After that, rising edge n with both at 1 (n = 0, 1, 2
+and so on) shifts group n mod 4.
+
+Hold ``scan_en`` at 0 while ``test_mode`` is 0. The clock multiplexers have
+no glitch protection. A change of ``test_mode`` while the clock that it
+selects is high and the other one is low gives the registers of the open
+groups one extra rising edge. To avoid it, hold ``clk`` and ``rp_clk`` low
+in test and change ``test_mode`` while ``test_clk`` is low.
+
+Outputs
+~~~~~~~
+
+In capture, every output behaves as in operation, clocked by ``test_clk``.
+In shift, every output shows the scan data in the flop that drives it and
+changes only just after a rising ``test_clk`` edge of its group, so it holds
+through the other three edges of every four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Group
+   * - ``ld_resp_valid``, ``ld_resp_lq_pos``, ``ld_resp_forward``,
+       ``ld_resp_replay``, ``ld_resp_mask``, ``ld_resp_data``, ``dc_valid``,
+       ``dc_addr``, ``dc_mask``, ``dc_data``
+     - 0
+   * - ``fl_viol_valid``, ``fl_viol_rob``
+     - 2
+   * - ``rn_ready``, ``rn_resp_valid``, ``rn_resp_sq_pos``,
+       ``rn_resp_lq_pos``, ``rn_resp_dep``, ``rn_resp_dep_pos``
+     - 3
+   * - ``rp_ack``, ``rp_err``, ``rp_rdata``
+     - 3 (the register-port clock gate opens on the same edge)
+   * - ``scan_out[k]``
+     - the group of the last flop of chain k, as the scan-chain
+       description lists it
+
+Group 1 drives no output. In capture and in operation, ``scan_out[k]``
+follows the last flop of chain k too, and in operation it has no meaning.
+
+While ``test_mode`` is 1, every ``rn_``, ``fl_``, ``ld_`` and ``dc_`` output
+can take any value, valid bits included, so the core must ignore them. The
+register-port host must ignore ``rp_ack``, ``rp_err`` and ``rp_rdata`` in
+the same way. Test can also overwrite the register-file macros. Both resets
+must therefore be applied for at least their minimum lengths after
+``test_mode`` falls and before the block is used, and the SSIT sweep that
+follows ``rst_n`` clears the table.
+
+Inputs
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Capture
+     - Shift
+   * - ``clk``, ``rp_clk``
+     - ignored
+     - ignored
+   * - ``scan_in``
+     - ignored
+     - shifted into the first flop of each chain
+   * - ``rst_n``, ``rp_rst_n``
+     - act on ``test_clk`` edges as in operation
+     - ignored
+   * - every other input (``rn_``, ``cm_``, ``fl_``, ``ld_``, ``sa_``,
+       ``sd_``, ``dc_ready``, and ``rp_req``, ``rp_write``, ``rp_addr``,
+       ``rp_wdata``)
+     - sampled on ``test_clk`` edges as in operation
+     - ignored
+
+RTL simulation
+~~~~~~~~~~~~~~
+
+The chains are stitched in the layout flow, so the RTL has none. In an RTL
+simulation of shift, each register takes its next functional value on the
+edges of its group, the functional inputs and resets are not ignored, and
+``scan_out`` stays 0. The rule of the output table, that an output changes
+only on the edges of its group, holds for the RTL and for the netlists
+alike.
 
 Outcomes of meeting requests
 ----------------------------
