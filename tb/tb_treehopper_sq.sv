@@ -2079,23 +2079,85 @@ module tb_treehopper_sq;
     end
   endtask
 
+  // Outputs in shift, by clock group
+  logic [12 * P + 8:0] shift_north;
+  logic [8:0] shift_load;
+  logic [3 * P + 342:0] shift_west;
+  logic [33:0] shift_port;
+  logic [15:0] shift_scan_out;
+  int scan_out_phase[16];
+  int shift_errors = 0;
+  int shift_changes = 0;
+
+  function automatic void shift_compare(string name, int group, int edge_number, logic [511:0] previous,
+                                        logic [511:0] now);
+    if (now === previous) return;
+    shift_changes++;
+    if (edge_number % 4 == group) return;
+    shift_errors++;
+    tb_fail($sformatf("%s changed on shift edge %0d, which clocks group %0d, not its group %0d", name, edge_number,
+                      edge_number % 4, group));
+  endfunction
+
+  // Sample the outputs after a shift edge and check that only the edge's own group changed. The first
+  // sample only sets the values to compare with.
+  function automatic void shift_check(int sample, int edge_number);
+    logic [$bits(shift_north)-1:0] north;
+    logic [$bits(shift_load)-1:0] load;
+    logic [$bits(shift_west)-1:0] west;
+    logic [$bits(shift_port)-1:0] port;
+    north = {rn_ready, rn_resp_valid, rn_resp_sq_pos, rn_resp_lq_pos, rn_resp_dep, rn_resp_dep_pos};
+    load = {fl_viol_valid, fl_viol_rob};
+    west = {ld_resp_valid, ld_resp_lq_pos, ld_resp_forward, ld_resp_replay, ld_resp_mask, ld_resp_data, dc_valid,
+            dc_addr, dc_mask, dc_data};
+    port = {rp_ack, rp_err, rp_rdata};
+    if (sample > 0) begin
+      shift_compare("an rn_ output", 3, edge_number, 512'(shift_north), 512'(north));
+      shift_compare("an fl_ output", 2, edge_number, 512'(shift_load), 512'(load));
+      shift_compare("an ld_ or dc_ output", 0, edge_number, 512'(shift_west), 512'(west));
+      shift_compare("an rp_ output", 3, edge_number, 512'(shift_port), 512'(port));
+
+      // each scan_out bit changes on the edge of one group, whichever it is
+      for (int k = 0; k < 16; k++) begin
+        if (scan_out[k] === shift_scan_out[k]) continue;
+        if (scan_out_phase[k] < 0) scan_out_phase[k] = edge_number % 4;
+        shift_compare($sformatf("scan_out[%0d]", k), scan_out_phase[k], edge_number, 512'(shift_scan_out[k]),
+                      512'(scan_out[k]));
+      end
+    end
+    shift_north = north;
+    shift_load = load;
+    shift_west = west;
+    shift_port = port;
+    shift_scan_out = scan_out;
+  endfunction
+
   task automatic test_shift();
+    int samples_before;
     say("scan shift with 50% input toggle");
     checking = 1'b0;
     @(negedge clk);
     test_mode = 1'b1;
     scan_en = 1'b1;
-    // Shift long enough to fill the 867-flop chains and then shift 333
-    // cycles more with every scan flop toggling, which the shift power
-    // window of sign-off takes
+
+    // Number the test_clk edges from the first one that shifts. When the switch comes while test_clk is
+    // high, the first sample falls before that edge.
+    samples_before = (test_clk === 1'b0) ? 0 : 1;
+    foreach (scan_out_phase[k]) scan_out_phase[k] = -1;
+
+    // Shift 1,200 test_clk cycles, which moves every chain by 300 positions, since each group shifts on
+    // one edge of four. Sign-off takes the shift power from 4,500 ns on.
     for (int n = 0; n < 1200; n++) begin
       @(negedge test_clk);
+      shift_check(n, n - samples_before);
       for (int b = 0; b < 16; b++) if ($urandom_range(0, 1) == 1) scan_in[b] = ~scan_in[b];
       if (n % 200 == 0) say($sformatf("%0d shift cycles", n));
     end
     @(negedge test_clk);
     scan_en = 1'b0;
     test_mode = 1'b0;
+    say($sformatf("outputs sampled after 1,199 shift edges: %0d changes, %0d outside the edge of their group",
+                  shift_changes, shift_errors));
   endtask
 
   //--------------------------------------------------------------------
