@@ -499,6 +499,9 @@ module tb_treehopper_sq;
   int rp_done_count = 0;
   int rp_err_count = 0;
 
+  // Hold a write request on the pins through every rp_rst_n, which the block must ignore
+  bit rp_request_in_reset = 1'b0;
+
   function automatic rp_access rp_post(bit write, int addr, bit [31:0] wdata, int hold);
     rp_access a;
     a = new();
@@ -541,11 +544,20 @@ module tb_treehopper_sq;
       if (rp_reset_request > 0) begin
         if (rp_state != 0) begin
           rp_current.aborted = 1'b1;
-          if (rp_current.write && rp_current.addr == REG_CLEAR_PERIOD)
+          if (rp_state != 1)
+            model.rp_done(rp_current.write, rp_current.addr, rp_current.wdata, rp_current.rdata, rp_current.err,
+                          rp_current.req_cycle, rp_current.ack_cycle);
+          else if (rp_current.write && rp_current.addr == REG_CLEAR_PERIOD)
             model.rp_write_unsure(rp_current.wdata, rp_current.req_cycle);
           rp_state = 0;
         end
         rp_req = 1'b0;
+        if (rp_request_in_reset) begin
+          rp_req = 1'b1;
+          rp_write = 1'b1;
+          rp_addr = 3'(REG_CLEAR_PERIOD);
+          rp_wdata = 32'h0bad_0000;
+        end
         rp_rst_n = 1'b0;
         rp_reset_cycles++;
         rp_reset_request--;
@@ -557,8 +569,8 @@ module tb_treehopper_sq;
         if (rp_reset_cycles >= 2 && (rp_ack !== 1'b0 || rp_err !== 1'b0))
           tb_fail("rp_ack or rp_err is not 0 during rp_rst_n");
         rp_rst_n = 1'b1;
+        rp_req = 1'b0;
         rp_reset_cycles = 0;
-        continue;
       end
       if (!rp_enable) continue;
 
@@ -1832,8 +1844,155 @@ module tb_treehopper_sq;
     core.reissue_ld = 1'b0;
     run_until_idle(2000);
 
+    test_reset_transfer();
+
     say("requests for free entries after a reset leave no trace");
     test_free_entries(45'h0073_0000);
+  endtask
+
+  // Resets in each cycle of a register access
+  int rp_rises = 0;
+  int reset_cases = 0;
+  int reset_errors = 0;
+
+  task automatic count_rp_rises();
+    forever begin
+      @(posedge rp_clk);
+      rp_rises++;
+    end
+  endtask
+
+  // Start rst_n core_at clk cycles and rp_rst_n port_at rp_clk cycles after the rp_req of an access
+  // rises (-1 for none), then post the accesses that follow a register-port reset.
+  task automatic reset_across(rp_access target, int core_at, int port_at, bit [31:0] value, output rp_access again,
+                              output rp_access check);
+    int start;
+    int rises;
+    int core_left;
+    bit core_wanted;
+    bit port_wanted;
+    while (rp_current != target || rp_state == 0) begin
+      core.progress_cycle = cycle;
+      step();
+    end
+    start = target.req_cycle;
+    rises = rp_rises;
+    core_wanted = (core_at >= 0);
+    port_wanted = (port_at >= 0);
+    core_left = 0;
+    while (core_wanted || port_wanted || core_left > 0) begin
+      if (core_wanted && cycle >= start + core_at) begin
+        rst_ctl = 1'b0;
+        core.reset();
+        garbage = 1'b1;
+        core_left = 89;
+        core_wanted = 1'b0;
+      end
+      if (port_wanted && rp_rises >= rises + port_at) begin
+        rp_reset_request = 2;
+        port_wanted = 1'b0;
+        if (core_at < 0) begin
+          if (target.write) again = rp_post(1'b1, REG_CLEAR_PERIOD, value ^ 32'h00ff_0000, 0);
+          check = rp_post(1'b0, REG_CLEAR_PERIOD, 0, 0);
+        end
+      end
+      core.progress_cycle = cycle;
+      step();
+      if (core_left > 0) begin
+        core_left--;
+        if (core_left == 0) begin
+          rst_ctl = 1'b1;
+          garbage = 1'b0;
+        end
+      end
+    end
+    while (rp_reset_request > 0 || rp_rst_n !== 1'b1) begin
+      core.progress_cycle = cycle;
+      step();
+    end
+  endtask
+
+  // One access with resets at the given points, then the accesses that show its outcome
+  task automatic reset_case(bit write, int core_at, int port_at);
+    rp_access target;
+    rp_access again;
+    rp_access check;
+    bit [31:0] value;
+    string name;
+    string outcome;
+    value = 32'h0100_0000 | 32'(reset_cases);
+    name = $sformatf("%s with rst_n at clk cycle %0d and rp_rst_n at rp_clk cycle %0d", write ? "write" : "read",
+                     core_at, port_at);
+    reset_cases++;
+    again = null;
+    check = null;
+    if (!write) void'(rp_post(1'b1, REG_CLEAR_PERIOD, value, 0));
+    target = rp_post(write, REG_CLEAR_PERIOD, value, 0);
+    reset_across(target, core_at, port_at, value, again, check);
+    rp_wait(3000);
+
+    // read back once the port has seen the core leave reset
+    if (core_at >= 0) begin
+      keep_alive(80);
+      check = rp_post(1'b0, REG_CLEAR_PERIOD, 0, 0);
+      rp_wait(3000);
+      if (check.err !== 1'b0 || check.rdata !== CLEAR_PERIOD_RESET) begin
+        reset_errors++;
+        tb_fail($sformatf("%s: CLEAR_PERIOD reads %h after the reset, rp_err %b", name, check.rdata, check.err));
+      end
+    end else if (check.err !== 1'b0 || (again != null && again.err !== 1'b0) ||
+                 check.rdata !== ((again != null) ? again.wdata : value)) begin
+      reset_errors++;
+      tb_fail($sformatf("%s: CLEAR_PERIOD reads %h after the reset, rp_err %b", name, check.rdata, check.err));
+    end
+    if (target.ack_cycle == 0) outcome = "cut off by rp_rst_n before rp_ack";
+    else if (target.err === 1'b1) outcome = "rp_err";
+    else if (write) outcome = "rp_ack";
+    else outcome = $sformatf("rp_ack with %h", target.rdata);
+    if (target.aborted && target.ack_cycle != 0) outcome = {outcome, ", then rp_rst_n"};
+    say($sformatf("case %0d, %s: %s", reset_cases, name, outcome));
+  endtask
+
+  task automatic test_reset_transfer();
+    rp_access a;
+    int length;
+    int rp_cycles;
+    fork
+      count_rp_rises();
+    join_none
+    core.gen_mode = GEN_OFF;
+    run_until_idle(2000);
+
+    a = rp_post(1'b1, REG_CLEAR_PERIOD, 32'h0004_0000, 0);
+    rp_wait(2000);
+    a = rp_post(1'b0, REG_CLEAR_PERIOD, 0, 0);
+    rp_wait(2000);
+    length = cycle - a.req_cycle;
+    rp_cycles = length / 21 + 1;
+    max_cycles = cycle + 40000;
+    say($sformatf("rst_n at two clk phases in each of the %0d rp_clk cycles of a write", rp_cycles));
+    for (int k = 0; k < rp_cycles; k++) begin
+      reset_case(1'b1, 21 * k + 1 + (5 * k) % 21, -1);
+      reset_case(1'b1, 21 * k + 1 + (5 * k + 10) % 21, -1);
+    end
+
+    say("rst_n in each rp_clk cycle of a read");
+    for (int k = 0; k < rp_cycles; k++) reset_case(1'b0, 21 * k + 1 + (7 * k + 3) % 21, -1);
+
+    say("rp_rst_n in each rp_clk cycle of a write and of a read");
+    for (int k = 1; k < rp_cycles; k++) begin
+      reset_case(1'b1, -1, k);
+      reset_case(1'b0, -1, k);
+    end
+
+    say("both resets in each rp_clk cycle of a write, rp_rst_n starting before or after rst_n and across its end");
+    for (int k = 0; k < rp_cycles - 1; k++) begin
+      int j;
+      j = 2 + (5 * k) % 19;
+      reset_case(1'b1, 21 * k + j, (k % 2 == 1) ? k : k + 1);
+      reset_case(1'b1, 21 * k + j, k + 4);
+    end
+    say($sformatf("%0d reset cases, %0d with a wrong value read back", reset_cases, reset_errors));
   endtask
 
   // Search, address and data for every entry of empty queues, then a program on the same word. A
@@ -1966,23 +2125,85 @@ module tb_treehopper_sq;
     end
   endtask
 
+  // Outputs in shift, by clock group
+  logic [12 * P + 8:0] shift_north;
+  logic [8:0] shift_load;
+  logic [3 * P + 342:0] shift_west;
+  logic [33:0] shift_port;
+  logic [15:0] shift_scan_out;
+  int scan_out_phase[16];
+  int shift_errors = 0;
+  int shift_changes = 0;
+
+  function automatic void shift_compare(string name, int group, int edge_number, logic [511:0] previous,
+                                        logic [511:0] now);
+    if (now === previous) return;
+    shift_changes++;
+    if (edge_number % 4 == group) return;
+    shift_errors++;
+    tb_fail($sformatf("%s changed on shift edge %0d, which clocks group %0d, not its group %0d", name, edge_number,
+                      edge_number % 4, group));
+  endfunction
+
+  // Sample the outputs after a shift edge and check that only the edge's own group changed. The first
+  // sample only sets the values to compare with.
+  function automatic void shift_check(int sample, int edge_number);
+    logic [$bits(shift_north)-1:0] north;
+    logic [$bits(shift_load)-1:0] load;
+    logic [$bits(shift_west)-1:0] west;
+    logic [$bits(shift_port)-1:0] port;
+    north = {rn_ready, rn_resp_valid, rn_resp_sq_pos, rn_resp_lq_pos, rn_resp_dep, rn_resp_dep_pos};
+    load = {fl_viol_valid, fl_viol_rob};
+    west = {ld_resp_valid, ld_resp_lq_pos, ld_resp_forward, ld_resp_replay, ld_resp_mask, ld_resp_data, dc_valid,
+            dc_addr, dc_mask, dc_data};
+    port = {rp_ack, rp_err, rp_rdata};
+    if (sample > 0) begin
+      shift_compare("an rn_ output", 3, edge_number, 512'(shift_north), 512'(north));
+      shift_compare("an fl_ output", 2, edge_number, 512'(shift_load), 512'(load));
+      shift_compare("an ld_ or dc_ output", 0, edge_number, 512'(shift_west), 512'(west));
+      shift_compare("an rp_ output", 3, edge_number, 512'(shift_port), 512'(port));
+
+      // each scan_out bit changes on the edge of one group, whichever it is
+      for (int k = 0; k < 16; k++) begin
+        if (scan_out[k] === shift_scan_out[k]) continue;
+        if (scan_out_phase[k] < 0) scan_out_phase[k] = edge_number % 4;
+        shift_compare($sformatf("scan_out[%0d]", k), scan_out_phase[k], edge_number, 512'(shift_scan_out[k]),
+                      512'(scan_out[k]));
+      end
+    end
+    shift_north = north;
+    shift_load = load;
+    shift_west = west;
+    shift_port = port;
+    shift_scan_out = scan_out;
+  endfunction
+
   task automatic test_shift();
+    int samples_before;
     say("scan shift with 50% input toggle");
     checking = 1'b0;
     @(negedge clk);
     test_mode = 1'b1;
     scan_en = 1'b1;
-    // Shift long enough to fill the 867-flop chains and then shift 333
-    // cycles more with every scan flop toggling, which the shift power
-    // window of sign-off takes
+
+    // Number the test_clk edges from the first one that shifts. When the switch comes while test_clk is
+    // high, the first sample falls before that edge.
+    samples_before = (test_clk === 1'b0) ? 0 : 1;
+    foreach (scan_out_phase[k]) scan_out_phase[k] = -1;
+
+    // Shift 1,200 test_clk cycles, which moves every chain by 300 positions, since each group shifts on
+    // one edge of four. Sign-off takes the shift power from 4,500 ns on.
     for (int n = 0; n < 1200; n++) begin
       @(negedge test_clk);
+      shift_check(n, n - samples_before);
       for (int b = 0; b < 16; b++) if ($urandom_range(0, 1) == 1) scan_in[b] = ~scan_in[b];
       if (n % 200 == 0) say($sformatf("%0d shift cycles", n));
     end
     @(negedge test_clk);
     scan_en = 1'b0;
     test_mode = 1'b0;
+    say($sformatf("outputs sampled after 1,199 shift edges: %0d changes, %0d outside the edge of their group",
+                  shift_changes, shift_errors));
   endtask
 
   //--------------------------------------------------------------------
@@ -1997,6 +2218,7 @@ module tb_treehopper_sq;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.952;
     if ($value$plusargs("trace_from=%d", trace_from)) trace_to = trace_from + 200;
+    rp_request_in_reset = $test$plusargs("rp_request_in_reset");
     void'($value$plusargs("trace_to=%d", trace_to));
     code = seed;
     foreach (test_name[j]) code = code * 31 + int'(test_name[j]);
@@ -2024,9 +2246,10 @@ module tb_treehopper_sq;
       engine_loop();
     join_none
 
-    // both resets at power-up
-    rp_reset_request = 3;
-    reset_core(100);
+    // Apply both resets at power-up, at their minimum lengths in the reset run. rp_rst_n is 0 from the
+    // start, so one more rp_clk cycle gives its two.
+    rp_reset_request = (test_name == "reset") ? 1 : 3;
+    reset_core((test_name == "reset") ? 89 : 100);
     rp_enable = 1'b1;
 
     case (test_name)
