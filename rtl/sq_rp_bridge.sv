@@ -30,8 +30,17 @@ module sq_rp_bridge (
 
   // Register the pins. The host holds them while rp_req is high, so the
   // address, write and write data are stable while reg_request is high.
+  // The request is cleared in reset, so that a request held across
+  // rp_rst_n starts no access on the first edge after it.
   always_ff @(posedge clk) begin
-    request_in <= rp_req;
+    if (!rst_n) begin
+      request_in <= 1'b0;
+    end else begin
+      request_in <= rp_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     reg_write  <= rp_write;
     reg_addr   <= rp_addr;
     reg_wdata  <= rp_wdata;
