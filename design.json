@@ -72,6 +72,7 @@
       "+test=ssit",
       "+test=regport",
       "+test=reset",
+      "+test=reset +rp_request_in_reset",
       "+test=drain",
       "+test=shift"
     ]

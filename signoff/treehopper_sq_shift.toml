@@ -4,9 +4,10 @@ include = ["signoff/treehopper_sq.limits.toml", "signoff/bumps.toml", "signoff/t
 name = "treehopper_sq-shift"
 
 # Power of scan shift at 50% scan-data toggle on test_clk, fed at the bump
-# sites of the grid. The window starts once the chains are full: reset ends
-# near 100 ns, and 867 shift cycles of 5 ns fill them.
+# sites of the grid. The window starts once the chains are full of scan
+# data: reset ends near 100 ns, and each group shifts on one test_clk edge
+# of four, so the 867 flops of a chain take 3,468 cycles of 5 ns.
 [power]
 workload = "test=shift"
 mode = "shift"
-from_ns = 4500.0
+from_ns = 17500.0

@@ -2191,18 +2191,19 @@ module tb_treehopper_sq;
     samples_before = (test_clk === 1'b0) ? 0 : 1;
     foreach (scan_out_phase[k]) scan_out_phase[k] = -1;
 
-    // Shift 1,200 test_clk cycles, which moves every chain by 300 positions, since each group shifts on
-    // one edge of four. Sign-off takes the shift power from 4,500 ns on.
-    for (int n = 0; n < 1200; n++) begin
+    // Shift 4,000 test_clk cycles. Each group shifts on one edge of four,
+    // so the 867 flops of a chain are full of scan data after 3,468 cycles,
+    // near 17,440 ns, and sign-off takes the shift power from 17,500 ns on.
+    for (int n = 0; n < 4000; n++) begin
       @(negedge test_clk);
       shift_check(n, n - samples_before);
       for (int b = 0; b < 16; b++) if ($urandom_range(0, 1) == 1) scan_in[b] = ~scan_in[b];
-      if (n % 200 == 0) say($sformatf("%0d shift cycles", n));
+      if (n % 500 == 0) say($sformatf("%0d shift cycles", n));
     end
     @(negedge test_clk);
     scan_en = 1'b0;
     test_mode = 1'b0;
-    say($sformatf("outputs sampled after 1,199 shift edges: %0d changes, %0d outside the edge of their group",
+    say($sformatf("outputs sampled after 3,999 shift edges: %0d changes, %0d outside the edge of their group",
                   shift_changes, shift_errors));
   endtask
 
