@@ -192,7 +192,7 @@ check-slack:
 EQUIV_STAGE ?= route
 EQUIV_DIR ?= build/equiv
 
-.PHONY: equiv equiv-netlist equiv-broken
+.PHONY: equiv equiv-netlist equiv-broken equiv-broken-gate
 equiv: $(OUT)/$(EQUIV_STAGE).stamp
 	$(call stage_netlist_command,$(EQUIV_STAGE),$(EQUIV_DIR)/$(EQUIV_STAGE).v)
 	$(MAKE) --no-print-directory equiv-netlist NETLIST=$(EQUIV_DIR)/$(EQUIV_STAGE).v CHECK_DIR=$(EQUIV_DIR)/$(EQUIV_STAGE)
@@ -201,7 +201,12 @@ equiv-netlist:
 	$(call equiv_command,$(NETLIST),$(CHECK_DIR))
 
 equiv-broken:
-	tests/equiv_broken.sh $(EQUIV_DIR)/$(EQUIV_STAGE).v build/equiv_broken
+	tests/equiv_broken.sh $(EQUIV_DIR)/$(EQUIV_STAGE).v build/equiv_broken port
+
+# The first AND gate changed to an OR. The check ends undecided on it (no
+# relation between the registers found), which fails this case.
+equiv-broken-gate:
+	tests/equiv_broken.sh $(EQUIV_DIR)/$(EQUIV_STAGE).v build/equiv_broken_gate gate
 
 # Sign-off from a clean checkout: check the work tree, rebuild every stage
 # to GDS, run the sign-off command on both configurations and then the
