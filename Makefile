@@ -157,6 +157,12 @@ early: $(OUT)/place.stamp
 
 ci:
 	$(MAKE) -j2 function layout-ci
+	$(MAKE) bench-cases
+
+# The bench's own checks on a core model that breaks the retirement rule
+.PHONY: bench-cases
+bench-cases:
+	tests/retire_early.sh BENCH_DIR=build/bench_cases
 
 .PHONY: layout-ci
 layout-ci:
