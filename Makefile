@@ -269,7 +269,7 @@ signoff-signoff:
 # The shift workload's configuration is signed off whole as well
 signoff-signoff-shift:
 	@if [ ! -f $(SHIFT_CONFIG) ]; then echo "signoff: $(SHIFT_CONFIG) does not exist"; exit 1; fi
-	signoff run $(SHIFT_CONFIG) 2>&1 | tee build/signoff/shift.log
+	signoff run $(SHIFT_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/shift.log
 	tail -1 build/signoff/shift.log | grep -qx 'SIGNOFF PASS'
 
 # IR drop of the workload with the block placed at the worst offset to the
