@@ -72,7 +72,6 @@
       "+test=ssit",
       "+test=regport",
       "+test=reset",
-      "+test=reset +rp_request_in_reset",
       "+test=drain",
       "+test=shift"
     ]

@@ -7,7 +7,7 @@ and reported only faults that they could show with a failing case. A second
 set of cases was raised later against the same plan. Every fault below is
 fixed in the specification as it stands, and each row names the test or run
 that covers it. Bench runs are named by their plusargs (for example
-``+test=full``), and each is one of the thirteen runs of the testbench. Model
+``+test=full``), and each is one of the twelve runs of the testbench. Model
 runs are the runs of ``make model`` by name. Where a named test or run does
 not exist yet, the row says so and that part is open.
 
@@ -200,11 +200,12 @@ not exist yet, the row says so and that part is open.
        ``rp_clk`` cycle of the access at one or two ``clk`` phases, after
        minimum power-up resets; the register must then read its reset
        value, or the value written after ``rp_rst_n``). ``make sim-poppy``
-       runs it from three random two-state starts. ``+test=reset
-       +rp_request_in_reset`` holds a write request on the pins through
-       every ``rp_rst_n``. It failed on the port's request register, which
-       had no reset and started an access on the first edge after the
-       reset, and passes since that register is cleared by ``rp_rst_n``.
+       runs it from three random two-state starts. ``+test=reset``
+       also holds a write request on the pins through every second
+       ``rp_rst_n`` (every one with ``+rp_request_in_reset``). That failed
+       on the port's request register, which had no reset and started an
+       access on the first edge after the reset, and passes since that
+       register is cleared by ``rp_rst_n``.
        Phases of ``rp_clk`` inside one ``clk`` cycle are not run, since
        only the order of edges counts in a simulation without delays.
    * - C5

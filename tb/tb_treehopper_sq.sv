@@ -499,8 +499,12 @@ module tb_treehopper_sq;
   int rp_done_count = 0;
   int rp_err_count = 0;
 
-  // Hold a write request on the pins through every rp_rst_n, which the block must ignore
+  // Hold a write request on the pins through rp_rst_n, which the block must
+  // ignore: through every one with +rp_request_in_reset, and through every
+  // second one in the reset run
   bit rp_request_in_reset = 1'b0;
+  bit rp_request_in_second_reset = 1'b0;
+  int rp_resets_started = 0;
 
   function automatic rp_access rp_post(bit write, int addr, bit [31:0] wdata, int hold);
     rp_access a;
@@ -552,7 +556,8 @@ module tb_treehopper_sq;
           rp_state = 0;
         end
         rp_req = 1'b0;
-        if (rp_request_in_reset) begin
+        if (rp_reset_cycles == 0) rp_resets_started++;
+        if (rp_request_in_reset || (rp_request_in_second_reset && rp_resets_started % 2 == 0)) begin
           rp_req = 1'b1;
           rp_write = 1'b1;
           rp_addr = 3'(REG_CLEAR_PERIOD);
@@ -2220,6 +2225,7 @@ module tb_treehopper_sq;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.952;
     if ($value$plusargs("trace_from=%d", trace_from)) trace_to = trace_from + 200;
     rp_request_in_reset = $test$plusargs("rp_request_in_reset");
+    rp_request_in_second_reset = (test_name == "reset");
     void'($value$plusargs("trace_to=%d", trace_to));
     code = seed;
     foreach (test_name[j]) code = code * 31 + int'(test_name[j]);
