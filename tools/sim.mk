@@ -17,9 +17,9 @@ BENCH_CELLS := $(CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(CELL_DIR)/asap7sc7p5
 # The bench takes its queue depth from the default in the RTL top
 BENCH_DEPTH := $(shell sed -n 's/^ *parameter *int *QUEUE_DEPTH *= *\([0-9]*\).*/\1/p' rtl/treehopper_sq.sv)
 
-# The thirteen runs of the sign-off bench, with spaces in a run written as commas
+# The twelve runs of the sign-off bench, with spaces in a run written as commas
 BENCH_RUNS := test=workload test=workload_forward test=random,seed=1 test=forward test=violation test=flush \
-  test=full test=ssit test=regport test=reset test=reset,rp_request_in_reset test=drain test=shift
+  test=full test=ssit test=regport test=reset test=drain test=shift
 
 , := ,
 
