@@ -264,19 +264,20 @@ SIGNOFF_FLAGS ?=
 
 signoff-signoff:
 	$(SIGNOFF) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/main.log
-	tail -1 build/signoff/main.log | grep -qx 'SIGNOFF PASS'
+	tail -1 build/signoff/main.log | grep -q '^SIGNOFF PASS '
 
 # The shift workload's configuration is signed off whole as well
 signoff-signoff-shift:
 	@if [ ! -f $(SHIFT_CONFIG) ]; then echo "signoff: $(SHIFT_CONFIG) does not exist"; exit 1; fi
 	signoff run $(SHIFT_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/shift.log
-	tail -1 build/signoff/shift.log | grep -qx 'SIGNOFF PASS'
+	tail -1 build/signoff/shift.log | grep -q '^SIGNOFF PASS '
 
 # IR drop of the workload with the block placed at the worst offset to the
 # chip's bump grid. The figure shows what breaking the placement rule costs
 # and is not held to the limit, but a run that gives no IR item fails.
 signoff-signoff-offset:
 	@if [ ! -f $(OFFSET_CONFIG) ]; then echo "signoff: $(OFFSET_CONFIG) does not exist"; exit 1; fi
-	signoff run $(OFFSET_CONFIG) --only power,ir --out build/signoff/treehopper_sq-offset 2>&1 | tee build/signoff/offset.log
+	signoff run $(OFFSET_CONFIG) --only power,ir --out build/signoff/treehopper_sq-offset > build/signoff/offset.log 2>&1 || true
+	cat build/signoff/offset.log
 	grep -E '^(PASS|FAIL|OPEN) +ir ' build/signoff/offset.log
 	grep -E '^ +(pass|fail) drop/' build/signoff/offset.log
