@@ -107,6 +107,18 @@ Records of the runs that decided something follow the table.
      - 80,642 (87,048 with the taps)
      - 18,665
      - `second sign-off`_
+   * - signoff-3
+     - 384266a
+     - 44
+     - whole sign-off run, both configurations
+     - +30.3 (func, SS)
+     - 0
+     - +7.3 (FF, every mode)
+     - none
+     - 0
+     - 84,676 (91,082 with the taps)
+     - 12,550
+     - `third sign-off`_
 
 .. _trial synthesis: trial_synthesis.rst
 .. _scan groups: scan_groups.rst
@@ -114,3 +126,4 @@ Records of the runs that decided something follow the table.
 .. _first sign-off: signoff_first.rst
 .. _power grid and IR drop: ir_grid.rst
 .. _second sign-off: signoff_second.rst
+.. _third sign-off: signoff_third.rst
