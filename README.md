@@ -26,7 +26,8 @@ shift), each with 29 checks passed. The run record
 signoff-3 in the Run column means that run and the project's steps that
 followed it. The summary of that `make signoff` counted its sign-off steps
 as failed because of a pattern fault in the Makefile, corrected after the
-run and not run again. `signoff/pending` is empty.
+run and not run again. `signoff/pending` holds no sign-off item, only the
+project's own row on the sweep-counter mutant, which sign-off does not read.
 
 The block is one level, so sign-off's own timing is flat timing.
 
