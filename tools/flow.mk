@@ -14,3 +14,6 @@ mode_report_command = FLOW_OUT=$(OUT) FLOW_SDC=$(FLOW_SDC) FLOW_STAGE=$(1) FLOW_
 
 # Hand-off views: the SDC and LEF abstract, then one timing model a corner
 view_command = FLOW_OUT=$(OUT) FLOW_SDC=$(FLOW_SDC) FLOW_VIEW=$(1) laypnr -exit flow/treehopper_sq/views.tcl
+
+# Any other script of the layout tool, such as a check of the views
+layout_script = laypnr -exit $(1)
