@@ -114,7 +114,7 @@ $(OUT)/final.odb $(OUT)/final.gds $(OUT)/final.spef $(OUT)/final.v: $(OUT)/final
 # netlist, SPEF and SDC
 VIEWS := $(OUT)/views
 VIEWS_INPUTS := $(OUT)/final.odb $(OUT)/final.gds $(OUT)/final.spef $(OUT)/final.v $(CONSTRAINTS) \
-  $(LAYOUT_LIBRARY) flow/treehopper_sq/views.tcl
+  $(LAYOUT_LIBRARY) flow/treehopper_sq/views.tcl flow/treehopper_sq/abstract.tcl
 $(OUT)/views.stamp: $(VIEWS_INPUTS) checksum
 	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS)/treehopper_sq.lef,$(call view_command,sdc) && \
 	  $(call view_command,slow) && $(call view_command,fast) && mkdir -p $(VIEWS) && \

@@ -32,7 +32,7 @@ if {$view eq "sdc"} {
   close $model
   puts "flow: views model constraints without $dropped set_driving_cell lines"
 
-  write_abstract_lef -bloat_occupied_layers [file join $view_dir $design.lef]
+  source [file join $flow_dir treehopper_sq abstract.tcl]
   puts "flow: wrote the SDC and the LEF abstract"
 } else {
 
