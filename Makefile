@@ -110,16 +110,17 @@ $(OUT)/final.stamp: $(FINAL_INPUTS) checksum
 
 $(OUT)/final.odb $(OUT)/final.gds $(OUT)/final.spef $(OUT)/final.v: $(OUT)/final.stamp ;
 
-# Hand-off views: GDS, LEF abstract, a Liberty model for each corner,
-# netlist, SPEF and SDC
+# Hand-off views: GDS, LEF abstract, a timing model for each corner,
+# netlist, SPEF and SDC. The kit has one set of extraction rules, so the
+# SPEF of both corners is the final extraction.
 VIEWS := $(OUT)/views
 VIEWS_INPUTS := $(OUT)/final.odb $(OUT)/final.gds $(OUT)/final.spef $(OUT)/final.v $(CONSTRAINTS) \
   $(LAYOUT_LIBRARY) flow/treehopper_sq/views.tcl flow/treehopper_sq/abstract.tcl
 $(OUT)/views.stamp: $(VIEWS_INPUTS) checksum
-	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS)/treehopper_sq.lef,$(call view_command,sdc) && \
-	  $(call view_command,slow) && $(call view_command,fast) && mkdir -p $(VIEWS) && \
+	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS)/treehopper_sq.lef,$(foreach mode,$(MODES),$(call view_command,sdc_$(mode)) && ) \
+	  $(call view_command,slow) && $(call view_command,fast) && \
 	  cp $(OUT)/final.gds $(VIEWS)/treehopper_sq.gds && cp $(OUT)/final.v $(VIEWS)/treehopper_sq.v && \
-	  cp $(OUT)/final.spef $(VIEWS)/treehopper_sq.spef)
+	  cp $(OUT)/final.spef $(VIEWS)/treehopper_sq_slow.spef && cp $(OUT)/final.spef $(VIEWS)/treehopper_sq_fast.spef)
 
 # Floorplan targets on the floorplan and the placed design, and the check's
 # own test on a layout that breaks them

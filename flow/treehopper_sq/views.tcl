@@ -6,19 +6,21 @@ set view $::env(FLOW_VIEW)
 set view_dir [file join $out_dir views]
 file mkdir $view_dir
 
-# Write the functional constraints as timed on the final design, the copy
-# for the timing models and the LEF abstract
-if {$view eq "sdc"} {
+if {[regexp {^sdc_(\w+)$} $view -> mode]} {
+
+  # Write one mode's constraints as timed on the final design
   read_one_corner slow
   read_db [file join $out_dir final.odb]
-  read_tree_sdc [file normalize constraints/func.sdc]
+  read_tree_sdc [file normalize constraints/$mode.sdc]
   read_spef [file join $out_dir final.spef]
-  write_sdc -digits 3 [file join $view_dir $design.sdc]
+  write_sdc -digits 3 [file join $view_dir ${design}_$mode.sdc]
+  puts "flow: wrote the $mode constraints"
+  if {$mode ne "func"} { exit }
 
   # Leave the input drivers out of the model's constraints. A model written
   # with them counts the clock port's driver into every arc, and the parent
   # then reads hold about 23 ps better than flat timing does.
-  set source [open [file join $view_dir $design.sdc]]
+  set source [open [file join $view_dir ${design}_func.sdc]]
   set model [open [file join $out_dir views_model.sdc] w]
   set dropped 0
   foreach line [split [read $source] \n] {
@@ -33,7 +35,7 @@ if {$view eq "sdc"} {
   puts "flow: views model constraints without $dropped set_driving_cell lines"
 
   source [file join $flow_dir treehopper_sq abstract.tcl]
-  puts "flow: wrote the SDC and the LEF abstract"
+  puts "flow: wrote the LEF abstract"
 } else {
 
   # Write the timing model of one corner, alone in its session, so that no
