@@ -163,8 +163,9 @@ feeds four group clock gates at the root of the core tree. Each group gate
 drives one subtree, and the functional clock gates of that subtree sit below
 it with their test enable on ``scan_en``. Group gate k is enabled when
 ``test_mode`` is 0, when ``scan_en`` is 0, or when the shift phase count is
-k. The phase counter is two flops on the raw ``test_clk``, cleared while
-``scan_en`` is low, and these are the only flops outside the scan chains.
+k. The phase counter is two flops on the raw ``test_clk``, cleared on every
+edge while ``test_mode`` or ``scan_en`` is low, and these are the only flops
+outside the scan chains.
 The register-port multiplexer has its own gate, enabled in phase 3.
 
 Each register-file wrapper gates its macro's read clock (``rclk``) by
@@ -275,9 +276,9 @@ of 62%.
    * - west
      - ``ld_``, ``sa_``, ``sd_``
    * - south
-     - ``dc_``
+     - ``dc_``, ``clk``, ``rst_n``
    * - east
-     - ``rp_``, ``scan_``, ``test_``, and the clocks and resets
+     - ``rp_`` (with ``rp_clk`` and ``rp_rst_n``), ``scan_``, ``test_``
 
 Signals route on M1 to M7. Every row in a channel beside a macro gets taps by
 script, and a channel too narrow for them is a placement blockage.
@@ -379,7 +380,7 @@ Budgets
    * - input path to the first flop, ``ld_``, ``sa_``, ``sd_``
      - 447 ps
      - 952 - 475 (neighbour) - 30 (uncertainty)
-   * - input path, rename, commit, flush
+   * - input path, rename, commit, flush, ``rst_n``
      - 542 ps
      - 952 - 380 - 30
    * - ``dc_ready`` to the drain register's enable
@@ -394,6 +395,9 @@ Budgets
    * - register port, each way
      - 12 ns
      - 20 ns less 40%
+   * - every port in capture and shift, each way
+     - 2,970 ps
+     - 5,000 - 2,000 (40% of ``test_clk``) - 30
    * - load result
      - 6 cycles
      - the requirement's limit, met by the six-stage search
