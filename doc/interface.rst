@@ -369,7 +369,8 @@ Drivers and loads
 
 Every input, clocks included, is driven by a ``BUFx4_ASAP7_75t_R`` of the
 neighbour, and every output drives 4 fF. The input and output delays are in
-the timing section of the design specification.
+the design specification (Treehopper-SQ design specification, section
+Budgets).
 
 Rename
 ------
@@ -450,7 +451,8 @@ violation flush.
 
 The SSIT is cleared by a sweep of 128 cycles, which starts when ``rst_n``
 ends and when the clear-period counter expires. Merges are dropped while a
-sweep runs.
+sweep runs, and a sweep that starts also drops the merges waiting in the
+queue.
 
 Load search
 -----------
@@ -682,10 +684,14 @@ Registers are 32 bits wide.
 
 Counters count in ``clk`` and wrap at 2^32. The clear-period counter
 restarts when ``CLEAR_PERIOD`` is written and when a sweep starts. With a
-nonzero period p, a sweep starts p + 2 cycles after each restart, so
-periodic sweeps start every p + 2 cycles. ``SWEEP_COUNT`` also counts the
-sweep that starts when ``rst_n`` ends. A write
-to a read-only register has no effect and ends with ``rp_err``.
+nonzero period p, a sweep starts p + 2 cycles after each restart, unless a
+sweep is still running then. The counter also restarts each time it
+expires, and a request that meets a running sweep is dropped. Periodic
+sweeps therefore start every k x p + 2 cycles, where k is the smallest whole
+number for which k x p is at least 127 (every p + 2 cycles for p of 127 or
+more). ``SWEEP_COUNT`` also counts the sweep that starts when ``rst_n``
+ends. A write to a read-only register has no effect and ends with
+``rp_err``.
 
 An access is a four-phase handshake on ``rp_clk``. You raise ``rp_req`` with
 ``rp_write``, ``rp_addr`` and ``rp_wdata`` while ``rp_ack`` is 0, and hold
@@ -715,10 +721,11 @@ that domain only.
      - 2 ``rp_clk`` cycles
      - the register port's own side
 
-While ``rst_n`` is 0, every output of the ``clk`` domain is 0 and every
-``clk`` input is ignored. A pending or new register access then ends with
-``rp_err`` once the register port sees the core's reset, and the block starts
-no register access until the core is out of reset and the port has seen that.
+While ``rst_n`` is 0, every output of the ``clk`` domain except
+``scan_out`` is 0, and every ``clk`` input is ignored. A pending or new
+register access then ends with ``rp_err`` once the register port sees the
+core's reset, and the block starts no register access until the core is out
+of reset and the port has seen that.
 The core side never starts an access again that ended with an error. An
 access that starts before the register port has seen the core leave reset,
 which takes up to three ``rp_clk`` cycles after ``rst_n`` rises, also ends
@@ -726,9 +733,9 @@ with ``rp_err``.
 
 The minimum length of ``rst_n`` covers the round trip of the in-reset flag:
 up to one ``clk`` cycle to set it, three ``rp_clk`` periods for the
-register port to see it and drop its request, and three ``clk`` cycles for the
-core side to see the request fall, which is 4 x 20 ns + 4 x 0.952 ns, or 89
-``clk`` cycles.
+register port to see it and drop its request, one more ``rp_clk`` period for
+the phase of ``rp_clk``, and three ``clk`` cycles for the core side to see
+the request fall, which is 4 x 20 ns + 4 x 0.952 ns, or 89 ``clk`` cycles.
 
 While ``rp_rst_n`` is 0, ``rp_ack`` and ``rp_err`` are 0 and ``rp_req`` is
 ignored. An access that the core side has started finishes there, and the
@@ -858,7 +865,7 @@ Outcomes of meeting requests
    * - rename group in the cycle where ``rn_ready`` is 0
      - not allowed; the block's behaviour is then undefined
    * - commit of a store and its drain
-     - a store retired in cycle c is offered to the cache in cycle c + 3 at
+     - a store retired in cycle c is offered to the cache in cycle c + 5 at
        the earliest
    * - sweep and merge
      - the merge is dropped
