@@ -1,89 +1,21 @@
 Integration notes
 =================
 
-Treehopper-SQ is placed once per core, 64 times on the chip, as a hard macro
-of 200.718 x 143.370 um at the default depth of 44. This note gives what you
-need to place it, clock it, feed it and connect it. The behaviour at its
-ports is in the interface document (Treehopper-SQ interface).
+Treehopper-SQ is a hard macro of 200.718 x 143.370 um at the default queue
+depth of 44, with 22 register-file macros inside. You place it once per
+core, 64 times on the chip. What it does at its ports and registers is
+specified in Treehopper-SQ interface, and how it is built in Treehopper-SQ
+design specification. These notes give what you need to place, clock, feed
+and test it.
 
-Placement in the core
----------------------
+Placement
+---------
 
-The pins are grouped by edge so that each interface faces its neighbour.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Neighbour
-     - Ports
-     - Layers
-   * - north
-     - rename, commit and the flush logic
-     - ``rn_``, ``cm_``, ``fl_``
-     - M5, M7
-   * - west
-     - the three load pipes and the store-address and store-data pipes
-     - ``ld_``, ``sa_``, ``sd_``
-     - M4, M6
-   * - south
-     - the data cache's store port
-     - ``dc_``, ``clk``, ``rst_n``
-     - M5, M7
-   * - east
-     - the register bus and the test controller
-     - ``rp_``, ``scan_``, ``test_``, ``rp_clk``, ``rp_rst_n``, ``test_clk``
-     - M4, M6
-
-The southeast corner holds a 25 x 25 um keep-out for the core's droop and
-thermal monitor. The block has no cells there and no wires on M1 to M5, so
-you can place the monitor and route its M1 to M5 wiring through the corner.
-Signals of the block use M1 to M7 only, and M8 and M9 carry the supply.
-
-Clocks and resets
------------------
-
-Drive ``clk`` from the core's clock tree. The budgets of the ``clk`` ports
-count from the mean clock arrival at the block's registers, so balance the
-core's tree to that arrival. The block's own insertion delay is given in its
-timing model. ``rp_clk`` and ``test_clk`` are asynchronous to ``clk`` and to
-each other.
-
-Both resets are synchronous. Hold ``rst_n`` low for at least 89 ``clk``
-cycles and ``rp_rst_n`` for at least 2 ``rp_clk`` cycles. Neither may be
-used as an asynchronous reset of the block.
-
-The core's rules
-----------------
-
-The block checks none of the following, and the core must keep to them:
-
-- Send a rename group only in a cycle where ``rn_ready`` is 1, and never in
-  the cycle of a flush or the cycle after it.
-- Retire a store, and every younger operation, no earlier than cycle 6 after
-  the last cycle in which the store's address was at ``sa_``.
-- Retire a store only after its address and data have been sent, and no
-  earlier than the cycle after its data was at ``sd_``.
-- Send no request of a squashed operation on ``ld_``, ``sa_`` or ``sd_``
-  later than the cycle after the flush.
-- Keep the data cache's write-to-read latency at two cycles, or the block's
-  search window no longer covers every load that the cache could miss a
-  store for.
-
-Supply
-------
-
-VDD and VSS enter on M9 from bumps on one 50 um grid, with the two rails on
-alternating sites. M8 and M9 carry a mesh of alternating VDD and VSS stripes
-over the whole block, 2.0 um wide at a pitch of 6.0 um for each pair, so a
-16 um bump pad lands on two or three stripes of its own rail.
-
-Place the block at a fixed offset to the chip's bump grid: a bump site must
-lie at (25.4, 21.7) um from the block's lower left corner, which puts the
-corner at x = 50 i - 25.4 um and y = 50 j - 21.7 um on the chip's grid for
-whole numbers i and j (with the block unrotated). Four columns and three
-rows of whole pads then lie on the die with equal margins, at these centres
-from the lower left corner:
+Place the block unrotated (R0) at a fixed offset to the chip's 50 um bump
+grid. A bump site must lie at (25.4, 21.7) um from the block's lower left
+corner, which puts that corner at x = 50 i - 25.4 um and y = 50 j - 21.7 um
+on the grid for whole numbers i and j. Four columns and three rows of whole
+16 um pads then lie on the die with equal margins, at these centres:
 
 .. list-table::
    :header-rows: 1
@@ -111,34 +43,322 @@ from the lower left corner:
 
 The LEF abstract gives each rail's pins as the M9 stripes under its six
 pads, so the pins show where the bumps must land. Every pad stays whole on
-the die for a shift of up to 17.3 um in x and 13.6 um in y from this offset,
-but the block's IR drop was judged only at the offset itself. At the
-offset, the sustained workload drops 1.35% on VDD and 1.47% on VSS, and
-shift drops 0.82% and 0.95%, against the 2.4% limit.
+the die for a shift of up to 17.3 um in x and 13.6 um in y from this
+offset, but the IR drop was judged only at the offset itself.
 
-A block placed off the offset can have as few as six whole pads, three for
-each rail. At the worst offset, with a site at (57.9, 35.5) um, the
-sustained workload drops 3.85% on VDD and 3.13% on VSS, so the limit is
-missed. ``make signoff`` runs that case as ``treehopper_sq-offset`` to show
-the cost. The figures are from the layout of commit 9be93e4 (make final).
+No other orientation is allowed. Under a flip or a rotation the pad pattern
+no longer matches the chip's alternating VDD and VSS sites, and the pin
+edges no longer face the units that they serve.
+
+Pins
+----
+
+Signal pins sit on all four edges, at least two tracks apart, on the layers
+below. The allowed span is what the floorplan leaves to the pins (2 um from
+each corner, and 1 um clear of the keep-out). The occupied span is that of
+the floorplan of the build at commit c9848d7, and it can move with the
+netlist. The LEF abstract gives every pin's exact place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Neighbour
+     - Ports
+     - Layers
+     - Pins
+     - Allowed span (um)
+     - Occupied span (um)
+   * - north
+     - rename, commit and flush
+     - ``rn_``, ``cm_``, ``fl_``
+     - M5, M7
+     - 349
+     - x 2.0 to 198.7
+     - x 52.1 to 173.1
+   * - west
+     - the load, store-address and store-data pipes
+     - ``ld_``, ``sa_``, ``sd_``
+     - M4, M6
+     - 710
+     - y 2.0 to 141.4
+     - y 3.2 to 110.2
+   * - south
+     - the data cache's store port, the core clock and reset
+     - ``dc_``, ``clk``, ``rst_n``
+     - M5, M7
+     - 121
+     - x 2.0 to 174.7
+     - x 11.6 to 174.6
+   * - east
+     - the register bus and the test controller
+     - ``rp_`` (with ``rp_clk`` and ``rp_rst_n``), ``scan_``,
+       ``test_clk``, ``test_mode``
+     - M4, M6
+     - 108
+     - y 26.0 to 141.4
+     - y 26.0 to 141.3
+
+Signals of the block use M1 to M7 only, and M8 and M9 carry the supply.
+
+Keep-out
+--------
+
+The southeast corner, x 175.718 to 200.718 um and y 0 to 25 um, is kept for
+the core's droop and thermal monitor. The block has no cells there and no
+wires on M1 to M5, and the LEF abstract leaves M1 to M5 open over the
+corner, so you can place the monitor there and route its own wiring on
+those layers. Keep the monitor's wires off M6 to M9 inside the corner,
+because the block's straps and signal wires on those layers cross it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Clocks
+   * - ``clk``
+     - 0.952 ns (1.05 GHz)
+     - every core register and the 22 macros
+   * - ``rp_clk``
+     - 20 ns (50 MHz)
+     - the register port's own side
+   * - ``test_clk``
+     - 5 ns (200 MHz)
+     - every register while ``test_mode`` is 1
+
+The three clocks are asynchronous to each other. Every port budget counts
+from the mean clock arrival at the block's registers, not from its clock
+pin. Balance the core's tree so that the registers on both sides of a port
+see the clock at the same time, counting the block's insertion delay, which
+is in its timing model.
+
+Both resets are synchronous and active low, so each needs its clock running
+while it is low. A reset of one domain clears that domain only, and the two
+can be applied alone, together or in either order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect alone
+   * - ``rst_n``
+     - 89 ``clk`` cycles
+     - clears the queues, tables, pipelines, registers and counters, starts
+       the SSIT clear sweep when it ends, and ends any register access with
+       ``rp_err``
+   * - ``rp_rst_n``
+     - 2 ``rp_clk`` cycles
+     - clears the register port, and lets an access that the core side has
+       started finish there
+
+The length of ``rst_n`` covers a round trip through the register port, so
+``rp_clk`` must also run while ``rst_n`` is low. The interface document
+(section Resets) gives the outcome of every access that meets a reset.
+
+Port budgets
+------------
+
+The block was signed off in signoff-3 with these delays outside it, each
+counted from the mean clock arrival at its registers. Every input, clocks included, is driven
+by a ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF. The minimum delay
+is 0 ps on every port, so the block meets hold with nothing added outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Delay outside (max)
+   * - ``rn_``, ``cm_``, ``fl_`` inputs, ``dc_ready``, ``rst_n``
+     - in
+     - ``clk``
+     - 380 ps
+   * - ``ld_``, ``sa_``, ``sd_``
+     - in
+     - ``clk``
+     - 475 ps
+   * - ``ld_`` outputs, ``fl_viol_valid``, ``fl_viol_rob``
+     - out
+     - ``clk``
+     - 430 ps
+   * - ``rn_`` outputs, ``dc_`` outputs
+     - out
+     - ``clk``
+     - 335 ps
+   * - ``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``, ``rp_rst_n``
+     - in
+     - ``rp_clk``
+     - 8 ns (40%)
+   * - ``rp_ack``, ``rp_err``, ``rp_rdata``
+     - out
+     - ``rp_clk``
+     - 8 ns (40%)
+   * - ``scan_in``, ``scan_out`` in operation
+     - in, out
+     - ``clk``
+     - 380 ps, 335 ps
+   * - ``test_mode``, ``scan_en`` in operation
+     - in
+     - ``test_clk``
+     - 2 ns
+   * - every port but the clocks, in capture and shift
+     - in, out
+     - ``test_clk``
+     - 2 ns (40%)
 
 Test
 ----
 
-Set ``test_mode`` to 1 for capture and shift, and ``scan_en`` to 1 for shift.
-The sixteen chains start at ``scan_in[15:0]`` and end at ``scan_out[15:0]``.
-Each of four consecutive ``test_clk`` edges shifts one group of chains. Apply
-one ``test_clk`` edge with ``scan_en`` low before shifting, to clear the shift
-phase counter. Every scan flop's output is inverted (the kit's scan flop has
-only an inverted output), and the scan-chain description lists the parity of
-every stage.
+Test runs the block on ``test_clk`` alone. Hold ``clk`` and ``rp_clk`` low,
+and change ``test_mode`` only while ``test_clk`` is low, because the clock
+multiplexers have no glitch protection. Set ``test_mode`` to 1 for capture
+and shift, and ``scan_en`` to 1 for shift.
+
+The sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``, 866 or 867
+flops each. They shift in four groups, each on its own one of four
+consecutive ``test_clk`` edges. A bit therefore moves one stage along every
+chain in four edges, and filling the chains takes 3,468 edges. A shift
+phase counter selects the group. Clear it with one ``test_clk`` edge with
+``scan_en`` low before you shift, and rising edge n with ``scan_en`` high
+then shifts group n mod 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift edge
+     - Group
+     - Units
+   * - 0, 4, 8, ...
+     - 0
+     - load pipes, store-address and store-data inputs, drain, the first
+       store-queue entries
+   * - 1, 5, 9, ...
+     - 1
+     - the store-queue array
+   * - 2, 6, 10, ...
+     - 2
+     - the load-queue array and the violation selects
+   * - 3, 7, 11, ...
+     - 3
+     - rename, store-set tables, registers, the last load-queue entries,
+       and the register port
+
+A chain that crosses groups does so through a lockup latch, always from a
+group that shifts later to one that shifts earlier. Which chains hold
+which groups follows the placement, and the scan-chain description lists
+it. Every scan flop passes its inverted output to the next stage, because
+the kit's scan flop has only an inverted output. The scan-chain description
+gives the parity of every stage and of every chain.
+
+While ``test_mode`` is 1, every ``rn_``, ``fl_``, ``ld_`` and ``dc_``
+output can take any value, valid bits included, and the core must ignore
+them. The register-port host must ignore ``rp_ack``, ``rp_err`` and
+``rp_rdata`` in the same way. Test can also overwrite the register files.
+Apply both resets for at least their minimum lengths after ``test_mode``
+falls and before the block is used. In operation ``scan_out`` has no
+meaning. The interface document (section Test mode) gives the edge on which
+each output changes in shift and how each input is treated.
+
+Scan-chain description
+----------------------
+
+This section describes the format of the scan-chain description that comes
+with the hand-off views. It will be filled in when that description is
+part of them.
+
+Power and IR drop
+-----------------
+
+These figures are from the last whole sign-off run, signoff-3 at commit
+384266a. The limit is 3% of the supply at 1.25 times the measured power,
+which is 2.4% at the power itself. Sign-off counts each register file at
+its stated power (2.0 mW for a 128 x 64 and 1.5 mW for a 64 x 64) on top
+of its own Liberty power, so the drops are upper bounds at that macro
+power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Power
+     - Drop on VDD
+     - Drop on VSS
+   * - sustained workload, at the offset
+     - 97.0 mW (76.9 mW in the register files)
+     - 1.52%
+     - 1.62%
+   * - shift at 50% scan-data toggle, chains full, at the offset
+     - 53.5 mW
+     - 0.81%
+     - 0.94%
+   * - sustained workload, at the worst offset
+     - 97.0 mW
+     - 3.77%
+     - 3.14%
+
+The worst offset has a bump site at (57.9, 35.5) um from the lower left
+corner, where only six whole pads, three of each rail, lie on the die. It
+misses the limit and shows what breaking the placement rule costs. The
+drops are the block's own, from its M9 pins down, so the chip's drop from
+the bumps to those pins adds to them and needs its own share of the
+supply.
+
+The core's rules
+----------------
+
+The block checks none of the following, and the core must keep to them:
+
+- Send a rename group only in a cycle where ``rn_ready`` is 1, and never in
+  the cycle of a flush or the cycle after it.
+- Retire a store, and every younger operation, no earlier than cycle 6 after
+  the last cycle in which the store's address was at ``sa_``.
+- Retire a store only after its address and data have been sent, and no
+  earlier than the cycle after its data was at ``sd_``.
+- Send no request of a squashed operation on ``ld_``, ``sa_`` or ``sd_``
+  later than the cycle after the flush.
+- Send no request of an operation on ``ld_``, ``sa_`` or ``sd_`` after it
+  is retired, or before the cycle in which its rename response is at the
+  pins.
+- Keep the data cache's write-to-read latency at two cycles, or the block's
+  search window no longer covers every load that the cache could miss a
+  store for.
 
 Hand-off views
 --------------
 
-The flow writes the GDS, the LEF abstract, the Liberty timing model, the
-netlist, the parasitics, the constraints of each mode, the scan-chain
-description and the IR reports. ``make views`` writes the LEF abstract, the
-SDC and a Liberty model for the slow and the fast corner from the final
-layout, and copies the GDS, the netlist and the parasitics beside them. The
-readme says which views exist.
+``make views`` builds every view from the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the layout with the kit's cells merged in. The kit ships no layout
+       for its register files, so their cells in the GDS hold the shapes of
+       their LEF.
+   * - LEF abstract
+     - the outline, the signal pins, the M9 supply pins under the pads and
+       the obstructions, with M1 to M5 open over the keep-out
+   * - Liberty
+     - a timing model for the slow corner (SS, 0.63 V, 100 C) and one for
+       the fast corner (FF). Paths through the register files rest on
+       their typical-only timing view, so those figures are estimates.
+   * - netlist
+     - the final netlist with the scan chains stitched
+   * - SPEF
+     - the parasitics for each corner. The kit has one set of extraction
+       rules, so the slow and fast SPEF carry the same RC.
+   * - SDC
+     - the constraints of each mode: ``func``, ``capture`` and ``shift``
+   * - scan-chain description
+     - every chain's stages in shift order, with their groups and parity
+   * - IR reports
+     - the static drop of the sustained workload and of shift at the
+       offset
