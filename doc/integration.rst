@@ -46,9 +46,10 @@ pads, so the pins show where the bumps must land. Every pad stays whole on
 the die for a shift of up to 17.3 um in x and 13.6 um in y from this
 offset, but the IR drop was judged only at the offset itself.
 
-No other orientation is allowed. Under a flip or a rotation the pad pattern
-no longer matches the chip's alternating VDD and VSS sites, and the pin
-edges no longer face the units that they serve.
+No other orientation is allowed. Under a flip or a rotation the pin edges
+no longer face the units that they serve, and the supply pins no longer
+match the bump pattern that was signed off. A mirror about the y axis or a
+rotation by 180 degrees puts each rail's pins under the other rail's bumps.
 
 Pins
 ----
@@ -109,7 +110,8 @@ the core's droop and thermal monitor. The block has no cells there and no
 wires on M1 to M5, and the LEF abstract leaves M1 to M5 open over the
 corner, so you can place the monitor there and route its own wiring on
 those layers. Keep the monitor's wires off M6 to M9 inside the corner,
-because the block's straps and signal wires on those layers cross it.
+because the block's supply stripes and signal wires on those layers can
+cross it.
 
 Clocks and resets
 -----------------
@@ -164,9 +166,10 @@ Port budgets
 ------------
 
 The block was signed off in signoff-3 with these delays outside it, each
-counted from the mean clock arrival at its registers. Every input, clocks included, is driven
-by a ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF. The minimum delay
-is 0 ps on every port, so the block meets hold with nothing added outside.
+counted from the mean clock arrival at its registers. Every input, clocks
+included, is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives
+4 fF. The minimum delay is 0 ps on every port, so the block meets hold with
+nothing added outside.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +301,7 @@ power.
      - 0.81%
      - 0.94%
    * - sustained workload, at the worst offset
-     - 97.0 mW
+     - the same workload
      - 3.77%
      - 3.14%
 
