@@ -129,16 +129,16 @@ floorplan-check: $(OUT)/place.stamp
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	tests/check_floorplan.sh
 
-# Scan chains against the placed design, and the report's own failing cases
-# Small picture of the placed design for the readme, drawn by
+# Small picture of the routed design for the readme, drawn by
 # flow/picture.tcl and scaled down
 .PHONY: doc-picture
-doc-picture: $(OUT)/place.stamp
+doc-picture: $(OUT)/final.stamp
 	mkdir -p doc/images
-	PICTURE_DEF=$(OUT)/place.def PICTURE_PNG=$(OUT)/doc_picture.png \
+	PICTURE_DEF=$(OUT)/final.def PICTURE_PNG=$(OUT)/doc_picture.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-	convert $(OUT)/doc_picture.png -resize 640x -colors 64 PNG8:doc/images/placed.png
+	convert $(OUT)/doc_picture.png -resize 640x -colors 64 PNG8:doc/images/routed.png
 
+# Scan chains against the placed design, and the report's own failing cases
 .PHONY: scan-report
 scan-report: $(OUT)/place.stamp
 	python3 scripts/scan_report.py --chains $(OUT)/scan_chains.json --def $(OUT)/place.def

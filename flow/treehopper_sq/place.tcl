@@ -14,6 +14,29 @@ global_placement -timing_driven -density $place_density
 # nets are buffered and the lockup latches legalized with the rest
 source [file join [file dirname [info script]] scan.tcl]
 
+# Pull every input's port buffer to its pin. Where global placement leaves
+# it deep inside, the port wire becomes one lumped pin capacitance in the
+# timing model (up to 29 fF), and the parent then times its driver into
+# that load up to 16 ps away from flat timing.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set inset [expr {[$block micronsToDbu 0.5]}]
+set clock_ports {clk rp_clk test_clk}
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+  set sinks [[$bterm getNet] getITerms]
+  if {[llength $sinks] != 1} continue
+  set buffer [[lindex $sinks 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "place: $moved input buffers moved to their pins"
+
 # Repair slew, capacitance and fan-out
 estimate_parasitics -placement
 repair_design
