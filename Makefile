@@ -74,7 +74,7 @@ cts: $(OUT)/cts.stamp
 route: $(OUT)/route.stamp
 eco: $(OUT)/eco.stamp
 final: $(OUT)/final.stamp
-views: $(OUT)/views.stamp
+views: $(OUT)/views.stamp $(OUT)/views/treehopper_sq_scan.txt
 
 # Time a saved stage in every mode with the mode constraints
 MODES := func capture shift
@@ -120,6 +120,21 @@ $(OUT)/views.stamp: $(VIEWS_INPUTS) checksum
 	  $(call view_command,slow) && $(call view_command,fast) && mkdir -p $(VIEWS) && \
 	  cp $(OUT)/final.gds $(VIEWS)/treehopper_sq.gds && cp $(OUT)/final.v $(VIEWS)/treehopper_sq.v && \
 	  cp $(OUT)/final.spef $(VIEWS)/treehopper_sq.spef)
+
+# Scan-chain description view, traced in the final netlist and compared
+# with the chains that the place stage stitched, and the comparison's own
+# failing cases
+SCAN_DESCRIPTION := $(VIEWS)/treehopper_sq_scan.txt
+
+.PHONY: scan-description scan-description-cases
+scan-description: $(SCAN_DESCRIPTION)
+
+$(SCAN_DESCRIPTION): $(OUT)/final.stamp scripts/scan_description.py
+	rm -f $@
+	python3 scripts/scan_description.py --netlist $(OUT)/final.v --chains $(OUT)/scan_chains.json --output $@
+
+scan-description-cases: $(SCAN_DESCRIPTION)
+	tests/scan_description_cases.sh $(OUT)/final.v $(OUT)/scan_chains.json build/scan/description_cases
 
 # Floorplan targets on the floorplan and the placed design, and the check's
 # own test on a layout that breaks them
