@@ -190,12 +190,13 @@ layout-ci:
 	$(MAKE) early
 
 # Shift simulation through every chain of the final netlist with the
-# staggered test-clock edges, and the same on a copy with two chains broken
+# staggered test-clock edges, in the order and parities of the scan-chain
+# description, and the same on a copy with two chains broken
 .PHONY: scan-sim
-scan-sim: $(OUT)/final.stamp
-	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --chains $(OUT)/scan_chains.json \
+scan-sim: $(SCAN_DESCRIPTION)
+	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --description $(SCAN_DESCRIPTION) \
 	  --work build/scan/final --command "$(scan_sim_command)"
-	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --chains $(OUT)/scan_chains.json \
+	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --description $(SCAN_DESCRIPTION) \
 	  --work build/scan/final_broken --command "$(scan_sim_command)" --swap-si
 
 # Slack of a routed stage in every mode at both corners, against the

@@ -3,7 +3,6 @@
 
 import argparse
 import glob
-import json
 import os
 import re
 import shutil
@@ -107,6 +106,87 @@ def build_library(masters, work, kit_sequential):
     return path
 
 
+DESCRIPTION_TITLE = "treehopper_sq scan-chain description"
+DESCRIPTION_VERSION = 1
+
+
+def read_description(path):
+    """Read the chains of a scan-chain description view. Any line that the
+    format does not define stops the run."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+
+    def bad(number, message):
+        raise SystemExit("scan_sim: FAIL %s line %d: %s" % (path, number, message))
+
+    if not lines or lines[0] != DESCRIPTION_TITLE:
+        bad(1, "the title is not '%s'" % DESCRIPTION_TITLE)
+    if len(lines) < 2 or lines[1] != "version %d" % DESCRIPTION_VERSION:
+        bad(2, "this reader takes version %d only" % DESCRIPTION_VERSION)
+    trees = {}
+    header = {}
+    chains = []
+    chain = None
+    for number, line in enumerate(lines[2:], 3):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        key = words[0]
+        if chain is not None:
+            if key in ("flop", "latch") and len(words) == 5 and words[1].isdigit() and words[3] in ("0", "1"):
+                position, tree, parity, name = int(words[1]), words[2], int(words[3]), words[4]
+                if tree not in trees:
+                    bad(number, "unknown tree %s" % tree)
+                if position != len(chain["cells"]):
+                    bad(number, "%s position %d where %d comes next" % (key, position, len(chain["cells"])))
+                if key == "flop":
+                    chain["cells"].append({"name": name, "tree": tree, "parity": parity})
+                else:
+                    chain["lockup_latches"].append({"name": name, "before": position, "clock_tree": tree})
+            elif key == "end" and words == ["end", str(chain["chain"])]:
+                if len(chain["cells"]) != chain["length"]:
+                    bad(number, "chain %d lists %d flops for length %d" % (
+                        chain["chain"], len(chain["cells"]), chain["length"]))
+                if len(chain["lockup_latches"]) != chain["latches"]:
+                    bad(number, "chain %d lists %d lockup latches for %d" % (
+                        chain["chain"], len(chain["lockup_latches"]), chain["latches"]))
+                chains.append(chain)
+                chain = None
+            else:
+                bad(number, "unread line '%s'" % line)
+            continue
+        chain_line = re.match(r"^chain (\d+) (scan_in\[\d+\]) (scan_out\[\d+\]) length (\d+) latches (\d+) "
+                              r"inversion ([01]) trees (\w+(?:,\w+)*)$", line)
+        tree_line = re.match(r"^tree (\w+) phase ([0-3]) gate (\S+) flops (\d+)$", line)
+        if chain_line:
+            index, scan_in, scan_out, length, latches, inversion, crossed = chain_line.groups()
+            if "chains" not in header:
+                bad(number, "a chain before the chains line")
+            if any(c["chain"] == int(index) for c in chains):
+                bad(number, "chain %s listed twice" % index)
+            chain = {"chain": int(index), "scan_in": scan_in, "scan_out": scan_out, "length": int(length),
+                     "latches": int(latches), "inversion": int(inversion), "trees": crossed.split(","),
+                     "cells": [], "lockup_latches": []}
+        elif tree_line:
+            trees[tree_line.group(1)] = int(tree_line.group(2))
+        elif key in ("design", "scan_enable", "test_mode", "test_clock", "shift_phases") and len(words) >= 2:
+            header[key] = words[1:]
+        elif re.match(r"^chains \d+ flops \d+ latches \d+$", line):
+            header["chains"] = [int(words[1]), int(words[3]), int(words[5])]
+        else:
+            bad(number, "unread line '%s'" % line)
+    if chain is not None:
+        bad(len(lines), "chain %d has no end line" % chain["chain"])
+    if "chains" not in header:
+        bad(len(lines), "no chains line")
+    count, flops, latches = header["chains"]
+    if len(chains) != count or sum(c["length"] for c in chains) != flops or \
+            sum(c["latches"] for c in chains) != latches:
+        bad(len(lines), "the chains line gives %d chains, %d flops and %d latches, the chains hold %d, %d and %d" % (
+            count, flops, latches, len(chains), sum(c["length"] for c in chains), sum(c["latches"] for c in chains)))
+    return chains, trees
+
+
 def swap_scan_inputs(text, first, second):
     """Swap the nets on the SI pins of two flops."""
     nets = []
@@ -139,7 +219,10 @@ def write_testbench(path, chains, ports, top):
         for k, cell in enumerate(chain["cells"]):
             if cell["parity"]:
                 parity |= 1 << (offset + k)
-    inversion = [c["inversion"] for c in chains]
+    inversion = [chain["inversion"] for chain in chains]
+    port_bit = lambda port: re.match(r"^\w+\[(\d+)\]$", port).group(1)
+    scan_in_bits = [port_bit(chain["scan_in"]) for chain in chains]
+    scan_out_bits = [port_bit(chain["scan_out"]) for chain in chains]
 
     lines = []
     add = lines.append
@@ -153,6 +236,8 @@ def write_testbench(path, chains, ports, top):
     add("  localparam int LENGTH [CHAINS] = '{%s};" % ", ".join(map(str, lengths)))
     add("  localparam int OFFSET [CHAINS] = '{%s};" % ", ".join(map(str, offsets)))
     add("  localparam bit INVERSION [CHAINS] = '{%s};" % ", ".join(map(str, inversion)))
+    add("  localparam int SCAN_IN_BIT [CHAINS] = '{%s};" % ", ".join(scan_in_bits))
+    add("  localparam int SCAN_OUT_BIT [CHAINS] = '{%s};" % ", ".join(scan_out_bits))
     add("  localparam bit [FLOPS-1:0] PARITY = %d'h%x;" % (flops, parity))
     add("")
     for direction, width, name in ports:
@@ -190,8 +275,9 @@ def write_testbench(path, chains, ports, top):
 
 TESTBENCH_BODY = r"""
   // Expected bit of every chain position, as shifted in at scan_in. The
-  // flop holds that bit XOR its parity, and shows the inverse on QN. A bit
-  // that capture takes from unknown logic stays unknown in the model.
+  // flop holds that bit XOR its parity, and shows the inverse on QN, and
+  // scan_out shows the last bit XOR the chain inversion. A bit that capture
+  // takes from unknown logic stays unknown in the model.
   logic [LONGEST-1:0] model [CHAINS];
   bit [LONGEST-1:0] known [CHAINS];
   int errors = 0;
@@ -213,15 +299,15 @@ TESTBENCH_BODY = r"""
   // Shift every chain by one position. Each shift takes four test_clk edges,
   // one a group. scan_out is compared before the edges.
   task automatic shift(input bit [CHAINS-1:0] bits);
-    scan_in = bits;
+    for (int c = 0; c < CHAINS; c++) scan_in[SCAN_IN_BIT[c]] = bits[c];
     #1;
     for (int c = 0; c < CHAINS; c++) begin
       if (known[c][LENGTH[c]-1]) begin
         logic expected;
-        expected = ~(model[c][LENGTH[c]-1] ^ PARITY[OFFSET[c] + LENGTH[c] - 1]);
+        expected = model[c][LENGTH[c]-1] ^ INVERSION[c];
         port_checks++;
-        if (scan_out[c] !== expected)
-          report_error($sformatf("chain %0d scan_out %b, expected %b", c, scan_out[c], expected));
+        if (scan_out[SCAN_OUT_BIT[c]] !== expected)
+          report_error($sformatf("chain %0d scan_out %b, expected %b", c, scan_out[SCAN_OUT_BIT[c]], expected));
       end
     end
     repeat (4) test_edge();
@@ -299,8 +385,6 @@ TESTBENCH_BODY = r"""
     for (int c = 0; c < CHAINS; c++) begin
       known[c] = '0;
       model[c] = 'x;
-      if (INVERSION[c] != !PARITY[OFFSET[c] + LENGTH[c] - 1])
-        report_error($sformatf("chain %0d inversion %0d does not follow its parities", c, INVERSION[c]));
     end
 
     // Clear the phase counter with one edge at scan_en low
@@ -309,10 +393,14 @@ TESTBENCH_BODY = r"""
     scan_en = 1'b1;
     #1;
 
-    // Flush random bits through every chain
+    // Flush random bits through every chain. Compare the flops eight times
+    // on the way, because a flop listed in the wrong place of a chain shows
+    // only where its bit and its neighbour's differ.
     $display("scan_sim: flush, %0d shifts", 2 * LONGEST);
-    shift_random(2 * LONGEST);
-    check_flops("after flush");
+    for (int part = 1; part <= 8; part++) begin
+      shift_random(2 * LONGEST * part / 8 - 2 * LONGEST * (part - 1) / 8);
+      check_flops(part < 8 ? $sformatf("flush part %0d of 8", part) : "after flush");
+    end
 
     // Load, capture and unload
     $display("scan_sim: load, %0d shifts", LONGEST);
@@ -335,7 +423,7 @@ TESTBENCH_BODY = r"""
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True, help="scan chain description (JSON)")
+    parser.add_argument("--description", required=True, help="scan-chain description view")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/scan/sim"))
     parser.add_argument("--top", default="treehopper_sq")
     parser.add_argument("--seed", type=int, default=1)
@@ -353,10 +441,11 @@ def main():
         shutil.rmtree(work)
     os.makedirs(work)
 
-    with open(args.chains) as handle:
-        description = json.load(handle)
-    chains = sorted(description["chains"], key=lambda c: c["chain"])
-    log("%d chains, %d flops in %s" % (len(chains), sum(len(c["cells"]) for c in chains), args.chains))
+    chains, trees = read_description(args.description)
+    chains = sorted(chains, key=lambda c: c["chain"])
+    log("%d chains, %d flops, %d lockup latches, trees %s in %s" % (
+        len(chains), sum(len(c["cells"]) for c in chains), sum(len(c["lockup_latches"]) for c in chains),
+        ", ".join("%s (phase %d)" % item for item in sorted(trees.items())), args.description))
 
     text, ports, instances = read_netlist(args.netlist, args.top)
     log("%d instances in %s" % (len(instances), args.netlist))
@@ -366,6 +455,11 @@ def main():
             if not master.startswith("SDFH"):
                 raise SystemExit("scan_sim: chain %d flop %s is %s in the netlist" % (
                     chain["chain"], cell["name"], master or "missing"))
+        for latch in chain["lockup_latches"]:
+            master = instances.get(latch["name"], "")
+            if not master.startswith("DLL"):
+                raise SystemExit("scan_sim: chain %d lockup latch %s is %s in the netlist" % (
+                    chain["chain"], latch["name"], master or "missing"))
 
     # Break two chains in a copy of the netlist
     netlist = os.path.join(work, "netlist.v")
