@@ -192,12 +192,17 @@ layout-ci:
 # Shift simulation through every chain of the final netlist with the
 # staggered test-clock edges, in the order and parities of the scan-chain
 # description, and the same on a copy with two chains broken
-.PHONY: scan-sim
+.PHONY: scan-sim scan-sim-bad-description
 scan-sim: $(SCAN_DESCRIPTION)
 	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --description $(SCAN_DESCRIPTION) \
 	  --work build/scan/final --command "$(scan_sim_command)"
 	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --description $(SCAN_DESCRIPTION) \
 	  --work build/scan/final_broken --command "$(scan_sim_command)" --swap-si
+
+# The shift simulation on copies of the description with one bad entry each
+scan-sim-bad-description: $(SCAN_DESCRIPTION)
+	SCAN_SIM_COMMAND="$(scan_sim_command)" tests/scan_sim_bad_description.sh $(SCAN_DESCRIPTION) \
+	  $(OUT)/final.v build/scan/bad_description
 
 # Slack of a routed stage in every mode at both corners, against the
 # pending list, and the check's own failing cases
@@ -235,7 +240,8 @@ equiv-broken-gate:
 # project's own checks. Every step runs, whatever failed before it, and a
 # summary line per step ends the run. The steps after the rebuild take the
 # layout as it stands, so that a failed stage is not run again.
-SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset check-slack scan-sim scan-report floorplan-check sim-poppy equiv
+SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset check-slack scan-description-cases scan-sim \
+  scan-sim-bad-description scan-report floorplan-check sim-poppy equiv
 SIGNOFF_LOGS := build/signoff/steps
 SHIFT_CONFIG := signoff/treehopper_sq_shift.toml
 OFFSET_CONFIG := signoff/treehopper_sq_offset.toml
