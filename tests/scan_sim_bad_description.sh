@@ -70,7 +70,7 @@ run_case() {
   output=$(python3 scripts/scan_sim.py --netlist "$netlist" --description "$work/$name.txt" \
     --work "$work/$name" ${command:+--command "$command"} 2>&1)
   status=$?
-  echo "$output" | grep -E "MISMATCH|compared|FAIL" | head -6 | sed 's/^/  /'
+  { grep -m2 "MISMATCH" <<<"$output"; grep -E "scan_out bits and|FAIL" <<<"$output"; } | sed 's/^/  /'
   failing=$(grep -oE "^scan_sim: MISMATCH .*chain [0-9]+" <<<"$output" | grep -oE "[0-9]+$" | sort -u | tr '\n' ' ')
   if [[ $status -ne 0 && $failing == "$chain " ]]; then
     echo "scan_sim_bad_description: $name case fails on chain $chain, as it should"
@@ -80,11 +80,29 @@ run_case() {
   return 1
 }
 
+# Run the simulation on a copy with a line that the format does not define,
+# which must stop before the simulator starts
+run_unread_case() {
+  local copy=$work/unread.txt output status
+  awk '$1 == "chain" && $2 == 9 { print; print "flop 0 group3"; next } { print }' "$description" > "$copy"
+  echo "scan_sim_bad_description: unread case, a short flop line added to chain 9"
+  output=$(python3 scripts/scan_sim.py --netlist "$netlist" --description "$copy" --work "$work/unread" 2>&1)
+  status=$?
+  echo "$output" | grep "FAIL" | head -2 | sed 's/^/  /'
+  if [[ $status -ne 0 ]] && grep -q "FAIL .*unread line 'flop 0 group3'" <<<"$output" && [[ ! -f $work/unread/tb.sv ]]; then
+    echo "scan_sim_bad_description: unread case stops on that line, as it should"
+    return 0
+  fi
+  echo "scan_sim_bad_description: unread case gave exit $status"
+  return 1
+}
+
 failed=0
+run_unread_case || failed=1
 run_case order 3 || failed=1
 run_case parity 5 || failed=1
 if [[ $failed -ne 0 ]]; then
   echo "scan_sim_bad_description: FAIL"
   exit 1
 fi
-echo "scan_sim_bad_description: PASS, both bad descriptions were caught"
+echo "scan_sim_bad_description: PASS, every bad description was caught"
