@@ -74,7 +74,7 @@ cts: $(OUT)/cts.stamp
 route: $(OUT)/route.stamp
 eco: $(OUT)/eco.stamp
 final: $(OUT)/final.stamp
-views: $(OUT)/views.stamp
+views: $(OUT)/views.stamp $(OUT)/views/treehopper_sq_scan.txt
 
 # Time a saved stage in every mode with the mode constraints
 MODES := func capture shift
@@ -121,6 +121,21 @@ $(OUT)/views.stamp: $(VIEWS_INPUTS) checksum
 	  $(call view_command,slow) && $(call view_command,fast) && \
 	  cp $(OUT)/final.gds $(VIEWS)/treehopper_sq.gds && cp $(OUT)/final.v $(VIEWS)/treehopper_sq.v && \
 	  cp $(OUT)/final.spef $(VIEWS)/treehopper_sq_slow.spef && cp $(OUT)/final.spef $(VIEWS)/treehopper_sq_fast.spef)
+
+# Scan-chain description view, traced in the final netlist and compared
+# with the chains that the place stage stitched, and the comparison's own
+# failing cases
+SCAN_DESCRIPTION := $(VIEWS)/treehopper_sq_scan.txt
+
+.PHONY: scan-description scan-description-cases
+scan-description: $(SCAN_DESCRIPTION)
+
+$(SCAN_DESCRIPTION): $(OUT)/final.stamp scripts/scan_description.py
+	rm -f $@
+	python3 scripts/scan_description.py --netlist $(OUT)/final.v --chains $(OUT)/scan_chains.json --output $@
+
+scan-description-cases: $(SCAN_DESCRIPTION)
+	tests/scan_description_cases.sh $(OUT)/final.v $(OUT)/scan_chains.json build/scan/description_cases
 
 # Floorplan targets on the floorplan and the placed design, and the check's
 # own test on a layout that breaks them
@@ -176,13 +191,19 @@ layout-ci:
 	$(MAKE) early
 
 # Shift simulation through every chain of the final netlist with the
-# staggered test-clock edges, and the same on a copy with two chains broken
-.PHONY: scan-sim
-scan-sim: $(OUT)/final.stamp
-	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --chains $(OUT)/scan_chains.json \
+# staggered test-clock edges, in the order and parities of the scan-chain
+# description, and the same on a copy with two chains broken
+.PHONY: scan-sim scan-sim-bad-description
+scan-sim: $(SCAN_DESCRIPTION)
+	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --description $(SCAN_DESCRIPTION) \
 	  --work build/scan/final --command "$(scan_sim_command)"
-	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --chains $(OUT)/scan_chains.json \
+	python3 scripts/scan_sim.py --netlist $(OUT)/final.v --description $(SCAN_DESCRIPTION) \
 	  --work build/scan/final_broken --command "$(scan_sim_command)" --swap-si
+
+# The shift simulation on copies of the description with one bad entry each
+scan-sim-bad-description: $(SCAN_DESCRIPTION)
+	SCAN_SIM_COMMAND="$(scan_sim_command)" tests/scan_sim_bad_description.sh $(SCAN_DESCRIPTION) \
+	  $(OUT)/final.v build/scan/bad_description
 
 # Slack of a routed stage in every mode at both corners, against the
 # pending list, and the check's own failing cases
@@ -220,7 +241,8 @@ equiv-broken-gate:
 # project's own checks. Every step runs, whatever failed before it, and a
 # summary line per step ends the run. The steps after the rebuild take the
 # layout as it stands, so that a failed stage is not run again.
-SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset check-slack scan-sim scan-report floorplan-check sim-poppy equiv
+SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset check-slack scan-description-cases scan-sim \
+  scan-sim-bad-description scan-report floorplan-check sim-poppy equiv
 SIGNOFF_LOGS := build/signoff/steps
 SHIFT_CONFIG := signoff/treehopper_sq_shift.toml
 OFFSET_CONFIG := signoff/treehopper_sq_offset.toml
