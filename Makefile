@@ -121,6 +121,56 @@ $(OUT)/views.stamp: $(VIEWS_INPUTS) checksum
 	  cp $(OUT)/final.gds $(VIEWS)/treehopper_sq.gds && cp $(OUT)/final.v $(VIEWS)/treehopper_sq.v && \
 	  cp $(OUT)/final.spef $(VIEWS)/treehopper_sq.spef)
 
+# Timing models against flat timing of the final design, one session a
+# corner and a view, and the check on faulty models. The inputs are driven
+# ideally, which tests the model's tables alone, and by the budgets' driver
+# cell, which adds the model's pin capacitance against the port wires.
+# The tolerance is in ps. The tables are looked up at the wrapper's slews and
+# 4 fF load and rounded to 0.01 ps, which left under 0.8 ps between the two
+# sides, and 3 ps is a tenth of the setup uncertainty.
+TIMING_MODEL_DIR ?= build/timing_model
+TIMING_MODEL_TOLERANCE ?= 3
+TIMING_CORNERS := slow fast
+TIMING_DRIVES := ideal driven
+TIMING_CASES := $(foreach corner,$(TIMING_CORNERS),$(addprefix $(corner)-,$(TIMING_DRIVES)))
+
+# $(call timing_session,VIEW,CORNER,MODEL,FOLDER)
+timing_session = FLOW_OUT=$(OUT) FLOW_SDC=$(FLOW_SDC) TIMING_VIEW=$(1) TIMING_CORNER=$(2) TIMING_MODEL=$(3) \
+  TIMING_WORK=$(4) $(call layout_script,scripts/check_timing_model.tcl) 2>&1 | \
+  tee $(4)/$(1).$(2).log | grep -E '^check_timing_model:|ERROR|Error'
+
+.PHONY: check-timing-model check-timing-model-broken timing-model-prepare timing-model-session \
+  $(addprefix timing-model-,$(TIMING_CASES))
+check-timing-model: $(OUT)/views.stamp
+	$(MAKE) --no-print-directory timing-model-prepare
+	$(MAKE) --no-print-directory -k -j2 $(addprefix timing-model-,$(TIMING_CASES))
+
+timing-model-prepare:
+	python3 scripts/timing_model.py prepare --sdc $(OUT)/views_model.sdc --netlist $(OUT)/final.v \
+	  --work $(TIMING_MODEL_DIR)/ideal
+	python3 scripts/timing_model.py prepare --sdc $(OUT)/views_model.sdc --netlist $(OUT)/final.v \
+	  --work $(TIMING_MODEL_DIR)/driven --driver constraints/common.sdc
+
+# Corner and drive of a case such as slow-ideal
+case_corner = $(word 1,$(subst -, ,$(1)))
+case_folder = $(TIMING_MODEL_DIR)/$(word 2,$(subst -, ,$(1)))
+
+$(addprefix timing-model-,$(TIMING_CASES)): timing-model-%:
+	$(call timing_session,flat,$(call case_corner,$*),,$(call case_folder,$*))
+	$(call timing_session,model,$(call case_corner,$*),$(VIEWS)/treehopper_sq_$(call case_corner,$*).lib,$(call case_folder,$*))
+	python3 scripts/timing_model.py compare --corner $(call case_corner,$*) --drive $(word 2,$(subst -, ,$*)) \
+	  --ports $(call case_folder,$*)/ports.txt --model $(VIEWS)/treehopper_sq_$(call case_corner,$*).lib \
+	  --flat $(call case_folder,$*)/flat.$(call case_corner,$*).arcs \
+	  --abstract $(call case_folder,$*)/model.$(call case_corner,$*).arcs \
+	  --tolerance $(TIMING_MODEL_TOLERANCE) --report $(call case_folder,$*)/$(call case_corner,$*).txt
+
+# One session of the check, for its failing cases
+timing-model-session:
+	$(call timing_session,$(VIEW),$(CORNER),$(MODEL),$(FOLDER))
+
+check-timing-model-broken: $(OUT)/views.stamp
+	tests/check_timing_model.sh $(TIMING_MODEL_TOLERANCE)
+
 # Floorplan targets on the floorplan and the placed design, and the check's
 # own test on a layout that breaks them
 floorplan-check: $(OUT)/place.stamp
