@@ -142,3 +142,17 @@ description and the IR reports. ``make views`` writes the LEF abstract, the
 SDC and a Liberty model for the slow and the fast corner from the final
 layout, and copies the GDS, the netlist and the parasitics beside them. The
 readme says which views exist.
+
+Each timing model holds the block as one cell, with setup and hold arcs at
+the inputs and clock-to-output arcs at the outputs, all against the clock
+pins. The clock-to-output arcs carry no OCV derate, so apply the top's 5%
+derate (0.95 early, 1.05 late) to the block's cell as well. The setup and
+hold arcs already hold the block's derated paths and clock latency.
+
+The model gives each input the whole port net as a lumped pin capacitance,
+up to 29.4 fF where the first buffer is far from the pin. Driven by a BUFx4
+cell, such an input reads up to 9.1 ps better hold in the fast model than in
+flat timing, so time hold at the ``sa_``, ``ld_`` and ``sd_`` inputs flat or
+leave that margin. ``make check-timing-model`` compares both models with flat
+timing of the final layout, and the run record "Timing models against flat
+timing" gives its results.

@@ -120,6 +120,9 @@ Records of the runs that decided something follow the table.
      - 12,550
      - `third sign-off`_
 
+The check of the hand-off timing models against flat timing has a record of
+its own, `timing models against flat timing`_.
+
 .. _trial synthesis: trial_synthesis.rst
 .. _scan groups: scan_groups.rst
 .. _routing at the macros: routing_macros.rst
@@ -127,3 +130,4 @@ Records of the runs that decided something follow the table.
 .. _power grid and IR drop: ir_grid.rst
 .. _second sign-off: signoff_second.rst
 .. _third sign-off: signoff_third.rst
+.. _timing models against flat timing: timing_model_check.rst

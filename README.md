@@ -117,6 +117,7 @@ The ASAP7 kit is read from its installed place and never copied.
 | `make signoff` | a clean rebuild to GDS, the whole sign-off runs of both configurations, the power and IR run at the worst bump offset, and the project's own checks, with a summary line for each step; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make equiv`, `make check-slack` | the equivalence of the routed netlist with the RTL, and the slack of the routed stage in every mode against `signoff/pending` |
 | `make views` | the hand-off views: GDS, LEF abstract, a Liberty model for each corner, netlist, SPEF and SDC |
+| `make check-timing-model` | each corner's Liberty model against flat timing of the final layout, at every port arc, and `make check-timing-model-broken` for its failing cases |
 | `make sim-verilator`, `make sim-poppy` | the bench's twelve runs in Verilator, and in four states with the reset run from random starts |
 | `make model` | the Murphi models of the ordering protocol and the pipelines |
 
