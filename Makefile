@@ -74,7 +74,7 @@ cts: $(OUT)/cts.stamp
 route: $(OUT)/route.stamp
 eco: $(OUT)/eco.stamp
 final: $(OUT)/final.stamp
-views: $(OUT)/views.stamp $(OUT)/views/treehopper_sq_scan.txt
+views: $(OUT)/views.stamp $(OUT)/views/treehopper_sq_scan.txt views-ir
 
 # Time a saved stage in every mode with the mode constraints
 MODES := func capture shift
@@ -121,6 +121,30 @@ $(OUT)/views.stamp: $(VIEWS_INPUTS) checksum
 	  $(call view_command,slow) && $(call view_command,fast) && \
 	  cp $(OUT)/final.gds $(VIEWS)/treehopper_sq.gds && cp $(OUT)/final.v $(VIEWS)/treehopper_sq.v && \
 	  cp $(OUT)/final.spef $(VIEWS)/treehopper_sq_slow.spef && cp $(OUT)/final.spef $(VIEWS)/treehopper_sq_fast.spef)
+
+# IR drop reports of both workloads, with a voltage map of each rail, from
+# sign-off's power and IR runs on the final layout. IR_RUNS can name the
+# folders of whole sign-off runs instead, which then need no new run.
+IR_RUN_DIR := build/signoff/views-ir
+IR_RUNS ?= workload=$(IR_RUN_DIR)/workload shift=$(IR_RUN_DIR)/shift
+IR_REPORT = python3 scripts/ir_report.py $(foreach run,$(IR_RUNS),--run $(run)) --def $(OUT)/final.def \
+  --bumps $(OUT)/bumps.toml --out $(VIEWS)/ir
+
+.PHONY: views-ir ir-runs ir-report-cases
+views-ir: $(OUT)/final.stamp $(if $(filter %=$(IR_RUN_DIR)/%,$(IR_RUNS)),ir-runs)
+	rm -rf $(VIEWS)/ir
+	$(IR_REPORT)
+
+# A miss of the IR limit still gives its reports, so the runs' verdicts are
+# left to the reports' own lines.
+ir-runs: $(OUT)/final.stamp
+	signoff run signoff/treehopper_sq.toml --only power,ir --out $(IR_RUN_DIR)/workload || true
+	signoff run $(SHIFT_CONFIG) --only power,ir --out $(IR_RUN_DIR)/shift || true
+
+# The reports' own failing cases, on copies of one run's folder
+IR_CASE_RUN ?= $(IR_RUN_DIR)/workload
+ir-report-cases:
+	tests/ir_report_cases.sh $(IR_CASE_RUN) $(OUT) build/ir_report_cases
 
 # Scan-chain description view, traced in the final netlist and compared
 # with the chains that the place stage stitched, and the comparison's own

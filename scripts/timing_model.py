@@ -208,15 +208,20 @@ def compare(arguments):
             failures.append(f"{check} arc {launch} to {capture} at {port} is in the model but not in flat timing")
         else:
             rows.append((model[key] - flat[key], key))
+    # Leave out of the verdict the arcs whose flat path a max or min delay
+    # bounds. The crossings' bounds ignore clock latency, which a Liberty
+    # arc always counts, so no model can hold them. They are still listed.
     over = [(difference, key) for difference, key in rows if abs(difference) > arguments.tolerance]
+    unmodelled = [(difference, key) for difference, key in over if bounded[key]]
     for difference, key in over:
         port, check, launch, capture = key
-        note = ", and a max or min delay bounds its flat path" if bounded[key] else ""
-        failures.append(f"{check} arc {launch} to {capture} at {port} differs by {difference:+.2f} ps{note}")
+        if not bounded[key]:
+            failures.append(f"{check} arc {launch} to {capture} at {port} differs by {difference:+.2f} ps")
 
     report = [f"Timing model against flat timing, {arguments.corner} corner, {arguments.drive} inputs",
               f"Model {arguments.model}, {len(pins)} pins, {len(ports)} design ports",
-              f"Arcs compared {len(rows)}, tolerance {arguments.tolerance:.1f} ps, beyond it {len(over)}", ""]
+              f"Arcs compared {len(rows)}, tolerance {arguments.tolerance:.1f} ps, beyond it {len(over)}, "
+              f"{len(unmodelled)} of them bounded by a max or min delay", ""]
     for check in ("setup", "hold", "max", "min"):
         checked = [row for row in rows if row[1][1] == check]
         if not checked:
@@ -231,6 +236,12 @@ def compare(arguments):
         port, check, launch, capture = key
         report.append(f"{port:28s} {check:6s} {launch:9s} {capture:9s} {flat[key]:10.2f} {model[key]:10.2f} "
                       f"{difference:+8.2f}")
+    if unmodelled:
+        report += ["", "Arcs beyond the tolerance whose flat path a max or min delay bounds, not judged"]
+        for difference, key in unmodelled:
+            port, check, launch, capture = key
+            report.append(f"{port:28s} {check:6s} {launch:9s} {capture:9s} {flat[key]:10.2f} {model[key]:10.2f} "
+                          f"{difference:+8.2f}")
     report += [""] + [f"FAIL {failure}" for failure in failures]
     report.append(f"timing_model: {arguments.corner} {arguments.drive} {'FAIL' if failures else 'PASS'}, "
                   f"{len(failures)} faults")
