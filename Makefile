@@ -121,6 +121,28 @@ $(OUT)/views.stamp: $(VIEWS_INPUTS) checksum
 	  cp $(OUT)/final.gds $(VIEWS)/treehopper_sq.gds && cp $(OUT)/final.v $(VIEWS)/treehopper_sq.v && \
 	  cp $(OUT)/final.spef $(VIEWS)/treehopper_sq.spef)
 
+# Hand-off views against the final design: the LEF abstract as an
+# integrator reads it, and the GDS. Each check also runs on broken copies
+# of its view, which it must fail.
+VIEW_CASES := build/view_cases
+LEF_CHECK := LEF_VIEW=$(VIEWS)/treehopper_sq.lef FINAL_ODB=$(OUT)/final.odb BUMPS=signoff/bumps.toml
+GDS_CHECK_INPUTS := $(OUT)/final.def $(OUT)/final.merge.txt $(KLAYOUT_TECH)
+
+.PHONY: check-lef check-lef-cases check-gds check-gds-cases
+check-lef: $(OUT)/views.stamp
+	$(LEF_CHECK) $(call layout_script,scripts/check_lef.tcl)
+
+check-lef-cases: $(OUT)/views.stamp
+	tests/check_lef_cases.sh $(VIEWS)/treehopper_sq.lef $(OUT)/final.odb $(VIEW_CASES)/lef \
+	  "$(call layout_script,scripts/check_lef.tcl)"
+
+check-gds: $(OUT)/views.stamp
+	klayout -zz -r scripts/check_gds.py -rd gds=$(VIEWS)/treehopper_sq.gds -rd def=$(OUT)/final.def \
+	  -rd inputs=$(OUT)/final.merge.txt -rd lyt=$(KLAYOUT_TECH)
+
+check-gds-cases: $(OUT)/views.stamp
+	tests/check_gds_cases.sh $(VIEWS)/treehopper_sq.gds $(GDS_CHECK_INPUTS) $(VIEW_CASES)/gds
+
 # Floorplan targets on the floorplan and the placed design, and the check's
 # own test on a layout that breaks them
 floorplan-check: $(OUT)/place.stamp
