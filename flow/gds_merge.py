@@ -59,8 +59,30 @@ for path in lef_files:
             if found:
                 macros.add(found.group(1))
 
-# Replace each abstract with the kit's layout. A cell that may have no
-# layout keeps its LEF pins.
+# Read the LEF views of the cells that may have no layout. The DEF reader
+# leaves such a cell empty, because its LEF names a foreign layout, so the
+# cell takes the pins, labels and outline of its LEF instead.
+technology_lefs = []
+macro_lefs = []
+for path in lef_files:
+    with open(path) as lef:
+        names = re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.M)
+    if not names:
+        technology_lefs.append(path)
+    elif allow_empty is not None and any(allow_empty.search(name) for name in names):
+        macro_lefs.append(path)
+abstract_options = technology.load_layout_options
+abstract_options.lefdef_config.lef_files = technology_lefs
+abstracts = {}
+for path in macro_lefs:
+    view = pya.Layout()
+    view.read(path, abstract_options)
+    for cell in view.each_cell():
+        abstracts.setdefault(cell.name, (view, cell))
+    print(f"gds: read {path}")
+
+# Replace each abstract with the kit's layout, or with the LEF view where
+# the cell may have no layout
 replaced = 0
 kept = []
 missing = []
@@ -72,7 +94,10 @@ for index in list(top.each_child_cell()):
         cell.clear()
         cell.copy_tree(library[cell.name][1])
         replaced += 1
-    elif allow_empty is not None and allow_empty.search(cell.name):
+    elif allow_empty is not None and allow_empty.search(cell.name) and cell.name in abstracts:
+        cell.clear()
+        cell.copy_tree(abstracts[cell.name][1])
+        cell.ghost_cell = False
         kept.append(cell.name)
     else:
         missing.append(cell.name)
