@@ -61,7 +61,7 @@ for path in lef_files:
 
 # Read the LEF views of the cells that may have no layout. The DEF reader
 # leaves such a cell empty, because its LEF names a foreign layout, so the
-# cell takes the pins, labels and outline of its LEF instead.
+# cell takes the pin labels and outline of its LEF instead.
 technology_lefs = []
 macro_lefs = []
 for path in lef_files:
@@ -83,6 +83,8 @@ for path in macro_lefs:
 
 # Replace each abstract with the kit's layout, or with the LEF view where
 # the cell may have no layout
+outline_layer = layout.layer(*[int(part) for part in re.search(
+    r"'DIEAREA : (\d+)/(\d+)'", open(tech_file).read()).groups()])
 replaced = 0
 kept = []
 missing = []
@@ -98,6 +100,18 @@ for index in list(top.each_child_cell()):
         cell.clear()
         cell.copy_tree(abstracts[cell.name][1])
         cell.ghost_cell = False
+
+        # Keep only the pin labels and the outline. The abstract's supply
+        # bars stand 24 nm from its signal pins, under the M4 spacing, so
+        # drawn metal would put markers into the DRC of a layout that has
+        # no memory in it.
+        for layer in layout.layer_indexes():
+            if layer == outline_layer:
+                continue
+            shapes = cell.shapes(layer)
+            for shape in list(shapes.each()):
+                if not shape.is_text():
+                    shapes.erase(shape)
         kept.append(cell.name)
     else:
         missing.append(cell.name)

@@ -72,8 +72,7 @@ def read_technology(path):
         layer_map[name] = (int(layer), int(datatype))
     if not layer_map:
         raise ValueError(f"no layer map in {path}")
-    obstructions = re.search(r"<produce-obstructions>(\w+)</produce-obstructions>", lefdef.group(1))
-    return layer_map, obstructions is not None and obstructions.group(1) == "true"
+    return layer_map
 
 
 # Read the layer names of the kit's layer properties beside the technology
@@ -135,7 +134,7 @@ def read_lef_macros(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    macro = {"size": None, "pins": {}, "obstructions": {}}
+                    macro = {"size": None, "pins": {}, "obstructions": {}, "names": []}
                     macros[words[1]] = macro
                 elif macro is None:
                     continue
@@ -143,6 +142,7 @@ def read_lef_macros(paths):
                     macro["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
                     pin = words[1]
+                    macro["names"].append(pin)
                     section = "pins"
                 elif words[0] == "OBS":
                     section = "obstructions"
@@ -160,7 +160,7 @@ def read_lef_macros(paths):
 
 def main():
     lef_files, layout_files, allow_empty = read_merge_list(inputs_file)
-    layer_map, lef_obstructions_drawn = read_technology(tech_file)
+    layer_map = read_technology(tech_file)
     layer_names = read_layer_names(re.sub(r"\.lyt$", ".lyp", tech_file))
     units, die, declared, components, unparsed = read_def(def_file)
     macros = read_lef_macros(lef_files)
@@ -293,38 +293,40 @@ def main():
            f"placed {counts}, expected {macro_targets}; "
            f"{len(set(def_footprints) & set(gds_footprints))} of {len(def_footprints)} DEF footprints matched")
 
-    # Check that each register-file cell holds its LEF pins and outline.
-    # The kit's technology file draws no LEF obstructions, so none are
-    # looked for unless it does.
+    # Check that each register-file cell holds a label for every LEF pin,
+    # its outline, and no other shape. The merge draws none of the
+    # abstract's metal, whose supply bars stand 24 nm from its signal pins.
+    outline_key = layer_map.get("DIEAREA")
     for master in sorted(macro_targets):
         cell = layout.cell(master)
         lef = macros[master]
         faults = []
-        expected = dict(lef["pins"])
-        if lef_obstructions_drawn:
-            for layer, count in lef["obstructions"].items():
-                expected[layer] = expected.get(layer, 0) + count
-        for layer, count in sorted(expected.items()):
-            key = layer_map.get(f"{layer}.PIN")
-            found = 0
-            if cell is not None and key is not None:
-                layer_index = layout.find_layer(*key)
-                found = cell.shapes(layer_index).size() if layer_index is not None else 0
-            if found != count:
-                faults.append(f"{layer} {found} of {count} pin shapes")
-        outline_key = layer_map.get("DIEAREA")
+        labels = set()
+        drawn = 0
         outline = None
-        if cell is not None and outline_key is not None:
-            layer_index = layout.find_layer(*outline_key)
-            if layer_index is not None:
-                outline = cell.dbbox_per_layer(layer_index)
+        if cell is None:
+            faults.append("no cell")
+        else:
+            for layer_index in layout.layer_indexes():
+                key = (layout.get_info(layer_index).layer, layout.get_info(layer_index).datatype)
+                for shape in cell.shapes(layer_index).each():
+                    if shape.is_text():
+                        labels.add(shape.text_string)
+                    elif key == outline_key:
+                        outline = shape.dbbox()
+                    else:
+                        drawn += 1
+        missing = sorted(set(lef["names"]) - labels)
+        extra = sorted(labels - set(lef["names"]))
+        if missing or extra:
+            faults.append(f"labels missing for {some(missing)}, labels of no pin {some(extra)}")
+        if drawn:
+            faults.append(f"{drawn} drawn shapes besides the labels and the outline")
         width, height = lef["size"]
         if outline is None or outline != pya.DBox(0, 0, width, height):
             faults.append(f"outline {outline}, LEF size {width} x {height}")
-        report(f"lef_shapes_{master}", not faults,
-               f"LEF pins {sum(lef['pins'].values())} rectangles on {some(lef['pins'])}, "
-               f"obstructions {'drawn' if lef_obstructions_drawn else 'not drawn by the technology file'}; "
-               f"faults: {some(faults)}")
+        report(f"lef_labels_{master}", not faults,
+               f"{len(labels)} labels for {len(lef['names'])} LEF pins, outline {outline}; faults: {some(faults)}")
 
 
 try:
