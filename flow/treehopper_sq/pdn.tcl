@@ -72,8 +72,9 @@ add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
-# Find the M9 stripes of a bump's net that its pad overlaps, as boxes in
-# microns cut to the pad's height
+# Find the M9 stripes of a bump's net whose centre lines lie under its pad,
+# as boxes in microns cut to the pad's height, so that no feed point falls
+# outside the pad
 proc pad_stripes {bump} {
   lassign $bump net x y
   set units [$::block getDbUnitsPerMicron]
@@ -85,7 +86,8 @@ proc pad_stripes {bump} {
       set right [expr {double([$box xMax]) / $units}]
       set bottom [expr {max(double([$box yMin]) / $units, $y - $::half_pad)}]
       set top [expr {min(double([$box yMax]) / $units, $y + $::half_pad)}]
-      if {$right < $x - $::half_pad || $left > $x + $::half_pad || $top <= $bottom} continue
+      set centre [expr {($left + $right) / 2}]
+      if {$centre < $x - $::half_pad || $centre > $x + $::half_pad || $top <= $bottom} continue
       lappend boxes [list $left $bottom $right $top]
     }
   }
