@@ -337,23 +337,27 @@ equiv-broken-gate:
 # project's own checks. Every step runs, whatever failed before it, and a
 # summary line per step ends the run. The steps after the rebuild take the
 # layout as it stands, so that a failed stage is not run again.
-SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset check-slack scan-description-cases scan-sim \
-  scan-sim-bad-description scan-report floorplan-check sim-poppy equiv
+SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset views check-lef check-lef-cases check-gds \
+  check-gds-cases check-timing-model check-timing-model-broken ir-report-cases check-slack scan-description-cases \
+  scan-sim scan-sim-bad-description scan-report floorplan-check sim-poppy equiv
 SIGNOFF_LOGS := build/signoff/steps
 SHIFT_CONFIG := signoff/treehopper_sq_shift.toml
 OFFSET_CONFIG := signoff/treehopper_sq_offset.toml
 STAGES := synth floorplan pdn place cts route eco final
 KEEP_LAYOUT := $(foreach stage,$(STAGES),-o $(OUT)/$(stage).stamp)
+KEEP_VIEWS := $(KEEP_LAYOUT) -o $(OUT)/views.stamp
+SIGNOFF_IR_RUNS := workload=build/signoff/treehopper_sq shift=build/signoff/treehopper_sq-shift
 
-.PHONY: signoff signoff-checkout signoff-rebuild signoff-signoff signoff-signoff-shift signoff-signoff-offset
+.PHONY: signoff signoff-checkout signoff-rebuild signoff-signoff signoff-signoff-shift signoff-signoff-offset signoff-views
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; summary=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  case $$step in \
-	    checkout|rebuild|signoff|signoff-shift|signoff-offset) target=signoff-$$step; options= ;; \
-	    equiv) target=equiv; options="$(KEEP_LAYOUT) EQUIV_STAGE=final" ;; \
+	    checkout|rebuild|signoff|signoff-shift|signoff-offset|views) target=signoff-$$step; options= ;; \
 	    check-slack) target=check-slack; options="SLACK_STAGE=final" ;; \
+	    check-*|ir-report-cases) target=$$step; options="$(KEEP_VIEWS) IR_CASE_RUN=build/signoff/treehopper_sq" ;; \
+	    equiv) target=equiv; options="$(KEEP_LAYOUT) EQUIV_STAGE=final" ;; \
 	    *) target=$$step; options="$(KEEP_LAYOUT)" ;; \
 	  esac; \
 	  echo "signoff: step $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
@@ -367,6 +371,17 @@ signoff:
 	echo "signoff: summary"; printf "%b" "$$summary" | tee $(SIGNOFF_LOGS)/summary.txt; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
 	[ $$failed -eq 0 ]
+
+# The hand-off views, with the IR reports of the whole sign-off runs
+signoff-views:
+	$(MAKE) --no-print-directory $(KEEP_LAYOUT) views IR_RUNS="$(SIGNOFF_IR_RUNS)"
+
+# The release bars on the build as it stands: nothing may be open
+.PHONY: release
+release:
+	@mkdir -p build/signoff
+	$(SIGNOFF) --release --out build/signoff/release 2>&1 | tee build/signoff/release.log
+	tail -1 build/signoff/release.log | grep -q '^SIGNOFF PASS '
 
 # The build must come from committed files alone
 signoff-checkout:

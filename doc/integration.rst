@@ -271,9 +271,113 @@ each output changes in shift and how each input is treated.
 Scan-chain description
 ----------------------
 
-This section describes the format of the scan-chain description that comes
-with the hand-off views. It will be filled in when that description is
-part of them.
+The scan-chain description (``treehopper_sq_scan.txt`` among the hand-off
+views) lists the sixteen chains of the final netlist in shift order.
+``make scan-description`` writes it. Each chain is traced in the final
+netlist from its ``scan_out`` port back through buffers, inverters, lockup
+latches and the flops' ``SI`` pins to its ``scan_in`` port. The result must
+agree in flop order, clock tree, lockup latches and parity with the chains
+that the placement stage stitched, or no file is written. The shift
+simulation (``make scan-sim``) takes its chain order, lengths and parities
+from this file.
+
+The file is plain text with one record a line and fields separated by
+spaces. The first line is the title ``treehopper_sq scan-chain description``
+and the second gives the format version (``version 1``). Blank lines and
+lines that begin with ``#`` carry no data. A reader must reject any other
+line that the table below does not define. Instance names are the netlist's
+hierarchical names without the Verilog escape character.
+
+The bit that a stage holds is the bit applied at ``scan_in`` XOR the stage's
+parity. A flop of parity 0 holds the applied bit and shows its inverse on
+``QN``, because the kit's scan flop (``SDFH``) has no true output.
+``scan_out`` shows the bit applied ``length`` shifts earlier XOR the chain
+inversion. The buffers and inverters that the flow inserted in the scan
+paths are counted in both.
+
+After one ``test_clk`` edge with ``scan_en`` low, the rising edges with
+``scan_en`` high are counted in sets of four, and a tree of phase *k* is
+clocked by edge *k* (0 to 3) of each set. One shift of all chains by one
+position takes the four edges. A lockup latch (``DLLx1``, transparent while
+its clock is low) stands at each change of tree and runs on the clock of the
+tree before it. It holds a bit but does not count in the chain's length.
+
+The start of the file, and chain 8 with most of its flops left out:
+
+.. code-block:: text
+
+   treehopper_sq scan-chain description
+   version 1
+   design treehopper_sq
+   scan_enable scan_en 1
+   test_mode test_mode 1
+   test_clock test_clk rise
+   shift_phases 4
+   tree group0 phase 0 gate u_test_ctrl.g_group[0].u_gate.u_icg flops 3483
+   ...
+   tree rp phase 3 gate u_test_ctrl.u_rp_gate.u_icg flops 76
+   chains 16 flops 13858 latches 4
+
+   chain 8 scan_in[8] scan_out[8] length 866 latches 1 inversion 0 trees group3,group2
+   flop 0 group3 0 u_dispatch.input_pc[148]$_DFF_P_
+   flop 1 group3 1 u_dispatch.input_pc[145]$_DFF_P_
+   ...
+   flop 6 group3 0 u_dispatch.input_pc[4]$_DFF_P_
+   latch 7 group3 1 scan_lockup_8_0
+   flop 7 group2 1 u_load_array.g_entry[28].addr_q[25]$_DFF_P_
+   ...
+   flop 865 group2 1 u_load_array.g_entry[24].rob_q[0]$_SDFF_PP0_
+   end 8
+
+.. list-table:: Records of the scan-chain description
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Record
+     - Fields
+     - Meaning
+   * - ``version``
+     - format version
+     - 1 for the format described here
+   * - ``design``
+     - module
+     - the block that the chains belong to
+   * - ``scan_enable``
+     - port, level
+     - the port and its level for shift (capture at the other level)
+   * - ``test_mode``
+     - port, level
+     - the port and its level in capture and shift
+   * - ``test_clock``
+     - port, edge
+     - the clock that shifts the chains, and its active edge
+   * - ``shift_phases``
+     - count
+     - test-clock edges in one shift of all chains
+   * - ``tree``
+     - name, ``phase`` edge, ``gate`` instance, ``flops`` count
+     - a clock tree below one group gate, the edge of each set on which it
+       shifts, and its number of scan flops. ``group0`` to ``group3`` are the
+       four shift groups, and ``rp`` (the register-port flops) shifts with
+       ``group3``.
+   * - ``chains``
+     - count, ``flops`` count, ``latches`` count
+     - totals over all chains
+   * - ``chain``
+     - index, scan-in port, scan-out port, ``length`` flops, ``latches``
+       count, ``inversion`` 0 or 1, ``trees`` names
+     - opens a chain. The trees are given in order from ``scan_in``,
+       separated by commas.
+   * - ``flop``
+     - position, tree, parity, instance
+     - the scan flop at that position, counted from 0 at ``scan_in``
+   * - ``latch``
+     - position, tree, parity, instance
+     - a lockup latch in front of the flop at that position, clocked by that
+       tree
+   * - ``end``
+     - index
+     - closes the chain
 
 Power and IR drop
 -----------------
