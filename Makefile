@@ -131,7 +131,7 @@ IR_REPORT = python3 scripts/ir_report.py $(foreach run,$(IR_RUNS),--run $(run)) 
   --bumps $(OUT)/bumps.toml --out $(VIEWS)/ir
 
 .PHONY: views-ir ir-runs ir-report-cases
-views-ir: $(OUT)/final.stamp $(if $(filter %=$(IR_RUN_DIR)/%,$(IR_RUNS)),ir-runs)
+views-ir: $(OUT)/final.stamp $(if $(findstring $(IR_RUN_DIR),$(IR_RUNS)),ir-runs)
 	rm -rf $(VIEWS)/ir
 	$(IR_REPORT)
 
