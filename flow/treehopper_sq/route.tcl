@@ -36,6 +36,22 @@ puts "flow: route_repaired [crowded_edges $congestion_file] gcell edges over the
 estimate_parasitics -global_routing
 report_corners route_repaired
 
+# Repair once more where setup is still missed. The first repair's moves
+# reroute nets that it timed on their old routes, and a few endpoints can
+# come out tens of ps short.
+if {[worst_slack_in slow max] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  set congestion_file [file join $report_dir route_repaired_again.congestion.rpt]
+  global_route -end_incremental -congestion_report_file $congestion_file
+  puts "flow: route_repaired_again [crowded_edges $congestion_file] gcell edges over the adjusted capacity"
+  estimate_parasitics -global_routing
+  report_corners route_repaired_again
+}
+
 # Stop here unless setup is nearly met, because detailed routing does not
 # recover a far miss
 set wns [worst_slack_in slow max]
