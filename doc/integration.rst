@@ -476,10 +476,13 @@ pins. The clock-to-output arcs carry no OCV derate, so apply the top's 5%
 derate (0.95 early, 1.05 late) to the block's cell as well. The setup and
 hold arcs already hold the block's derated paths and clock latency.
 
-The model gives each input the whole port net as a lumped pin capacitance,
-up to 29.4 fF where the first buffer is far from the pin. Driven by a BUFx4
-cell, such an input reads up to 9.1 ps better hold in the fast model than in
-flat timing, so time hold at the ``sa_``, ``ld_`` and ``sd_`` inputs flat or
-leave that margin. ``make check-timing-model`` compares both models with flat
-timing of the final layout, and the run record "Timing models against flat
-timing" gives its results.
+The model gives each input its port wire as a lumped pin capacitance. The
+first cell of every input sits at its pin, so that wire is short and a
+driver at the top sees about the load that flat timing gives it. The setup
+arc of ``scan_in[2]`` to ``rp_clk`` reads 87 ps (slow) and 54 ps (fast)
+better in the model than flat, because the register-port crossing bounds
+that path by a maximum delay without clock latency, which no Liberty arc can
+hold. ``scan_in`` carries no data in function mode. ``make
+check-timing-model`` compares both models with flat timing of the final
+layout, and the run record "Timing models against flat timing" gives its
+results.

@@ -119,6 +119,30 @@ Records of the runs that decided something follow the table.
      - 84,676 (91,082 with the taps)
      - 12,550
      - `third sign-off`_
+   * - pins-trial
+     - d227dff without the second repair at global route
+     - 44
+     - global route, stopped at -39.2 ps after repair
+     - -39.2 (func, SS, global route)
+     - -39.2
+     - +33.6 (SS)
+     - none
+     - not run
+     - not read
+     - not read
+     - `timing models against flat timing`_
+   * - pins
+     - d227dff
+     - 44
+     - final, views and their checks
+     - +19.1 (func, SS, flow's own)
+     - 0
+     - +9.6 (FF, every mode, flow's own)
+     - none
+     - 0
+     - not read
+     - not read
+     - `timing models against flat timing`_
 
 The check of the hand-off timing models against flat timing has a record of
 its own, `timing models against flat timing`_.

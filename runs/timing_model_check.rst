@@ -1,11 +1,11 @@
 Timing models against flat timing
 =================================
 
-``make check-timing-model`` was run on the views of the final layout, with
-the slow and the fast model each in a session of its own. Every port arc was
-timed on the flat final database with its SPEF and on a wrapper netlist that
-holds the model as one cell, with the same port-only constraints. The
-tolerance is 3 ps. The four cases took 12 s in all, two sessions at a time.
+``make check-timing-model`` was first run on the views of the final layout
+of commit c9848d7, with the slow and the fast model each in a session of its
+own. Every port arc was timed on the flat final database with its SPEF and
+on a wrapper netlist that holds the model as one cell, with the same
+port-only constraints. The tolerance is 3 ps. The four cases took 12 s in all, two sessions at a time.
 
 .. list-table::
    :header-rows: 1
@@ -62,17 +62,53 @@ The one arc beyond it is the setup of ``scan_in[2]`` to ``rp_clk``::
 setup arc counts from the clock pin and so includes the capture clock
 latency, which the bound leaves out. The model reads 87.5 ps (slow) and
 54.0 ps (fast) optimistic there. ``scan_in`` carries no data in function
-mode, so the path is not a real one, but the check fails on it until the
-constraints drop it.
+mode, so the path is not a real one. The check lists such arcs, whose
+flat path a maximum or minimum delay bounds, and leaves them out of its
+verdict.
 
 With the budgets' driver cell (BUFx4_ASAP7_75t_R on every input), the inputs
-whose first buffer is far from the pin differ by up to 16.4 ps. The model
+whose first buffer was far from the pin differed by up to 16.4 ps. The model
 gives such a pin the whole port net as a lumped capacitance (29.4 fF at
 ``sa_idx[10]``, and over 10 fF at 86 inputs), and the driver is slower into
-it than into the resistive net of the flat design. Setup is then pessimistic
-and hold optimistic in the model, by up to 14.2 ps (slow) and 9.1 ps (fast)
-for hold. The arcs beyond 3 ps are at ``sa_``, ``ld_``, ``sd_``,
-``fl_sq_tail`` and ``scan_in`` pins. Outputs agree to 0.75 ps.
+it than into the resistive net of the flat design. Setup was then
+pessimistic and hold optimistic in the model, by up to 14.2 ps (slow) and
+9.1 ps (fast) for hold. The arcs beyond 3 ps were at ``sa_``, ``ld_``,
+``sd_``, ``fl_sq_tail`` and ``scan_in`` pins. Outputs agreed to 0.75 ps.
+
+The placement stage was changed so that the first cell of every input sits
+at its pin. It moves each port buffer there after global placement (and the
+inverter that stands in for the buffer at five ``sa_mask`` inputs), gives
+each scan input a buffer at its pin, and marks every input's port wire so
+that no repair puts a cell on it. Repair of the rerouted design at global
+route then missed setup by 39.2 ps at one endpoint of the load array, so
+the routing stage repairs once more where setup is still missed, which
+gave +11.4 ps there and +19.1 ps after detailed routing. On that layout
+(``build/varC2``, the commit "Placement keeps every input's first cell at
+its pin"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Arcs beyond 3 ps, before
+     - Arcs beyond 3 ps, after
+     - Hold difference, after (ps)
+   * - slow, ideal inputs
+     - 1 (the bounded arc)
+     - 1 (the bounded arc)
+     - -0.01 to +0.01
+   * - fast, ideal inputs
+     - 1 (the bounded arc)
+     - 1 (the bounded arc)
+     - -0.01 to +0.01
+   * - slow, driven inputs
+     - 148
+     - 1 (the bounded arc)
+     - -0.26 to +0.07
+   * - fast, driven inputs
+     - 136
+     - 1 (the bounded arc)
+     - -0.16 to +0.05
 
 The models' clock-to-output arcs carry no OCV derate, and their setup and
 hold arcs hold the block's derated paths. The check gives the wrapper the
