@@ -7,8 +7,27 @@ read_spef [file join $out_dir route.spef]
 set block [ord::get_db_block]
 report_corners eco_before
 
+# Find the buffers that drive a clock pin over the flow's clock slew limit.
+# Sign-off holds clock pins to 60 ps at the typical corner, which is not
+# loaded here. On the clock leaves the slow corner reads about 1.22 times
+# the typical slew (74.4 against 61.1 ps at the worst pin of one layout), so
+# the limit at the slow corner stands at 66 ps.
+proc slow_clock_drivers {} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical {*/CLK */rclk */wclk}] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $::clock_slew_limit} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} { error "flow: clock pin [get_full_name $pin] has no single driver" }
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] [format %.1f $slew]
+  }
+  return $drivers
+}
+set clock_slow [slow_clock_drivers]
+puts "flow: eco_before [dict size $clock_slow] clock nets over $clock_slew_limit ps at the slow corner"
+
 # Keep the routed design as it is if it meets timing and the slew limits
-set misses 0
+set misses [dict size $clock_slow]
 foreach corner {slow fast} {
   foreach side {max min} {
     if {[worst_slack_in $corner $side] < 0} { incr misses }
@@ -30,9 +49,29 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted wires. Only new and resized cells move, because
-# the other cells stay locked through legalization.
+# the other cells stay locked through legalization. A clock buffer over the
+# clock slew limit takes the next size of its family first.
 remove_fillers
 global_route -start_incremental
+dict for {name slew} $clock_slow {
+  set inst [get_cells $name]
+  set master [get_property [get_lib_cells -of_objects $inst] name]
+  if {![regexp {^BUFx(\d+)f?(_ASAP7_75t_\w+)$} $master -> size suffix]} {
+    error "flow: clock net of $name ($master) over the clock slew limit, and no larger buffer is known"
+  }
+  set larger ""
+  foreach step $clock_buffers {
+    regexp {^BUFx(\d+)} $step -> step_size
+    if {$step_size > $size} {
+      set larger $step$suffix
+      break
+    }
+  }
+  if {$larger eq "" || ![replace_cell $name $larger]} {
+    error "flow: clock buffer $name ($master, $slew ps) could not be made larger"
+  }
+  puts "flow: clock buffer $name $master to $larger ($slew ps at the slow corner)"
+}
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -82,6 +121,8 @@ write_spef [file join $out_dir eco.spef]
 report_corners eco
 set slew_misses [sta::max_slew_violation_count]
 puts "flow: eco $slew_misses pins over their slew limit"
-if {$violations || $antennas || $faults || $slew_misses} {
-  error "flow: the ECO left $violations router violations, $antennas antenna violations, $faults wiring faults and $slew_misses slew misses"
+set clock_misses [dict size [slow_clock_drivers]]
+puts "flow: eco $clock_misses clock nets over $clock_slew_limit ps at the slow corner"
+if {$violations || $antennas || $faults || $slew_misses || $clock_misses} {
+  error "flow: the ECO left $violations router violations, $antennas antenna violations, $faults wiring faults, $slew_misses slew misses and $clock_misses clock nets over the clock slew limit"
 }
