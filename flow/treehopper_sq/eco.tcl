@@ -60,7 +60,7 @@ dict for {name slew} $clock_slow {
     error "flow: clock net of $name ($master) over the clock slew limit, and no larger buffer is known"
   }
   set larger ""
-  foreach step $clock_buffers {
+  foreach step $eco_clock_buffers {
     regexp {^BUFx(\d+)} $step -> step_size
     if {$step_size > $size} {
       set larger $step$suffix

@@ -158,7 +158,7 @@ set eco_slew_margin 10
 # Clock-pin slew limit of the routed ECO at the slow corner, in ps, and the
 # clock buffers that it sizes up through
 set clock_slew_limit 66.0
-set clock_buffers {BUFx4f BUFx6f BUFx12f BUFx16f BUFx24}
+set eco_clock_buffers {BUFx4f BUFx6f BUFx12f BUFx16f BUFx24}
 
 # Routing. Global routing keeps a quarter of each layer's tracks free for
 # the detailed router, as the kit's own flow does. Setup may miss by no more
