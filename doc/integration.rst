@@ -165,7 +165,7 @@ The length of ``rst_n`` covers a round trip through the register port, so
 Port budgets
 ------------
 
-The block was signed off in signoff-3 with these delays outside it, each
+The block was signed off in release-1.0 with these delays outside it, each
 counted from the mean clock arrival at its registers. Every input, clocks
 included, is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives
 4 fF. The minimum delay is 0 ps on every port, so the block meets hold with
@@ -382,12 +382,13 @@ The start of the file, and chain 8 with most of its flops left out:
 Power and IR drop
 -----------------
 
-These figures are from the last whole sign-off run, signoff-3 at commit
-384266a. The limit is 3% of the supply at 1.25 times the measured power,
+These figures are from the release 1.0 sign-off run (release-1.0, commit
+7853977). The limit is 3% of the supply at 1.25 times the measured power,
 which is 2.4% at the power itself. Sign-off counts each register file at
 its stated power (2.0 mW for a 128 x 64 and 1.5 mW for a 64 x 64) on top
 of its own Liberty power, so the drops are upper bounds at that macro
-power.
+power. The IR reports among the hand-off views give the ten worst cell pins
+and a voltage map of each rail.
 
 .. list-table::
    :header-rows: 1
@@ -397,17 +398,17 @@ power.
      - Drop on VDD
      - Drop on VSS
    * - sustained workload, at the offset
-     - 97.0 mW (76.9 mW in the register files)
+     - 97.5 mW
+     - 1.69%
      - 1.52%
-     - 1.62%
    * - shift at 50% scan-data toggle, chains full, at the offset
-     - 53.5 mW
-     - 0.81%
-     - 0.94%
+     - 53.6 mW
+     - 0.88%
+     - 0.98%
    * - sustained workload, at the worst offset
      - the same workload
-     - 3.77%
-     - 3.14%
+     - 4.10%
+     - 2.99%
 
 The worst offset has a bump site at (57.9, 35.5) um from the lower left
 corner, where only six whole pads, three of each rail, lie on the die. It
@@ -448,8 +449,9 @@ Hand-off views
      - Contents
    * - GDS
      - the layout with the kit's cells merged in. The kit ships no layout
-       for its register files, so their cells in the GDS hold the shapes of
-       their LEF.
+       for its register files, so their cells in the GDS hold the pin
+       labels and outline of their LEF and no metal. Replace them with the
+       memories' own layout when you merge the chip.
    * - LEF abstract
      - the outline, the signal pins, the M9 supply pins under the pads and
        the obstructions, with M1 to M5 open over the keep-out
@@ -467,8 +469,10 @@ Hand-off views
    * - scan-chain description
      - every chain's stages in shift order, with their groups and parity
    * - IR reports
-     - the static drop of the sustained workload and of shift at the
-       offset
+     - for the sustained workload and for shift at the offset: the power,
+       the drop of each rail, its ten worst cell pins, and a voltage map of
+       each rail with its pads outlined (``ir/treehopper_sq_ir.txt`` and
+       ``ir/*.png``)
 
 Each timing model holds the block as one cell, with setup and hold arcs at
 the inputs and clock-to-output arcs at the outputs, all against the clock

@@ -143,6 +143,18 @@ Records of the runs that decided something follow the table.
      - not read
      - not read
      - `timing models against flat timing`_
+   * - release-1.0
+     - 7853977
+     - 44
+     - whole sign-off run, both configurations, and the release bars
+     - +26.5 (func, SS)
+     - 0
+     - +10.8 (FF, every mode)
+     - none
+     - 0
+     - 87,417 (93,823 with the taps)
+     - 12,749
+     - `release 1.0`_
 
 The check of the hand-off timing models against flat timing has a record of
 its own, `timing models against flat timing`_.
@@ -155,3 +167,4 @@ its own, `timing models against flat timing`_.
 .. _second sign-off: signoff_second.rst
 .. _third sign-off: signoff_third.rst
 .. _timing models against flat timing: timing_model_check.rst
+.. _release 1.0: release_1_0.rst
