@@ -4,7 +4,7 @@
 synth_command = gatesyn tools/synth.tcl $(SETTINGS) $(OUT) $(FLOW_SDC) "$(PARAMETERS)" $(RTL)
 
 # Floorplan, power grid and placement
-layout_command = FLOW_OUT=$(OUT) FLOW_SDC=$(FLOW_SDC) FLOW_NETLIST=$(OUT)/synth.v laypnr -exit flow/treehopper_sq/$(1).tcl
+layout_command = FLOW_OUT=$(OUT) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=tools/layout_hooks.tcl FLOW_NETLIST=$(OUT)/synth.v laypnr -exit flow/treehopper_sq/$(1).tcl
 
 # Tool versions, for the run logs
 tool_versions = gatesyn --version; laypnr --version

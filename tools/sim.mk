@@ -48,7 +48,7 @@ define bench_run
 	done; exit $$failed
 endef
 
-.PHONY: sim-verilator sim-build sim-poppy sim-depths sim-seeds
+.PHONY: sim-verilator sim-build sim-four-state sim-depths sim-seeds
 
 sim-build:
 	$(call bench_build,$(BENCH_DIR)/verilator,$(BENCH_DEPTH),$(BENCH_RTL))
@@ -67,7 +67,7 @@ sim-seeds:
 # block, so that its power-up resets at their minimum lengths clear any state.
 RANDOM_STARTS ?= 1 2 3
 
-sim-poppy:
+sim-four-state:
 	@mkdir -p $(BENCH_DIR)/poppy/logs
 	@printf "%s\n" $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
 	@failed=0; for run in $(BENCH_RUNS); do \
