@@ -79,7 +79,7 @@ views: $(OUT)/views.stamp $(OUT)/views/treehopper_sq_scan.txt views-ir
 # Time a saved stage in every mode with the mode constraints
 MODES := func capture shift
 mode_reports = $(foreach mode,$(MODES),$(call mode_report_command,$(1),$(mode)) && ) true
-LAYOUT_LIBRARY := $(FLOW_LIBRARY) flow/corners.tcl flow/treehopper_sq/report.tcl
+LAYOUT_LIBRARY := $(FLOW_LIBRARY) flow/corners.tcl flow/treehopper_sq/report.tcl tools/layout_hooks.tcl
 
 CTS_INPUTS := $(OUT)/place.odb $(CONSTRAINTS) $(LAYOUT_LIBRARY) flow/treehopper_sq/clock.tcl
 $(OUT)/cts.stamp: $(CTS_INPUTS) checksum
@@ -339,7 +339,7 @@ equiv-broken-gate:
 # layout as it stands, so that a failed stage is not run again.
 SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset views check-lef check-lef-cases check-gds \
   check-gds-cases check-timing-model check-timing-model-broken ir-report-cases check-slack scan-description-cases \
-  scan-sim scan-sim-bad-description scan-report floorplan-check sim-poppy equiv
+  scan-sim scan-sim-bad-description scan-report floorplan-check sim-four-state equiv
 SIGNOFF_LOGS := build/signoff/steps
 SHIFT_CONFIG := signoff/treehopper_sq_shift.toml
 OFFSET_CONFIG := signoff/treehopper_sq_offset.toml

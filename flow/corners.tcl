@@ -11,10 +11,30 @@ proc read_corner_views {} {
 }
 
 # Read a constraint file on the built tree. Port budgets then count from the
-# mean clock arrival at the registers.
+# mean clock arrival at the registers. The port delays of an earlier reading
+# are removed first, because the budgets given with -add_delay would
+# otherwise stay beside the new ones and still count from the clock source.
 proc read_tree_sdc {sdc} {
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
   set ::clock_tree_built 1
   read_sdc $sdc
+}
+
+# Repair hold to a margin, with the kit's hold buffers free for this repair
+# alone. The tool's hook may replace the repair command.
+proc repair_hold {margin} {
+  set cells [get_lib_cells $::hold_cells]
+  unset_dont_use $cells
+  repair_hold_command $margin
+  set_dont_use $cells
+}
+if {[info commands repair_hold_command] eq ""} {
+  proc repair_hold_command {margin} {
+    repair_timing -hold -hold_margin $margin
+  }
 }
 
 # Drop the clock gating checks that the timer infers on the two clock muxes.

@@ -58,7 +58,7 @@ report_corners cts_tree
 
 # Repair setup, then hold at both corners, the macro inputs included
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold [dict get $hold_margins cts]
 
 # Legalize
 detailed_placement

@@ -74,7 +74,7 @@ dict for {name slew} $clock_slow {
 }
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold [dict get $hold_margins eco]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

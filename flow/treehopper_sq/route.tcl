@@ -27,7 +27,7 @@ report_corners route_global
 # Repair on the global routes and reroute what moved
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold [dict get $hold_margins route]
 detailed_placement
 check_placement
 set congestion_file [file join $report_dir route_repaired.congestion.rpt]
@@ -42,7 +42,7 @@ report_corners route_repaired
 if {[worst_slack_in slow max] < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold [dict get $hold_margins route]
   detailed_placement
   check_placement
   set congestion_file [file join $report_dir route_repaired_again.congestion.rpt]

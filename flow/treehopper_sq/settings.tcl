@@ -146,10 +146,16 @@ set clock_max_skew 30
 # far above M5's 19, which made stock trees too deep.
 set clock_wire_layer M5
 
-# Timing repair, in ps. The hold margin covers the change from estimated to
-# extracted wires, and the macros' 50 ps input hold is in their views.
+# Timing repair, in ps. The hold margin of each stage covers the change in
+# hold slack from that stage's wires to sign-off's, as measured on release
+# 1.0. The macros' 50 ps input hold is in their views.
 set setup_margin 0
-set hold_margin 10
+set hold_margins {cts 2.0 route 2.0 eco 2.0}
+
+# The kit's hold buffers give twice the delay of a plain buffer of the same
+# area. The dont_use list bars them with the small drives, and hold repair
+# alone takes them.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Slew margin of the routed ECO, in percent. On extracted wires one hold
 # buffer's net came 4 ps over the 320 ps limit that the estimates had met.

@@ -10,3 +10,8 @@ set flow_sdc [file normalize $::env(FLOW_SDC)]
 file mkdir $out_dir
 
 set_thread_count $thread_count
+
+# Add the layout tool's own hooks
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
