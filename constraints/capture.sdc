@@ -1,8 +1,9 @@
 # Capture mode
 
-# Select test_clk for every register, with the chains in their functional path
+# Select test_clk for every register. scan_en stays free, because it switches
+# from shift to capture and back within this mode, so that its paths to every
+# scan-enable pin and group-gate enable are timed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Add clocks, drivers, loads, derates and the test-mode budgets
 source constraints/clocks.sdc
