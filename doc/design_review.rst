@@ -199,7 +199,7 @@ not exist yet, the row says so and that part is open.
        minimum ``rst_n``, a minimum ``rp_rst_n`` or both start, in each
        ``rp_clk`` cycle of the access at one or two ``clk`` phases, after
        minimum power-up resets; the register must then read its reset
-       value, or the value written after ``rp_rst_n``). ``make sim-poppy``
+       value, or the value written after ``rp_rst_n``). ``make sim-four-state``
        runs it from three random two-state starts. ``+test=reset``
        also holds a write request on the pins through every second
        ``rp_rst_n`` (every one with ``+rp_request_in_reset``). That failed

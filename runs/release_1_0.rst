@@ -16,7 +16,9 @@ because they wrote the figures, and it passed in the release run (25 of 25
 items).
 
 The lines that the runs printed are in ``excerpts/release_1_0.txt``, and
-``runs/signoff.csv`` holds the figures that the first run recorded.
+``runs/signoff.csv`` holds the figures that the first run recorded. The
+step of the four-state runs was renamed ``sim-four-state`` after this run,
+and the table and excerpts give it under that name.
 
 .. list-table:: Steps of ``make signoff``
    :header-rows: 1
@@ -81,7 +83,7 @@ The lines that the runs printed are in ``excerpts/release_1_0.txt``, and
    * - floorplan-check
      - pass
      - 16
-   * - sim-poppy
+   * - sim-four-state
      - pass
      - 533
    * - equiv

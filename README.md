@@ -75,7 +75,7 @@ no layout in the kit, so their timing and power are estimates.
 | Chain balance | 2% | 866 to 867 flops in each of 16 chains | release-1.0, `make scan-report` |
 | SLVT share of cells | 32% | 2.37% | release-1.0, `make scan-report` |
 | Shift simulation through every chain, final netlist | every bit | 13,858 flops compared eight times during the flush and 41,630 scan_out bits after load, capture and unload, no mismatch | release-1.0, `make scan-sim` |
-| Four-state runs, and the reset run from three random starts | pass | pass (533 s) | release-1.0, `make sim-poppy` |
+| Four-state runs, and the reset run from three random starts | pass | pass (533 s) | release-1.0, `make sim-four-state` |
 
 ### Hand-off views
 
@@ -152,7 +152,7 @@ The ASAP7 kit is read from its installed place and never copied.
 | `make function`, `make early` | the sign-off checks lock, design, bench, coverage and mutants, and the early sign-off run on the placed design |
 | `make floorplan-check`, `make scan-report` | the floorplan and scan targets, each with its failing case |
 | `make equiv`, `make check-slack` | the equivalence of the routed netlist with the RTL, and the slack of the routed stage in every mode against `signoff/pending` |
-| `make sim-verilator`, `make sim-poppy` | the bench's twelve runs in Verilator, and in four states with the reset run from random starts |
+| `make sim-verilator`, `make sim-four-state` | the bench's twelve runs in Verilator, and in four states with the reset run from random starts |
 | `make model` | the Murphi models of the ordering protocol and the pipelines |
 | `make doc-picture` | the picture above, from the final DEF |
 
