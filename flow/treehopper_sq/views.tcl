@@ -8,12 +8,25 @@ file mkdir $view_dir
 
 if {[regexp {^sdc_(\w+)$} $view -> mode]} {
 
-  # Write one mode's constraints as timed on the final design
-  read_one_corner slow
+  # Write one mode's constraints as timed on the final design. Both corners
+  # are loaded, as in the flow's own mode reports, because the register
+  # nearest the mean clock arrival, from which the port budgets count,
+  # depends on the corners loaded.
+  read_corner_views
   read_db [file join $out_dir final.odb]
   read_tree_sdc [file normalize constraints/$mode.sdc]
   read_spef [file join $out_dir final.spef]
-  write_sdc -digits 3 [file join $view_dir ${design}_$mode.sdc]
+  set written [file join $out_dir views_$mode.sdc]
+  write_sdc -digits 3 $written
+
+  # Drop the library name from the driving cells, so that a session of
+  # either corner can read the view
+  set source [open $written]
+  set text [regsub -all -line {^(set_driving_cell) -library \S+} [read $source] {\1}]
+  close $source
+  set copy [open [file join $view_dir ${design}_$mode.sdc] w]
+  puts -nonewline $copy $text
+  close $copy
   puts "flow: wrote the $mode constraints"
   if {$mode ne "func"} { exit }
 
