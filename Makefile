@@ -165,18 +165,22 @@ scan-description-cases: $(SCAN_DESCRIPTION)
 # corner and a view, and the check on faulty models. The inputs are driven
 # ideally, which tests the model's tables alone, and by the budgets' driver
 # cell, which adds the model's pin capacitance against the port wires.
-# The tolerance is in ps. The tables are looked up at the wrapper's slews and
-# 4 fF load and rounded to 0.01 ps, which left under 0.8 ps between the two
-# sides, and 3 ps is a tenth of the setup uncertainty.
+# The output arcs are timed at each of TIMING_LOADS (fF) on every output,
+# the range that an integrator puts on them, since the model's output tables
+# are looked up by load and a fault between their indices shows at one load
+# alone. The tolerance is in ps. The tables are looked up at the wrapper's
+# slews and these loads and rounded to 0.01 ps, which left at most 1.1 ps
+# between the two sides, and 3 ps is a tenth of the setup uncertainty.
 TIMING_MODEL_DIR ?= build/timing_model
 TIMING_MODEL_TOLERANCE ?= 3
 TIMING_CORNERS := slow fast
 TIMING_DRIVES := ideal driven
+TIMING_LOADS := 2 4 8 20
 TIMING_CASES := $(foreach corner,$(TIMING_CORNERS),$(addprefix $(corner)-,$(TIMING_DRIVES)))
 
 # $(call timing_session,VIEW,CORNER,MODEL,FOLDER)
 timing_session = FLOW_OUT=$(OUT) FLOW_SDC=$(FLOW_SDC) TIMING_VIEW=$(1) TIMING_CORNER=$(2) TIMING_MODEL=$(3) \
-  TIMING_WORK=$(4) $(call layout_script,scripts/check_timing_model.tcl) 2>&1 | \
+  TIMING_WORK=$(4) TIMING_LOADS="$(TIMING_LOADS)" $(call layout_script,scripts/check_timing_model.tcl) 2>&1 | \
   tee $(4)/$(1).$(2).log | grep -E '^check_timing_model:|ERROR|Error'
 
 .PHONY: check-timing-model check-timing-model-broken timing-model-prepare timing-model-session \
@@ -202,14 +206,14 @@ $(addprefix timing-model-,$(TIMING_CASES)): timing-model-%:
 	  --ports $(call case_folder,$*)/ports.txt --model $(VIEWS)/treehopper_sq_$(call case_corner,$*).lib \
 	  --flat $(call case_folder,$*)/flat.$(call case_corner,$*).arcs \
 	  --abstract $(call case_folder,$*)/model.$(call case_corner,$*).arcs \
-	  --tolerance $(TIMING_MODEL_TOLERANCE) --report $(call case_folder,$*)/$(call case_corner,$*).txt
+	  --tolerance $(TIMING_MODEL_TOLERANCE) --loads "$(TIMING_LOADS)" --report $(call case_folder,$*)/$(call case_corner,$*).txt
 
 # One session of the check, for its failing cases
 timing-model-session:
 	$(call timing_session,$(VIEW),$(CORNER),$(MODEL),$(FOLDER))
 
 check-timing-model-broken: $(OUT)/views.stamp
-	tests/check_timing_model.sh $(TIMING_MODEL_TOLERANCE)
+	tests/check_timing_model.sh $(TIMING_MODEL_TOLERANCE) "$(TIMING_LOADS)"
 
 # Hand-off views against the final design: the LEF abstract as an
 # integrator reads it, and the GDS. Each check also runs on broken copies

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. flow treehopper_sq setup.tcl]
 source [file join $flow_dir corners.tcl]
 set view $::env(TIMING_VIEW)
 set corner $::env(TIMING_CORNER)
+set loads $::env(TIMING_LOADS)
 set work_dir [file normalize $::env(TIMING_WORK)]
 set arc_file [file join $work_dir $view.$corner.arcs]
 set started [clock seconds]
@@ -40,13 +41,13 @@ foreach clock [all_clocks] {
   }
 }
 
-# Record the worst path of each port, check and clock pair, and whether a
-# max or min delay bounds it rather than the clocks
-proc record_paths {port check ends} {
+# Record the worst path of each port, check, clock pair and output load, and
+# whether a max or min delay bounds it rather than the clocks
+proc record_paths {port check load ends} {
   foreach end $ends {
     set launch [get_name [get_property $end startpoint_clock]]
     set capture [get_name [get_property $end endpoint_clock]]
-    set key "$port $check $launch $capture"
+    set key "$port $check $launch $capture $load"
     set slack [get_property $end slack]
     if {![dict exists $::worst $key] || $slack < [lindex [dict get $::worst $key] 0]} {
       dict set ::worst $key [list $slack [expr {[$end is_path_delay] ? "bound" : "clock"}]]
@@ -59,20 +60,24 @@ set worst [dict create]
 foreach port [all_inputs] {
   set name [get_full_name $port]
   if {$name in $clock_ports} continue
-  record_paths $name setup [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
-  record_paths $name hold [find_timing_paths -from $port -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  record_paths $name setup - [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  record_paths $name hold - [find_timing_paths -from $port -path_delay min -group_path_count 1 -endpoint_path_count 1]
 }
 puts "check_timing_model: inputs done after [expr {[clock seconds] - $started}] s"
 
-# Find the late and early paths to each output, one for each clock of its
-# budget. Each port has its budget on one clock, so the worst path of each
-# group is the arc of that port.
-foreach port [all_outputs] {
-  set name [get_full_name $port]
-  record_paths $name max [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
-  record_paths $name min [find_timing_paths -to $port -path_delay min -group_path_count 1 -endpoint_path_count 1]
+# Find the late and early paths to each output at each load, one for each
+# clock of its budget. Each port has its budget on one clock, so the worst
+# path of each group is the arc of that port. The model's output arcs are
+# tables by load, so both sides take the same load on every output.
+foreach load $loads {
+  set_load -pin_load $load [all_outputs]
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    record_paths $name max $load [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    record_paths $name min $load [find_timing_paths -to $port -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  }
+  puts "check_timing_model: outputs at $load fF done after [expr {[clock seconds] - $started}] s"
 }
-puts "check_timing_model: outputs done after [expr {[clock seconds] - $started}] s"
 
 # Write the arcs and their count
 set arcs [open $arc_file w]

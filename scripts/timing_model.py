@@ -2,6 +2,7 @@
 # Timing model against flat timing
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -146,8 +147,17 @@ def model_pins(library):
     return pins
 
 
-def read_arcs(path, side):
-    """Read one side's arc list, which must end with its count."""
+def load_name(text):
+    """Return a load in fF as the report writes it, or None if it is no number."""
+    try:
+        load = float(text)
+    except ValueError:
+        return None
+    return f"{load:g}" if math.isfinite(load) and load >= 0 else None
+
+
+def read_arcs(path, side, loads):
+    """Read one side's arc list, which must end with its count, with each output arc at one of the loads."""
     if not Path(path).is_file():
         raise ValueError(f"{path}: no {side} arc list, so its session did not run")
     arcs = {}
@@ -155,16 +165,27 @@ def read_arcs(path, side):
     count = None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
-        if fields and fields[0] == "arc" and len(fields) == 7 and fields[6] in ("clock", "bound"):
+        if fields and fields[0] == "arc" and len(fields) == 8 and fields[7] in ("clock", "bound"):
+            check, load = fields[2], fields[5]
+            if check in ("setup", "hold") and load != "-":
+                raise ValueError(f"{path}:{number}: input arc with a load: {line}")
+            if check in ("max", "min"):
+                load = load_name(load)
+                if load not in loads:
+                    raise ValueError(f"{path}:{number}: output arc at a load the check does not ask for: {line}")
+            elif check not in ("setup", "hold"):
+                raise ValueError(f"{path}:{number}: check {check} not understood: {line}")
             try:
-                slack = float(fields[5])
+                slack = float(fields[6])
             except ValueError:
-                raise ValueError(f"{path}:{number}: slack {fields[5]} is no number")
-            key = tuple(fields[1:5])
+                slack = math.nan
+            if not math.isfinite(slack):
+                raise ValueError(f"{path}:{number}: slack {fields[6]} is no finite number")
+            key = (fields[1], check, fields[3], fields[4], load)
             if key in arcs:
                 raise ValueError(f"{path}:{number}: arc {' '.join(key)} is listed twice")
             arcs[key] = slack
-            bounds[key] = fields[6] == "bound"
+            bounds[key] = fields[7] == "bound"
         elif fields and fields[0] == "arcs" and len(fields) == 2 and fields[1].isdigit():
             count = int(fields[1])
         else:
@@ -174,6 +195,18 @@ def read_arcs(path, side):
     if count != len(arcs):
         raise ValueError(f"{path}: {len(arcs)} arcs read where its session counted {count}")
     return arcs, bounds
+
+
+def arc_name(key):
+    port, check, launch, capture, load = key
+    where = f"{port}" if load == "-" else f"{port} at {load} fF"
+    return f"{check} arc {launch} to {capture} at {where}"
+
+
+def arc_row(key, flat, model, difference):
+    port, check, launch, capture, load = key
+    return (f"{port:28s} {check:6s} {load:>5s} {launch:9s} {capture:9s} {flat[key]:10.2f} {model[key]:10.2f} "
+            f"{difference:+8.2f}")
 
 
 def compare(arguments):
@@ -191,9 +224,12 @@ def compare(arguments):
     for name in sorted(set(pins) - set(ports)):
         failures.append(f"model pin {name} is no port of the design")
 
+    loads = [load_name(load) for load in arguments.loads.split()]
+    if not loads or None in loads:
+        fail(f"loads '{arguments.loads}' are not a list of numbers")
     try:
-        flat, bounded = read_arcs(arguments.flat, "flat")
-        model, _ = read_arcs(arguments.abstract, "model")
+        flat, bounded = read_arcs(arguments.flat, "flat", loads)
+        model, _ = read_arcs(arguments.abstract, "model", loads)
         if not flat:
             raise ValueError(f"{arguments.flat}: no arcs")
     except ValueError as error:
@@ -201,11 +237,10 @@ def compare(arguments):
         flat, bounded, model = {}, {}, {}
     rows = []
     for key in sorted(set(flat) | set(model)):
-        port, check, launch, capture = key
         if key not in model:
-            failures.append(f"{check} arc {launch} to {capture} at {port} is missing from the model")
+            failures.append(f"{arc_name(key)} is missing from the model")
         elif key not in flat:
-            failures.append(f"{check} arc {launch} to {capture} at {port} is in the model but not in flat timing")
+            failures.append(f"{arc_name(key)} is in the model but not in flat timing")
         else:
             rows.append((model[key] - flat[key], key))
     # Leave out of the verdict the arcs whose flat path a max or min delay
@@ -214,34 +249,34 @@ def compare(arguments):
     over = [(difference, key) for difference, key in rows if abs(difference) > arguments.tolerance]
     unmodelled = [(difference, key) for difference, key in over if bounded[key]]
     for difference, key in over:
-        port, check, launch, capture = key
         if not bounded[key]:
-            failures.append(f"{check} arc {launch} to {capture} at {port} differs by {difference:+.2f} ps")
+            failures.append(f"{arc_name(key)} differs by {difference:+.2f} ps")
 
     report = [f"Timing model against flat timing, {arguments.corner} corner, {arguments.drive} inputs",
               f"Model {arguments.model}, {len(pins)} pins, {len(ports)} design ports",
               f"Arcs compared {len(rows)}, tolerance {arguments.tolerance:.1f} ps, beyond it {len(over)}, "
-              f"{len(unmodelled)} of them bounded by a max or min delay", ""]
-    for check in ("setup", "hold", "max", "min"):
-        checked = [row for row in rows if row[1][1] == check]
-        if not checked:
-            report.append(f"{check:6s} no arcs")
+              f"{len(unmodelled)} of them bounded by a max or min delay", "",
+              f"{'check':6s} {'load':>5s} {'arcs':>5s} {'lowest':>8s} {'highest':>8s} {'worst':>8s}"]
+    # Count each check at each load, and fail a load that has no arcs
+    for check, load in [("setup", "-"), ("hold", "-")] + [(check, load) for load in loads for check in ("max", "min")]:
+        differences = [difference for difference, key in rows if key[1] == check and key[4] == load]
+        label = load if load == "-" else f"{load} fF"
+        if not differences:
+            report.append(f"{check:6s} {label:>5s} {0:5d}")
+            failures.append(f"no {check} arcs compared" + ("" if load == "-" else f" at {label}"))
             continue
-        differences = [difference for difference, _ in checked]
-        report.append(f"{check:6s} {len(checked):5d} arcs, difference {min(differences):+.2f} to "
-                      f"{max(differences):+.2f} ps")
+        worst = max(differences, key=abs)
+        report.append(f"{check:6s} {label:>5s} {len(differences):5d} {min(differences):+8.2f} "
+                      f"{max(differences):+8.2f} {worst:+8.2f}")
     report += ["", "Largest differences (model slack less flat slack, ps)",
-               f"{'port':28s} {'check':6s} {'launch':9s} {'capture':9s} {'flat':>10s} {'model':>10s} {'diff':>8s}"]
+               f"{'port':28s} {'check':6s} {'load':>5s} {'launch':9s} {'capture':9s} {'flat':>10s} {'model':>10s} "
+               f"{'diff':>8s}"]
     for difference, key in sorted(rows, key=lambda row: -abs(row[0]))[:arguments.largest]:
-        port, check, launch, capture = key
-        report.append(f"{port:28s} {check:6s} {launch:9s} {capture:9s} {flat[key]:10.2f} {model[key]:10.2f} "
-                      f"{difference:+8.2f}")
+        report.append(arc_row(key, flat, model, difference))
     if unmodelled:
         report += ["", "Arcs beyond the tolerance whose flat path a max or min delay bounds, not judged"]
         for difference, key in unmodelled:
-            port, check, launch, capture = key
-            report.append(f"{port:28s} {check:6s} {launch:9s} {capture:9s} {flat[key]:10.2f} {model[key]:10.2f} "
-                          f"{difference:+8.2f}")
+            report.append(arc_row(key, flat, model, difference))
     report += [""] + [f"FAIL {failure}" for failure in failures]
     report.append(f"timing_model: {arguments.corner} {arguments.drive} {'FAIL' if failures else 'PASS'}, "
                   f"{len(failures)} faults")
@@ -269,6 +304,7 @@ def main():
     check.add_argument("--flat", required=True)
     check.add_argument("--abstract", required=True)
     check.add_argument("--tolerance", type=float, required=True)
+    check.add_argument("--loads", required=True, help="output loads in fF, as the sessions applied them")
     check.add_argument("--largest", type=int, default=12)
     check.add_argument("--report")
     arguments = parser.parse_args()
