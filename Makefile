@@ -233,6 +233,44 @@ check-gds: $(OUT)/views.stamp
 check-gds-cases: $(OUT)/views.stamp
 	tests/check_gds_cases.sh $(VIEWS)/treehopper_sq.gds $(GDS_CHECK_INPUTS) $(VIEW_CASES)/gds
 
+# Capture and shift SDC views read on the final design, one session a mode
+# and a corner, against the flow's own mode reports of the final stage, and
+# the check on faulty copies of the views. The flow reports round to 0.1 ps,
+# and the tolerance is that step.
+MODE_SDC_DIR ?= build/mode_sdc
+MODE_SDC_TOLERANCE ?= 0.1
+MODE_SDC_MODES ?= capture shift
+MODE_SDC_SESSIONS := $(foreach mode,$(MODE_SDC_MODES),$(addprefix $(mode)-,$(TIMING_CORNERS)))
+session_mode = $(word 1,$(subst -, ,$(1)))
+session_corner = $(word 2,$(subst -, ,$(1)))
+
+# $(call mode_sdc_session,SDC,MODE,CORNER,FOLDER)
+mode_sdc_session = mkdir -p $(4) && FLOW_OUT=$(OUT) FLOW_SDC=$(FLOW_SDC) MODE_SDC=$(1) MODE_NAME=$(2) MODE_CORNER=$(3) \
+  MODE_TIMING=$(4)/$(2).$(3).txt $(call layout_script,scripts/check_mode_sdc.tcl) 2>&1 | \
+  tee $(4)/$(2).$(3).log | grep -E '^check_mode_sdc:|ERROR|Error'
+
+# $(call mode_sdc_compare,MODES,CORNERS,FOLDER)
+mode_sdc_compare = python3 scripts/check_mode_sdc.py --reports $(OUT)/reports --timing $(3) --modes $(1) \
+  --corners $(2) --tolerance $(MODE_SDC_TOLERANCE) --report $(3)/report.txt
+
+.PHONY: check-mode-sdc check-mode-sdc-cases mode-sdc-session $(addprefix mode-sdc-,$(MODE_SDC_SESSIONS))
+check-mode-sdc: $(OUT)/views.stamp
+	@sessions=0; \
+	$(MAKE) --no-print-directory -k -j2 $(addprefix mode-sdc-,$(MODE_SDC_SESSIONS)) || sessions=1; \
+	$(call mode_sdc_compare,$(MODE_SDC_MODES),$(TIMING_CORNERS),$(MODE_SDC_DIR)) || exit 1; \
+	if [ $$sessions -ne 0 ]; then echo "check_mode_sdc: FAIL, a session failed"; exit 1; fi
+
+$(addprefix mode-sdc-,$(MODE_SDC_SESSIONS)): mode-sdc-%:
+	$(call mode_sdc_session,$(VIEWS)/treehopper_sq_$(call session_mode,$*).sdc,$(call session_mode,$*),$(call session_corner,$*),$(MODE_SDC_DIR))
+
+# One session and one comparison of the check, for its failing cases
+mode-sdc-session:
+	$(call mode_sdc_session,$(SDC),$(MODE),$(CORNER),$(FOLDER))
+	$(call mode_sdc_compare,$(MODE),$(CORNER),$(FOLDER))
+
+check-mode-sdc-cases: $(OUT)/views.stamp
+	tests/check_mode_sdc_cases.sh $(VIEWS) $(OUT)/reports $(VIEW_CASES)/mode_sdc $(MODE_SDC_TOLERANCE)
+
 # Floorplan targets on the floorplan and the placed design, and the check's
 # own test on a layout that breaks them
 floorplan-check: $(OUT)/place.stamp
