@@ -380,7 +380,7 @@ equiv-broken-gate:
 # summary line per step ends the run. The steps after the rebuild take the
 # layout as it stands, so that a failed stage is not run again.
 SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset views check-lef check-lef-cases check-gds \
-  check-gds-cases check-timing-model check-timing-model-broken ir-report-cases check-slack scan-description-cases \
+  check-gds-cases check-timing-model check-timing-model-broken check-mode-sdc check-mode-sdc-cases ir-report-cases check-slack scan-description-cases \
   scan-sim scan-sim-bad-description scan-report floorplan-check sim-four-state equiv
 SIGNOFF_LOGS := build/signoff/steps
 SHIFT_CONFIG := signoff/treehopper_sq_shift.toml
