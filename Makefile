@@ -415,3 +415,47 @@ signoff-signoff-offset:
 	cat build/signoff/offset.log
 	grep -E '^(PASS|FAIL|OPEN) +ir ' build/signoff/offset.log
 	grep -E '^ +(pass|fail) drop/' build/signoff/offset.log
+
+# Hold cells of a built layout, by chain, class, inserting stage and the
+# check that needs them. One timing session runs for each constraint set and
+# corner, three at a time, on the final database and SPEF of HOLD_BUILD.
+HOLD_BUILD ?= $(OUT)
+HOLD_DIR ?= build/hold_cells
+HOLD_SETS := func capture shift flow flow_twice
+HOLD_CHECKS := $(foreach set,$(HOLD_SETS),$(set).slow $(set).fast)
+HOLD_STAGES := cts route_global route eco
+KIT_LEF = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
+HOLD_LEFS = $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef
+HOLD_SUMMARY = python3 scripts/hold_cells.py --final-def $(HOLD_BUILD)/final.def \
+  $(foreach stage,$(HOLD_STAGES),--stage $(stage)=$(HOLD_BUILD)/$(stage).def) \
+  $(foreach lef,$(HOLD_LEFS),--lef $(lef))
+
+# The routed stage with the flow SDC gives the slack that the ECO's repair
+# found at the ends of its chains.
+HOLD_BEFORE_ECO := before_eco.slow before_eco.fast
+HOLD_SESSIONS := $(addprefix hold-timing-,$(HOLD_CHECKS) $(HOLD_BEFORE_ECO))
+
+.PHONY: hold-cells hold-cells-cases $(HOLD_SESSIONS)
+hold-cells:
+	@mkdir -p $(HOLD_DIR)
+	$(MAKE) --no-print-directory -k -j3 $(HOLD_SESSIONS)
+	$(HOLD_SUMMARY) $(foreach check,$(HOLD_CHECKS),--timing $(check)=$(HOLD_DIR)/$(check).csv) \
+	  $(foreach check,$(HOLD_BEFORE_ECO),--before-eco $(check)=$(HOLD_DIR)/$(check).ends.csv) \
+	  --chains $(HOLD_DIR)/chains.csv --summary $(HOLD_DIR)/summary.rst
+
+# $(call hold_session,STAGE,CONSTRAINTS,CORNER,TABLE)
+hold_session = FLOW_OUT=$(HOLD_BUILD) FLOW_SDC=$(FLOW_SDC) HOLD_STAGE=$(1) HOLD_CONSTRAINTS=$(2) HOLD_CORNER=$(3) \
+  HOLD_TABLE=$(HOLD_DIR)/$(4).csv $(call layout_script,scripts/hold_cells.tcl) > $(HOLD_DIR)/$(4).log 2>&1; \
+  status=$$?; grep -E '^hold_cells:|ERROR|Error' $(HOLD_DIR)/$(4).log; exit $$status
+
+$(addprefix hold-timing-,$(HOLD_CHECKS)): hold-timing-%:
+	$(call hold_session,final,$(basename $*),$(subst .,,$(suffix $*)),$*)
+
+$(addprefix hold-timing-,$(HOLD_BEFORE_ECO)): hold-timing-%:
+	$(call hold_session,route,flow,$(subst .,,$(suffix $*)),$*)
+
+# The summary on broken copies of one run's timing tables, which it must fail
+hold-cells-cases:
+	tests/hold_cells_cases.sh "$(HOLD_SUMMARY)" $(HOLD_DIR) build/hold_cells_cases
+
