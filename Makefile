@@ -459,3 +459,13 @@ $(addprefix hold-timing-,$(HOLD_BEFORE_ECO)): hold-timing-%:
 hold-cells-cases:
 	tests/hold_cells_cases.sh "$(HOLD_SUMMARY)" $(HOLD_DIR) build/hold_cells_cases
 
+# Placed cells of a final DEF by class, and the count's own failing cases
+CELL_LEFS = $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef
+
+.PHONY: cell-classes cell-classes-cases
+cell-classes:
+	python3 scripts/cell_classes.py --def $(OUT)/final.def $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+cell-classes-cases:
+	tests/cell_classes_cases.sh $(CELL_LEFS)
