@@ -4,14 +4,14 @@ Hold buffers of release 1.0
 The release 1.0 layout holds 7,002 hold buffers (BUFx2 and BUFx4 cells named
 ``holdNNNN``). The flow's hold repair placed them at the clock stage, at
 global route and in the ECO, against the flow SDC with a 10 ps repair margin
-on top of the 10 ps hold uncertainty. This record sorts them by the path that
-they pad and by the check that needs them.
+on top of the 10 ps hold uncertainty. This record sorts them by the path
+that they pad and by the check that needs them.
 
 You can repeat it on any built layout with ``make hold-cells
 HOLD_BUILD=FOLDER``, which writes one line per chain to
 ``build/hold_cells/chains.csv`` and the tables below to
-``build/hold_cells/summary.rst``. ``make hold-cells-cases`` runs the summary on
-broken copies of the timing tables, and ``make cell-classes`` counts the
+``build/hold_cells/summary.rst``. ``make hold-cells-cases`` runs the summary
+on broken copies of the timing tables, and ``make cell-classes`` counts the
 placed cells of a final DEF by class.
 
 What was run
@@ -20,14 +20,14 @@ What was run
 ``make hold-cells`` was run on the release 1.0 build folder. Twelve sessions
 of the layout tool, three at a time and four threads each, timed the final
 database with the final SPEF at one corner each. Ten of them read, at slow
-and at fast, the func, capture and shift mode constraints, the flow SDC
-once on the built tree, and the flow SDC twice (first as a plain SDC, then
-on the tree, as the clock stage of release 1.0 did). The last two timed the
-routed stage with its own SPEF and the flow SDC, which is what the ECO
-started from. Each session took 7 to 13 s, and the summary 12 s, so the
-whole target ran in under a minute. The sessions read pin properties only
-(earliest arrival at each hold cell's input and output, hold slack at its
-output, and the rising-edge clock arrival and hold slack at each register).
+and at fast, the func, capture and shift mode constraints, the flow SDC once
+on the built tree, and the flow SDC twice (first as a plain SDC, then on the
+tree, as the clock stage of release 1.0 did). The last two timed the routed
+stage with its own SPEF and the flow SDC, which is what the ECO started
+from. Each session took 7 to 13 s and the summary 12 s, and the whole target
+took 47 to 75 s. The sessions read pin properties only (earliest arrival at
+each hold cell's input and output, hold slack at its output, and the
+rising-edge clock arrival and hold slack at each register).
 
 Definitions
 -----------
@@ -63,13 +63,14 @@ first of these rules that holds:
 
 For each constraint set and corner, a chain's slack is the worst hold slack
 at its last cell's output, and its delay is the earliest arrival there less
-that at its first cell's input. The cells that the check needs are the fewest
-that keep the slack at 0 ps or more, if the chain's delay is shared evenly
-among its cells and a removed cell takes exactly its share. A branching chain
-keeps, on the path to each end, the cells nearest its head. The margin
-column counts the cells needed to keep 10 ps under the flow SDC read once.
-A chain that no mode constraint needs is padding. Its reason is the first of
-flow SDC, doubled flow SDC and margin that needs a cell, or none.
+that at its first cell's input. The cells that the check needs are the
+fewest that keep the slack at 0 ps or more, if the chain's delay is shared
+evenly among its cells and a removed cell takes exactly its share. A
+branching chain keeps, on the path to each end, the cells nearest its head.
+The margin column counts the cells needed to keep 10 ps under the flow SDC
+read once. A chain that no mode constraint needs is padding. Its reason is
+the first of flow SDC, doubled flow SDC and margin that needs a cell, or
+none.
 
 Results
 -------
@@ -359,44 +360,47 @@ cell once:
 Causes
 ------
 
-The doubled reading of the flow SDC explains the scan-port chains only.
-On its second reading, the functional port budgets are set without
+The doubled reading of the flow SDC explains the scan-port chains only. On
+its second reading, the functional port budgets are set without
 ``-add_delay``, which replaces the delays of the first reading on those
 ports, test_clk's included. The clock stage's log of release 1.0 warns of
 this replacement for each of the six budget commands (the first at
-``cm_store[0]``), and the lines are kept with the tool notes. Timed with the doubled reading, ``ld_addr[0]`` and ``rn_valid[0]`` start
-at 201.4 ps on test_clk (the mean arrival), while ``scan_in[3]`` on clk and
-test_clk and ``scan_en`` on test_clk start at 0 ps. Only ``scan_in``,
-``scan_en`` and ``test_mode`` kept delays that count from the clock source.
-Of the 220 scan-port cells, 173 are needed under the doubled reading and 8
-under the mode constraints. Twelve scan-port chains end on SE pins and clock
-gate enables, which no mode times because ``scan_en`` is held by case
-analysis in each of them.
+``cm_store[0]``), and the lines are kept with the tool notes. A separate
+``report_checks -path_delay min`` session on the final layout at fast, with
+the doubled reading and not part of the target, showed that ``ld_addr[0]``
+and ``rn_valid[0]`` start at 201.4 ps on
+test_clk (the mean arrival), while ``scan_in[3]`` on clk and test_clk and
+``scan_en`` on test_clk start at 0 ps. Only ``scan_in``, ``scan_en`` and
+``test_mode`` kept delays that count from the clock source. Of the 220
+scan-port cells, 173 are needed under the doubled reading and 8 under the
+mode constraints. Twelve scan-port chains end on SE pins and clock gate
+enables, which no mode times because ``scan_en`` is held by case analysis in
+each of them.
 
 The port chains are real hold paths: 697 of 732 chains are needed at some
 corner, mostly at fast (1,624 cells at func fast against 1,059 at func
 slow). They are long, though. A port chain has 5 cells at the median and
 keeps a median of 39.6 ps of hold slack at its worst mode and corner, and
-661 of them could lose 2 or 3 cells. The margin accounts for 579 of the
-1,718 cells beyond the mode checks' need, and the doubled reading for 161.
-Nearly all port cells (2,888) came from the clock stage, which repaired on
-wires estimated from placement. Whether those estimates explain the rest
-was not checked.
+661 of them could lose 2 or 3 cells. Of the 1,718 cells beyond the mode
+checks' need, the margin would keep 579 and the doubled reading 161. Most
+port cells (2,888 of 3,357) came from the clock stage, which repaired on
+wires estimated from placement. Whether those estimates explain the rest was
+not checked.
 
-The flop-to-SI chains join neighbouring registers of one scan chain. All
-but one of the 2,477 join registers on different clock leaves. The mean
-clock arrivals of the two registers differ by 1.2 ps at the median, but the
-late capture clock less the early launch clock, before the common-path
-credit, is 33.5 ps at the median. That on-chip variation of the unshared
-clock paths, with the 10 ps uncertainty and the register's hold time,
-leaves a median of 11.8 ps of slack without the chain at shift fast, so the
-checks need 12 of the 2,582 cells and the margin 694. The other 1,788 cells
-meet the margin without their chain. Of these, 1,209 came from the ECO and
-558 from the repair at global route. The routed stage that it started from had a median of 15.7 ps at the SI pins
-that its chains now feed, and only 2 of 1,274 were under the 10 ps margin.
-The ECO's log gives the same count of 2 endpoints under the margin and
-reports 1,502 hold buffers inserted for them (these lines are kept with the
-tool notes as well).
+The flop-to-SI chains join neighbouring registers of one scan chain. All but
+one of the 2,477 join registers on different clock leaves. The mean clock
+arrivals of the two registers differ by 1.2 ps at the median, but the late
+capture clock less the early launch clock, before the common-path credit, is
+33.5 ps at the median. That on-chip variation of the unshared clock paths,
+with the 10 ps uncertainty and the register's hold time, leaves a median of
+11.8 ps of slack without the chain at shift fast, so the checks need 12 of
+the 2,582 cells and the margin 694. The other 1,788 cells meet the margin
+without their chain. Of these, 1,209 came from the ECO and 558 from the
+repair at global route. The routed stage, which the ECO started from, had a
+median of 15.7 ps at the SI pins that the ECO's chains now feed, and only 2
+of 1,274 were under the 10 ps margin. The ECO's log gives the same count of
+2 endpoints under the margin and reports 1,502 hold buffers inserted for
+them (these lines are kept with the tool notes as well).
 
 .. list-table:: Chains inserted by the ECO, against the routed stage's slack at their register
    :header-rows: 1
@@ -497,12 +501,12 @@ Placed cells by class
 
 ``make cell-classes OUT=FOLDER`` on the release 1.0 final DEF gives the
 counts below. A clock net is one that the DEF marks ``USE CLOCK``, and pin
-directions come from the kit's LEF. The clock-tree buffers are the
-instances named ``clkbuf`` or ``clkload`` and any buffer or inverter that
-drives a clock net, and the clock gates and the two clock muxes are the
-other cells that drive one. Every one of the 1,074 clock-tree buffers is
-named ``clkbuf`` and drives a clock net. The port buffers are the instances
-named ``input``, ``output`` and ``scan_input`` with a number.
+directions come from the kit's LEF. The clock-tree buffers are the instances
+named ``clkbuf`` or ``clkload`` and any buffer or inverter that drives a
+clock net, and the clock gates and the two clock muxes are the other cells
+that drive one. Every one of the 1,074 clock-tree buffers is named
+``clkbuf`` and drives a clock net. The port buffers are the instances named
+``input``, ``output`` and ``scan_input`` with a number.
 
 .. list-table::
    :header-rows: 1
