@@ -56,6 +56,38 @@ if {$outside} { error "flow: $outside macro clock pins are not balanced with the
 puts "flow: every macro clock pin lies within the registers' range"
 report_corners cts_tree
 
+# Give every input that misses hold a hold buffer as its port buffer. The
+# budgets count from the early arrival at the reference register, and its
+# capture from the late arrival at the port register, with no common-path
+# credit between them, so each port register misses hold by about 30 ps at
+# the fast corner. The port buffer then serves as the first delay cell. A
+# swap that breaks the slew aim goes back.
+set port_swaps {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] in {clk rp_clk test_clk}} continue
+  set sinks [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $sinks] != 1} continue
+  set buffer [get_cells -of_objects $sinks]
+  set master [get_property [get_lib_cells -of_objects $buffer] name]
+  if {![regexp {^BUF} $master]} continue
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  if {[get_property $output slack_min] >= 0 || [get_property $output slack_max] < $port_hold_setup_slack} continue
+  replace_cell [get_full_name $buffer] $port_hold_buffer
+  lappend port_swaps [list $buffer $master $output]
+}
+estimate_parasitics -placement
+set reverted 0
+foreach swap $port_swaps {
+  lassign $swap buffer master output
+  set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+  if {$slew > $port_hold_slew} {
+    replace_cell [get_full_name $buffer] $master
+    incr reverted
+  }
+}
+estimate_parasitics -placement
+puts "flow: [expr {[llength $port_swaps] - $reverted}] port buffers made hold buffers, $reverted put back for slew"
+
 # Repair setup, then hold at both corners, the macro inputs included
 repair_timing -setup -setup_margin $setup_margin
 repair_hold [dict get $hold_margins cts]

@@ -157,6 +157,13 @@ set hold_margins {cts 2.0 route 2.0 eco 2.0}
 # alone takes them.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
+# Port buffer of an input that misses hold after the clock tree, where its
+# setup slack at the slow corner exceeds the given ps and its slew stays
+# under the given ps
+set port_hold_buffer HB4xp67_ASAP7_75t_R
+set port_hold_setup_slack 100.0
+set port_hold_slew 150.0
+
 # Slew margin of the routed ECO, in percent. On extracted wires one hold
 # buffer's net came 4 ps over the 320 ps limit that the estimates had met.
 set eco_slew_margin 10
