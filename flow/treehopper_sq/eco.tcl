@@ -29,14 +29,13 @@ puts "flow: eco_before [dict size $clock_slow] clock nets over $clock_slew_limit
 # Keep the routed design as it is if it meets timing and the slew limits
 set misses [dict size $clock_slow]
 foreach corner {slow fast} {
-  foreach side {max min} {
-    if {[worst_slack_in $corner $side] < 0} { incr misses }
-  }
+  if {[worst_slack_in $corner max] < 0} { incr misses }
+  if {[worst_slack_in $corner min] < [dict get $hold_margins eco]} { incr misses }
 }
 set slew_misses [sta::max_slew_violation_count]
 puts "flow: eco_before $slew_misses pins over their slew limit"
 if {!$misses && !$slew_misses} {
-  puts "flow: route meets setup, hold and slew at both corners, nothing to change"
+  puts "flow: route meets setup, the hold margin and slew at both corners, nothing to change"
   save_stage eco
   file copy -force [file join $out_dir route.spef] [file join $out_dir eco.spef]
   exit 0
