@@ -146,11 +146,14 @@ set clock_max_skew 30
 # far above M5's 19, which made stock trees too deep.
 set clock_wire_layer M5
 
-# Timing repair, in ps. The hold margin of each stage covers the change in
-# hold slack from that stage's wires to sign-off's, as measured on release
-# 1.0. The macros' 50 ps input hold is in their views.
+# Timing repair, in ps. The clock stage and routing repair hold to 2 ps,
+# since hold moved by 1.0 to 2.2 ps from the global routes to the extracted
+# wires, and routing repairs again what the clock stage leaves. The ECO
+# repairs on extracted wires to 3 ps, since sign-off read hold 0.8 to 1.5 ps
+# below the flow's own extracted timing. The macros' 50 ps input hold is in
+# their views.
 set setup_margin 0
-set hold_margins {cts 2.0 route 2.0 eco 2.0}
+set hold_margins {cts 2.0 route 2.0 eco 3.0}
 
 # The kit's hold buffers give twice the delay of a plain buffer of the same
 # area. The dont_use list bars them with the small drives, and hold repair
