@@ -318,10 +318,12 @@ ci:
 bench-cases:
 	tests/retire_early.sh BENCH_DIR=build/bench_cases
 
+# The slack is judged after the ECO, whose hold margin is the one set for
+# sign-off; the routed stage may still lie under it.
 .PHONY: layout-ci
 layout-ci:
-	$(MAKE) route
-	$(MAKE) check-slack
+	$(MAKE) eco
+	$(MAKE) check-slack SLACK_STAGE=eco
 	$(MAKE) equiv
 	$(MAKE) equiv-broken
 	$(MAKE) floorplan-check
