@@ -34,10 +34,10 @@ def classify(name, master, clock_drivers):
         return "fill"
     if master.startswith("fakeregfile_"):
         return "macro"
-    if name.startswith("hold") or re.match(r"^HB\d+xp67_", master):
-        return "hold"
     if re.match(r"^(input|output|scan_input)\d+$", name):
         return "port"
+    if name.startswith("hold") or re.match(r"^HB\d+xp67_", master):
+        return "hold"
     if re.match(r"^(clkbuf|clkload)", name):
         return "clock tree"
     if name in clock_drivers:
@@ -77,10 +77,15 @@ def main():
             if pins.get(pin) == "OUTPUT":
                 clock_drivers.add(instance)
 
-    # Count the classes
+    # Count the classes. A port buffer stays in its class whatever its cell,
+    # and those that are hold buffers are counted apart as well.
     counts = collections.Counter()
+    port_hold = 0
     for name, master, _ in components:
-        counts[classify(name, master, clock_drivers)] += 1
+        key = classify(name, master, clock_drivers)
+        counts[key] += 1
+        if key == "port" and re.match(r"^HB\d+xp67_", master):
+            port_hold += 1
     if sum(counts.values()) != len(components):
         fail("a component was left unclassified")
 
@@ -89,6 +94,8 @@ def main():
     for key, title in CLASSES:
         note = "  (left out of placed cells)" if key in LEFT_OUT else ""
         print(f"{title:<{width}}  {counts[key]:>7,}{note}")
+        if key == "port":
+            print(f"{'  of them hold buffers':<{width}}  {port_hold:>7,}")
     placed = sum(count for key, count in counts.items() if key not in LEFT_OUT)
     standard = placed - counts["macro"]
     print(f"{'Placed cells without taps':<{width}}  {placed:>7,}")
