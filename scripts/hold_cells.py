@@ -328,7 +328,7 @@ def main():
     if not holds:
         fail("no hold cells in the final DEF")
     for name in holds:
-        if not re.match(r"^BUFx\d+", netlist.masters[name]):
+        if not re.match(r"^(BUFx|HB)\d+", netlist.masters[name]):
             fail(f"hold cell {name} is a {netlist.masters[name]}, not a buffer")
     print(f"hold_cells: {len(holds)} hold cells")
 
