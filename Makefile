@@ -91,7 +91,7 @@ ROUTE_INPUTS := $(OUT)/cts.odb $(CONSTRAINTS) $(LAYOUT_LIBRARY) flow/treehopper_
 $(OUT)/route.stamp: $(ROUTE_INPUTS) checksum
 	$(call stage,route,$(ROUTE_INPUTS),$(OUT)/route.odb,$(call layout_command,route) && $(call mode_reports,route) && $(call picture,route))
 
-$(OUT)/route.odb: $(OUT)/route.stamp ;
+$(OUT)/route.odb $(OUT)/route.spef: $(OUT)/route.stamp ;
 
 ECO_INPUTS := $(OUT)/route.odb $(OUT)/route.spef $(CONSTRAINTS) $(LAYOUT_LIBRARY) flow/treehopper_sq/eco.tcl
 $(OUT)/eco.stamp: $(ECO_INPUTS) checksum
