@@ -55,10 +55,8 @@ def split_pairs(pairs, option):
     return result
 
 
-# Read the timing tables of one check
-def read_timing(path, holds):
-    fields = ["cell", "master", "arrival_in", "arrival_out", "slack_out"]
-    table = {}
+# Read the rows of a CSV table after checking its header and row length
+def read_rows(path, fields):
     try:
         source = open(path)
     except OSError as error:
@@ -71,16 +69,25 @@ def read_timing(path, holds):
         for number, row in enumerate(reader, 2):
             if len(row) != len(fields):
                 fail(f"{path}:{number}: unparsed line {row}")
-            values = []
-            for text in row[2:]:
-                if text == "":
-                    values.append(None)
-                    continue
-                try:
-                    values.append(float(text))
-                except ValueError:
-                    fail(f"{path}:{number}: unparsed number {text!r}")
-            table[row[0]] = values
+            yield number, row
+
+
+# Read a number that may be left empty
+def read_number(path, number, text):
+    if text == "":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        fail(f"{path}:{number}: unparsed number {text!r}")
+
+
+# Read the timing tables of one check
+def read_timing(path, holds):
+    fields = ["cell", "master", "arrival_in", "arrival_out", "slack_out"]
+    table = {}
+    for number, row in read_rows(path, fields):
+        table[row[0]] = [read_number(path, number, text) for text in row[2:]]
     missing = holds - table.keys()
     extra = table.keys() - holds
     if missing or extra:
@@ -239,25 +246,12 @@ def launch_register(netlist, net):
 
 
 def read_clock_arrivals(path):
-    fields = ["pin", "arrival_early", "arrival_late"]
     arrivals = {}
-    try:
-        source = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    with source:
-        reader = csv.reader(source)
-        header = next(reader, None)
-        if header != fields:
-            fail(f"{path}: header {header} is not {fields}")
-        for number, row in enumerate(reader, 2):
-            if len(row) != len(fields):
-                fail(f"{path}:{number}: unparsed line {row}")
-            try:
-                early, late = float(row[1]), float(row[2])
-            except ValueError:
-                fail(f"{path}:{number}: unparsed number in {row}")
-            arrivals[row[0]] = (early, late)
+    for number, row in read_rows(path, ["pin", "arrival_early", "arrival_late"]):
+        try:
+            arrivals[row[0]] = (float(row[1]), float(row[2]))
+        except ValueError:
+            fail(f"{path}:{number}: unparsed number in {row}")
     if not arrivals:
         fail(f"{path}: no register clock pins")
     return arrivals
@@ -265,25 +259,8 @@ def read_clock_arrivals(path):
 
 def read_end_slack(path):
     slacks = {}
-    try:
-        source = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    with source:
-        reader = csv.reader(source)
-        header = next(reader, None)
-        if header != ["pin", "slack"]:
-            fail(f"{path}: header {header} is not ['pin', 'slack']")
-        for number, row in enumerate(reader, 2):
-            if len(row) != 2:
-                fail(f"{path}:{number}: unparsed line {row}")
-            if row[1] == "":
-                slacks[row[0]] = None
-                continue
-            try:
-                slacks[row[0]] = float(row[1])
-            except ValueError:
-                fail(f"{path}:{number}: unparsed number {row[1]!r}")
+    for number, row in read_rows(path, ["pin", "slack"]):
+        slacks[row[0]] = read_number(path, number, row[1])
     if not slacks:
         fail(f"{path}: no register pins")
     return slacks
