@@ -61,39 +61,7 @@ compare built "$built" "$work/built.slow.arcs"
 echo "check_timing_model_cases: the built model gives $(grep -c '^FAIL ' "$work/built.txt") faults of its own"
 
 # Shift the late clock-to-output tables of one port, rise and fall
-python3 - "$built" "$work/shifted.lib" "$port" "$shift_ps" <<'EOF'
-import re
-import sys
-source, target, port, shift = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
-text = open(source).read()
-
-def group_end(start):
-    depth = 0
-    for index in range(text.index("{", start), len(text)):
-        depth += {"{": 1, "}": -1}.get(text[index], 0)
-        if depth == 0:
-            return index + 1
-    raise SystemExit(f"unclosed group at {start}")
-
-pin = text.index(f'pin("{port}")')
-pin_end = group_end(pin)
-for timing in re.finditer(r"timing\(\)\s*\{", text[pin:pin_end]):
-    start = pin + timing.start()
-    end = group_end(start)
-    arc = text[start:end]
-    if "timing_type : rising_edge" in arc and "sdf_cond" not in arc:
-        break
-else:
-    raise SystemExit(f"no late clock-to-output arc at {port}")
-
-def shift_values(match):
-    numbers = re.sub(r"-?\d+(\.\d+)?", lambda value: f"{float(value.group()) + shift:.2f}", match.group(2))
-    return match.group(1) + numbers + match.group(3)
-
-shifted = re.sub(r"((?:cell_rise|cell_fall)\(\w+\)\s*\{\s*values\()(.*?)(\);)", shift_values, arc, flags=re.S)
-open(target, "w").write(text[:start] + shifted + text[end:])
-print(f"check_timing_model_cases: {port} late rise and fall tables shifted by {shift:g} ps")
-EOF
+python3 tests/edit_timing_model.py shift "$built" "$work/shifted.lib" "$port" --shift "$shift_ps"
 session VIEW=model MODEL="$work/shifted.lib"
 mv "$folder/model.slow.arcs" "$work/shifted.slow.arcs"
 compare shifted "$work/shifted.lib" "$work/shifted.slow.arcs"
@@ -105,68 +73,7 @@ expect_fault shifted $status "^FAIL max arc clk to clk at $port at 4 fF differs 
 # The tables' load is the pin's own capacitance plus the port's load. A
 # table in which the two highest loads share their pair of indices is left
 # as it is.
-python3 - "$built" "$work/high_load.lib" "$port" "$shift_ps" $loads <<'EOF'
-import re
-import sys
-source, target, port, shift = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
-loads = sorted(float(load) for load in sys.argv[5:])
-text = open(source).read()
-
-def group_end(start):
-    depth = 0
-    for index in range(text.index("{", start), len(text)):
-        depth += {"{": 1, "}": -1}.get(text[index], 0)
-        if depth == 0:
-            return index + 1
-    raise SystemExit(f"unclosed group at {start}")
-
-def load_index(template):
-    start = text.index(f"lu_table_template({template})")
-    group = text[start:group_end(start)]
-    if "variable_2 : total_output_net_capacitance" not in group:
-        raise SystemExit(f"{template} has no load as its second variable")
-    return [float(value) for value in re.search(r'index_2\("([^"]*)"\)', group).group(1).split(",")]
-
-pin = text.index(f'pin("{port}")')
-pin_end = group_end(pin)
-own = float(re.search(r"\bcapacitance\s*:\s*([\d.]+)", text[pin:pin_end]).group(1))
-for timing in re.finditer(r"timing\(\)\s*\{", text[pin:pin_end]):
-    start = pin + timing.start()
-    end = group_end(start)
-    arc = text[start:end]
-    if "timing_type : rising_edge" in arc and "sdf_cond" not in arc:
-        break
-else:
-    raise SystemExit(f"no late clock-to-output arc at {port}")
-
-# Find the first index at or above every lower load, and raise the columns
-# past it, which the lower loads never reach
-def raise_high_columns(match):
-    index = load_index(match.group(2))
-    low, high = own + loads[-2], own + loads[-1]
-    first = next(column for column, value in enumerate(index) if value >= low)
-    upper = max(1, next((column for column, value in enumerate(index) if value >= high), len(index) - 1))
-    if upper <= first:
-        print(f"check_timing_model_cases: {port} {match.group(1)} left, since {loads[-2]:g} and {loads[-1]:g} fF "
-              f"fall between the same load indices")
-        return match.group(0)
-    weight = (high - index[upper - 1]) / (index[upper] - index[upper - 1])
-    step = shift / (weight + (1 - weight) * (upper - 1 > first))
-    rows = []
-    for row in re.findall(r'"([^"]*)"', match.group(3)):
-        values = [float(value) for value in row.split(",")]
-        rows.append(",".join(f"{value + (step if column > first else 0):.2f}" for column, value in enumerate(values)))
-    print(f"check_timing_model_cases: {port} {match.group(1)} raised by {step:.1f} ps above {index[first]:g} fF, "
-          f"{shift:g} ps at {loads[-1]:g} fF")
-    raised.append(match.group(1))
-    return f'{match.group(1)}({match.group(2)}) {{\n values("' + '",\\\n "'.join(rows) + '");'
-
-raised = []
-arc = re.sub(r"(cell_rise|cell_fall)\((\w+)\)\s*\{\s*values\((.*?)\);", raise_high_columns, arc, flags=re.S)
-if not raised:
-    raise SystemExit(f"no table of {port} separates {loads[-2]:g} from {loads[-1]:g} fF")
-open(target, "w").write(text[:start] + arc + text[end:])
-EOF
+python3 tests/edit_timing_model.py high-load "$built" "$work/high_load.lib" "$port" --shift "$shift_ps" --loads $loads
 session VIEW=model MODEL="$work/high_load.lib"
 mv "$folder/model.slow.arcs" "$work/high_load.slow.arcs"
 compare high_load "$work/high_load.lib" "$work/high_load.slow.arcs"
@@ -176,19 +83,7 @@ expect_fault high_load $status "^FAIL max arc clk to clk at $port at ${loads##* 
   " at ($lower) fF "
 
 # Leave one port out of the model
-python3 - "$built" "$work/missing.lib" "$port" <<'EOF'
-import sys
-source, target, port = sys.argv[1:]
-text = open(source).read()
-start = text.index(f'pin("{port}")')
-depth = 0
-for index in range(text.index("{", start), len(text)):
-    depth += {"{": 1, "}": -1}.get(text[index], 0)
-    if depth == 0:
-        break
-open(target, "w").write(text[:start] + text[index + 1:])
-print(f"check_timing_model_cases: pin {port} taken out of the model")
-EOF
+python3 tests/edit_timing_model.py remove "$built" "$work/missing.lib" "$port"
 session VIEW=model MODEL="$work/missing.lib"
 mv "$folder/model.slow.arcs" "$work/missing.slow.arcs" 2>/dev/null
 compare missing "$work/missing.lib" "$work/missing.slow.arcs"
