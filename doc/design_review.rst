@@ -9,7 +9,8 @@ fixed in the specification as it stands, and each row names the test or run
 that covers it. Bench runs are named by their plusargs (for example
 ``+test=full``), and each is one of the twelve runs of the testbench. Model
 runs are the runs of ``make model`` by name. Where a named test or run does
-not exist yet, the row says so and that part is open.
+not exist yet, the row says so and that part is open. Rows H1 to H5 come
+from the area recovery of release 1.1, against the layout of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +235,55 @@ not exist yet, the row says so and that part is open.
        ``treehopper_sq-shift`` at the offset, and the power and IR run of
        ``treehopper_sq-offset`` at the worst offset, whose figure shows
        the cost (``make signoff``).
+   * - H1
+     - medium
+     - Release 1.0 placed 87,417 standard cells without taps against the
+       specification's 80,000, and 7,002 of them were hold buffers. Only
+       1,806 of these were needed by a mode at either corner.
+     - The clock stage drops the port delays of its first SDC reading
+       before it reads the SDC on the built tree, hold repair stops at the
+       ends that miss its margin and takes the kit's hold cells, and an
+       input that misses hold gets a hold cell as its port buffer. The
+       sign-off configuration holds placed cells to 82,000.
+     - ``make hold-cells`` (hold cells by class, stage and the check that
+       needs them) and ``make cell-classes`` on the final design, and the
+       sign-off ``goals`` check (``make signoff``).
+   * - H2
+     - medium
+     - Routing and the ECO repaired hold to 10 ps over the 10 ps hold
+       uncertainty. At global route 198 ends that already met hold took
+       1,425 buffers, and the ECO took 1,502 to move hold from +9.6 to
+       +11.6 ps.
+     - Each stage repairs only the ends under its own margin: 2 ps at the
+       clock stage and at global route, and 3 ps in the ECO on extracted
+       wires, from the change in hold measured between each stage's timing
+       and sign-off's.
+     - The flow's stage logs and mode reports, and the sign-off ``slack``
+       check in every mode at every corner (``make signoff``).
+   * - H3
+     - medium
+     - An early read clock on the register files saves hold cells at their
+       read inputs but takes setup from the read address, which has
+       +38.8 ps at the slow corner, and moves the read-side hold of R9.
+     - The read and write clock pins stay balanced with the registers, and
+       the clock stage stops if a macro clock pin arrives outside the
+       registers' range by more than the skew limit.
+     - ``make cts`` (the macro balance check), and the sign-off ``slack``
+       and ``clocks`` checks.
+   * - H4
+     - medium
+     - ``scan_en`` switches between shift and capture, but every sign-off
+       mode held it constant, so no mode timed its paths to the scan-enable
+       pins and group-gate enables.
+     - The capture mode leaves ``scan_en`` free with its test-mode budget,
+       and the flow keeps repairing hold on these paths.
+     - The sign-off ``slack`` check in capture mode (``make signoff``).
+   * - H5
+     - medium
+     - Hold cells and slower port buffers take setup slack from the paths
+       that they pad, and setup at the slow corner could fall below the
+       +26.5 ps of release 1.0 unseen.
+     - A port buffer becomes a hold cell only where its setup slack at the
+       slow corner exceeds 100 ps, and the sign-off configuration holds
+       setup in function mode at the slow corner to +20 ps.
+     - The sign-off ``goals`` check (``make signoff``).

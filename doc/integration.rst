@@ -165,7 +165,7 @@ The length of ``rst_n`` covers a round trip through the register port, so
 Port budgets
 ------------
 
-The block was signed off in release-1.0 with these delays outside it, each
+The block was signed off in release-1.1 with these delays outside it, each
 counted from the mean clock arrival at its registers. Every input, clocks
 included, is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives
 4 fF. The minimum delay is 0 ps on every port, so the block meets hold with
@@ -221,7 +221,10 @@ Test
 Test runs the block on ``test_clk`` alone. Hold ``clk`` and ``rp_clk`` low,
 and change ``test_mode`` only while ``test_clk`` is low, because the clock
 multiplexers have no glitch protection. Set ``test_mode`` to 1 for capture
-and shift, and ``scan_en`` to 1 for shift.
+and shift, and ``scan_en`` to 1 for shift. ``scan_en`` may change between
+any two ``test_clk`` edges within its test-mode budget. The capture mode
+leaves it free, so its paths to every scan-enable pin and group-gate enable
+are signed off there.
 
 The sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``, 866 or 867
 flops each. They shift in four groups, each on its own one of four
@@ -465,7 +468,9 @@ Hand-off views
      - the parasitics for each corner. The kit has one set of extraction
        rules, so the slow and fast SPEF carry the same RC.
    * - SDC
-     - the constraints of each mode: ``func``, ``capture`` and ``shift``
+     - the constraints of each mode: ``func``, ``capture`` and ``shift``,
+       written with both corners loaded, so that the port budgets count
+       from the register that the flow's own reports use
    * - scan-chain description
      - every chain's stages in shift order, with their groups and parity
    * - IR reports
@@ -488,5 +493,8 @@ better in the model than flat, because the register-port crossing bounds
 that path by a maximum delay without clock latency, which no Liberty arc can
 hold. ``scan_in`` carries no data in function mode. ``make
 check-timing-model`` compares both models with flat timing of the final
-layout, and the run record "Timing models against flat timing" gives its
-results.
+layout, the outputs at loads of 2, 4, 8 and 20 fF, and the run record
+"Timing models against flat timing" gives its results. ``make
+check-mode-sdc`` reads the capture and shift SDC views on the final design
+at both corners and compares their setup and hold with the flow's own mode
+reports.

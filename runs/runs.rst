@@ -155,9 +155,46 @@ Records of the runs that decided something follow the table.
      - 87,417 (93,823 with the taps)
      - 12,749
      - `release 1.0`_
+   * - hold-sdc
+     - 0e301cd
+     - 44
+     - final, and the sign-off slack check
+     - +21.0 (func, SS, flow's own)
+     - 0
+     - +2.4 (FF, every mode, flow's own); +0.9 in sign-off
+     - none
+     - 0
+     - 82,035
+     - not read
+     - `hold cells and area recovery`_
+   * - hold-ports
+     - 5e23a6e
+     - 44
+     - final
+     - +38.4 (func, SS, flow's own)
+     - 0
+     - +1.0 (FF, every mode, flow's own)
+     - none
+     - 0
+     - 81,010
+     - not read
+     - `hold cells and area recovery`_
+   * - hold-eco
+     - 642b101
+     - 44
+     - final, views and their checks, whole sign-off run
+     - +38.4 (func, SS, flow's own)
+     - 0
+     - +3.2 (FF, every mode, flow's own)
+     - none
+     - 0
+     - 81,013
+     - not read
+     - `hold cells and area recovery`_
 
 The check of the hand-off timing models against flat timing has a record of
-its own, `timing models against flat timing`_.
+its own, `timing models against flat timing`_, and so do the hold buffers of
+release 1.0, `hold cells of release 1.0`_.
 
 .. _trial synthesis: trial_synthesis.rst
 .. _scan groups: scan_groups.rst
@@ -168,3 +205,5 @@ its own, `timing models against flat timing`_.
 .. _third sign-off: signoff_third.rst
 .. _timing models against flat timing: timing_model_check.rst
 .. _release 1.0: release_1_0.rst
+.. _hold cells and area recovery: hold_recovery.rst
+.. _hold cells of release 1.0: hold_cells_1_0.rst

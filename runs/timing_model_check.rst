@@ -124,8 +124,26 @@ the pin ``rn_ready``, and on a flat arc list cut short
    FAIL port rn_ready is missing from the model
    FAIL build/timing_model_broken/cut.slow.arcs: the flat arc list has no closing count, so its session did not finish
 
+Output loads
+------------
+
+The check now times every output arc on both sides at 2, 4, 8 and 20 fF,
+which spans the loads that an integrator gives the block. On release 1.0 it
+compared 516 late and 516 early output arcs at each load, at both corners
+and with ideal and driven inputs, besides the 767 setup and 766 hold arcs
+of the inputs. The models agreed with flat timing within 1.10 ps at every
+load (worst at 8 fF at the slow corner), so the output tables hold across
+the range. A copy of the slow model with the late rise table of
+``rn_ready`` raised only in its columns above 23 fF failed at 20 fF alone,
+while 4 fF still read +0.80 ps as on the built model::
+
+   FAIL max arc clk to clk at rn_ready at 20 fF differs by -32.13 ps
+
+The check also fails on an unread arc line and on a model list without its
+20 fF arcs.
+
 Not checked: the models' minimum period, pulse width and clock tree arcs,
-loads other than 4 fF, input slews other than those of the two cases, and
+loads outside 2 to 20 fF, input slews other than those of the two cases, and
 any mode but function, which is the only mode that the models are written
 for. Each port is taken to have its budget on one clock, and the worst path
 of each clock group stands for the arc.
