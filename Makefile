@@ -383,7 +383,8 @@ equiv-broken-gate:
 # layout as it stands, so that a failed stage is not run again.
 SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset views check-lef check-lef-cases check-gds \
   check-gds-cases check-timing-model check-timing-model-broken check-mode-sdc check-mode-sdc-cases ir-report-cases check-slack scan-description-cases \
-  scan-sim scan-sim-bad-description scan-report floorplan-check sim-four-state equiv
+  scan-sim scan-sim-bad-description scan-report floorplan-check cell-classes cell-classes-cases hold-cells \
+  hold-cells-cases sim-four-state equiv
 SIGNOFF_LOGS := build/signoff/steps
 SHIFT_CONFIG := signoff/treehopper_sq_shift.toml
 OFFSET_CONFIG := signoff/treehopper_sq_offset.toml
