@@ -2,6 +2,11 @@
 
 design = "design.json"
 
+# Allow each tool six times its default time. The constraint audit of one
+# mode and corner took 56 minutes of a 60-minute limit on release 1.0, and
+# ran out of it on a run that shared the machine.
+patience = 6
+
 [files]
 synth = "build/treehopper_sq/synth.v"
 def = "build/treehopper_sq/final.def"
