@@ -156,6 +156,12 @@ Runs
      - +38.4
      - +3.2
 
+The whole sign-off run on run hold-eco passed every check that finished,
+with the same figures as the main run of release 1.1 on the same layout,
+but its constraint audits (sdc, exceptions, clocks and constrained) timed
+out at 60 minutes while the machine was shared, and its record check failed
+against the figures of release 1.0.
+
 Hold cells in all count the cells that hold repair inserted and that the
 final design holds, without the port buffers that became hold cells (640 on
 run hold-eco, 520 of them made so by the clock stage and the rest sized so

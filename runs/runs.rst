@@ -182,15 +182,27 @@ Records of the runs that decided something follow the table.
    * - hold-eco
      - 642b101
      - 44
-     - final, views and their checks, whole sign-off run
+     - final, views and their checks, whole sign-off run (four checks timed out)
      - +38.4 (func, SS, flow's own)
      - 0
      - +3.2 (FF, every mode, flow's own)
      - none
      - 0
      - 81,013
-     - not read
+     - 12,249
      - `hold cells and area recovery`_
+   * - release-1.1 candidate
+     - 9f852b4
+     - 44
+     - make signoff to the main sign-off run; the shift run, the offset run and the release bars not run
+     - +53.6 (func, SS)
+     - 0
+     - +1.3 (FF, every mode)
+     - none
+     - 0
+     - 81,013 (87,419 with the taps)
+     - 12,249
+     - `release 1.1`_
 
 The check of the hand-off timing models against flat timing has a record of
 its own, `timing models against flat timing`_, and so do the hold buffers of
@@ -207,3 +219,4 @@ release 1.0, `hold cells of release 1.0`_.
 .. _release 1.0: release_1_0.rst
 .. _hold cells and area recovery: hold_recovery.rst
 .. _hold cells of release 1.0: hold_cells_1_0.rst
+.. _release 1.1: release_1_1.rst

@@ -15,27 +15,35 @@ The picture shows the routed block at depth 44 (200.718 x 143.370 um): the
 16 SSIT macros along the north edge in back-to-back pairs, the six
 store-data macros in the west, and the keep-out in the southeast corner.
 
-## Release 1.0
+## Release 1.1, in progress
 
-Release 1.0 is commit 7853977. `make signoff SIGNOFF_FLAGS=--record`
-rebuilt it from a clean checkout and ran every step. The sign-off command
-printed these verdicts on that build:
+Release 1.1 is the first area recovery of the block: its hold repair was
+brought back within the cell plan, with the RTL, the outline and the margins
+of the constraints of release 1.0. Its candidate is commit 9f852b4.
+`make signoff SIGNOFF_FLAGS=--record` rebuilt it from a clean checkout and
+passed its first three steps, with this verdict of the sign-off command on
+the main configuration:
 
-    SIGNOFF PASS treehopper_sq: 29 passed (the sustained workload)
-    SIGNOFF PASS treehopper_sq-shift: 29 passed (scan shift)
-    SIGNOFF PASS treehopper_sq: 30 passed, with --release on the same build
+    SIGNOFF PASS treehopper_sq: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The run record [Release 1.0](runs/release_1_0.rst) holds the steps, the
-sign-off lines and what changed since signoff-3. `release-1.0` in the Run
-column below means that run. The block is one level, so sign-off's own
-timing is flat timing.
+The run stopped during its fourth step, the whole run of the shift
+configuration, when every process of the session was stopped, and
+`make release`, started beside it, had been killed before. The shift
+configuration's whole run, the worst-offset run and `make release` are
+therefore not run on 1.1, and release 1.1 is not declared. The steps that
+follow them in `make signoff` were run one by one on the same build, as
+the run record [Release 1.1](runs/release_1_1.rst) lists. Release 1.0 is
+commit 7853977, the last complete release, and rebuilds from that commit
+with `make signoff`. [Hold cells and area recovery](runs/hold_recovery.rst)
+gives the causes and fixes of the recovery. `release-1.1` in the Run
+column below means the main sign-off run of 9f852b4. The block is one
+level, so sign-off's own timing is flat timing.
 
-Closed: every sign-off check of both configurations, the release bars, the
-hand-off views and their checks, the shift simulation through every chain of
-the final netlist, and the project's own checks listed in the record.
-`signoff/pending` holds no sign-off item, only the project's own row on the
-sweep-counter mutant, which sign-off does not read. Open: the items and
-weaknesses at the end of this section.
+Closed on 1.1: every sign-off check of the main configuration, with the
+goals of the area recovery. `signoff/pending` holds no sign-off item, only
+the project's own row on the sweep-counter mutant, which sign-off does not
+read. Open: the shift configuration's whole run and the release bars, and
+the items and weaknesses at the end of this section.
 
 **Placement rule.** Place the block unrotated at its fixed offset to the
 chip's 50 um bump grid, with a bump site at (25.4, 21.7) um from its lower
@@ -51,31 +59,52 @@ no layout in the kit, so their timing and power are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Synthesized cells | at most 160,000 | 71,357 (71,228 without buffers and ties) | release-1.0 |
-| Placed cells | about 80,000 | 87,417, of them 7,002 hold buffers, and 93,823 with the taps | release-1.0 |
-| Die area (frozen outline) | at most 28,777 um2 | 200.718 x 143.370 um (28,777 um2), 61.89% at the floorplan | release-1.0 |
-| Setup, every mode, SS, FF and TT | >= 0 | met (54 of 54 slack items); func at SS +26.5 ps | release-1.0 |
-| Hold, func and capture, FF | >= 0 | +10.8 ps | release-1.0 |
-| Hold, shift mode, FF | >= 0 | +10.8 ps | release-1.0 |
-| Clock-pin slew at TT | 60 ps | 43.3 ps | release-1.0 |
-| Slew, capacitance, fanout | the kit's limits | 19 of 19 items | release-1.0 |
-| Clock trees, port skew | the limits | 18 of 18 items | release-1.0 |
-| Router violations, DRC, LVS | 0, no new class, clean | pass (drc 3 of 3, lvs 7 of 7) | release-1.0 |
-| Equivalence with the RTL | equal | equal (sign-off), and the final netlist in 33 s (`make equiv`, the last step) | release-1.0, `make equiv` |
-| Searches, store addresses, store data, drains a cycle | 3, 2, 2, 1 | 3.0, 2.0, 2.0, 1.0 | release-1.0, `+test=workload` |
-| Load result | 6 cycles | 6 cycles | release-1.0 |
-| Power, sustained workload | | 97.5 mW | release-1.0 |
-| Static IR drop, sustained workload, at the offset | 2.4% | 1.69% VDD, 1.52% VSS | release-1.0 |
-| Static IR drop, sustained workload, at the worst offset (six pads) | 2.4% | 4.10% VDD, 2.99% VSS (what breaking the placement rule costs) | release-1.0, `treehopper_sq-offset` |
-| Power, shift at 50% scan-data toggle, chains full | | 53.6 mW | release-1.0, `treehopper_sq-shift` |
-| Static IR drop, shift, at the offset | 2.4% | 0.88% VDD, 0.98% VSS | release-1.0, `treehopper_sq-shift` |
-| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 90.0% (18 of 20) | release-1.0 |
-| Lines and branches covered | 90% | 98.5%, 97.8% | release-1.0 |
-| Scan flops on one shift edge | 27% (26% planned) | 25.13%, 25.04%, 24.77%, 25.06% | release-1.0, `make scan-report` |
-| Chain balance | 2% | 866 to 867 flops in each of 16 chains | release-1.0, `make scan-report` |
-| SLVT share of cells | 32% | 2.37% | release-1.0, `make scan-report` |
-| Shift simulation through every chain, final netlist | every bit | 13,858 flops compared eight times during the flush and 41,630 scan_out bits after load, capture and unload, no mismatch | release-1.0, `make scan-sim` |
-| Four-state runs, and the reset run from three random starts | pass | pass (533 s) | release-1.0, `make sim-four-state` |
+| Synthesized cells | at most 160,000 | 71,357 (71,228 without buffers and ties) | release-1.1 |
+| Placed cells, without taps | about 80,000 (goal: at most 82,000) | 81,013, and 87,419 with the taps (87,417 and 93,823 in release 1.0) | release-1.1 |
+| Cell area | goal: below release 1.0's 12,749 um2 | 12,249 um2 | release-1.1 |
+| Die area (frozen outline) | at most 28,777 um2 | 200.718 x 143.370 um (28,777 um2), 61.89% at the floorplan | release-1.1 |
+| Setup, every mode, SS, FF and TT | >= 0 | met (54 of 54 slack items) | release-1.1 |
+| Setup, func at SS | goal: at least +20 ps | +53.6 ps (+26.5 ps in release 1.0) | release-1.1 |
+| Hold, func, capture and shift, FF | >= 0 | +1.3 ps in each mode (+10.8 ps in release 1.0) | release-1.1 |
+| Clock-pin slew at TT | 60 ps | 35.8 ps | release-1.1 |
+| Slew, capacitance, fanout | the kit's limits | 19 of 19 items | release-1.1 |
+| Clock trees, port skew | the limits | 18 of 18 items, port registers within 24.0 ps of the mean | release-1.1 |
+| Router violations, DRC, LVS | 0, no new class, clean | pass (drc 3 of 3, lvs 7 of 7) | release-1.1 |
+| Equivalence with the RTL | equal | equal (sign-off), and the final netlist in 41 s (`make equiv`, the last step) | release-1.1, `make equiv` |
+| Searches, store addresses, store data, drains a cycle | 3, 2, 2, 1 | 3.0, 2.0, 2.0, 1.0 | release-1.1, `+test=workload` |
+| Load result | 6 cycles | 6 cycles | release-1.1 |
+| Power, sustained workload | goal: at most 97.5 mW | 96.9 mW (97.5 mW in release 1.0) | release-1.1 |
+| Static IR drop, sustained workload, at the offset | 2.4% | 1.51% VDD, 1.43% VSS | release-1.1 |
+| Static IR drop, sustained workload, at the worst offset (six pads) | 2.4% | not run on 1.1; 4.10% VDD, 2.99% VSS on release 1.0 (what breaking the placement rule costs) | release-1.0, `treehopper_sq-offset` |
+| Power, shift at 50% scan-data toggle, chains full | | 53.5 mW (power and IR items alone) | release-1.1, `treehopper_sq-shift` --only power,ir |
+| Static IR drop, shift, at the offset | 2.4% | 0.89% VDD, 0.98% VSS (power and IR items alone) | release-1.1, `treehopper_sq-shift` --only power,ir |
+| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 90.0% (18 of 20) | release-1.1 |
+| Lines and branches covered | 90% | 98.5%, 97.8% | release-1.1 |
+| Scan flops on one shift edge | 27% (26% planned) | 25.13%, 25.04%, 24.77%, 25.06% | release-1.1, `make scan-report` |
+| Chain balance | 2% | 866 to 867 flops in each of 16 chains | release-1.1, `make scan-report` |
+| SLVT share of cells | 32% | 2.37% | release-1.1, `make scan-report` |
+| Shift simulation through every chain, final netlist | every bit | 13,858 flops compared eight times during the flush and 41,630 scan_out bits after load, capture and unload, no mismatch | release-1.1, `make scan-sim` |
+| Four-state runs, and the reset run from three random starts | pass | pass (620 s) | release-1.1, `make sim-four-state` |
+
+The goals of the area recovery stand in the project's own sign-off
+configuration, and sign-off's `goals` check judges them.
+
+### Cells by class
+
+`make cell-classes` counts the final DEF by the cells' names and by the
+nets that the DEF marks as clock nets. Placed cells leave out the taps, the
+fill and decap cells and the 22 register-file macros, as sign-off counts
+them.
+
+| Class | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Taps | 6,406 | 6,406 |
+| Clock-tree buffers and inverters | 1,074 | 1,074 |
+| Clock gates and clock muxes | 500 | 500 |
+| Hold buffers | 7,002 | 817 |
+| Port buffers | 1,266 | 1,267, of them 640 hold cells |
+| Other cells | 77,575 | 77,355 |
+| Placed cells without taps | 87,417 | 81,013 |
 
 ### Hand-off views
 
@@ -87,20 +116,20 @@ way an integrator uses it, and each check was seen to fail on a bad copy.
 |---|---|---|---|
 | GDS, with the kit's cell layouts merged in | `treehopper_sq.gds` | `make check-gds`: read with KLayout, one top cell `treehopper_sq` of the die's size, every wiring and cell layer, every standard cell equal to the kit's layout, the 22 macros on their DEF footprints with their LEF labels and outline | pass, and its failing cases (top cell renamed, M5 removed) |
 | LEF abstract | `treehopper_sq.lef` | `make check-lef`: read back with the technology LEF alone, size, every pin's name, direction, use, layer, edge and shapes against the database, VDD and VSS on M9 inside the 12 bump pads, obstructions on M1 to M5 open over the keep-out | pass, and its failing cases (pin moved, pin renamed, size grown, M3 obstructed in the keep-out) |
-| Liberty model, slow and fast | `treehopper_sq_slow.lib`, `treehopper_sq_fast.lib` | `make check-timing-model`: the model as one cell of a wrapper against flat timing of the final layout, every port arc at each corner, with ideal and BUFx4-driven inputs, tolerance 3 ps | pass: 2,565 arcs at each corner within 0.8 ps, but for the one crossing-bounded arc listed below; failing cases: a delay table raised by 30 ps, a pin removed, an arc list cut short |
+| Liberty model, slow and fast | `treehopper_sq_slow.lib`, `treehopper_sq_fast.lib` | `make check-timing-model`: the model as one cell of a wrapper against flat timing of the final layout, every port arc at each corner, with ideal and BUFx4-driven inputs, the outputs at 2, 4, 8 and 20 fF, tolerance 3 ps | pass at both corners, ideal and driven inputs, at 2, 4, 8 and 20 fF, but for the one crossing-bounded arc listed below; failing cases: a delay table raised by 30 ps, a table raised at the 20 fF columns only, a pin removed, an arc list cut short, an unread line, a dropped load |
 | Netlist | `treehopper_sq.v` | the equivalence check of the final netlist, the shift simulation and sign-off's netlist checks | see the table above |
 | SPEF, slow and fast | `treehopper_sq_slow.spef`, `treehopper_sq_fast.spef` | read by the timing-model check's flat sessions | the kit has one extraction rule set, so both carry the same RC |
-| SDC, func, capture and shift | `treehopper_sq_func.sdc`, `_capture.sdc`, `_shift.sdc` | the func SDC is the base of the timing models and of their check; capture and shift are written only | written, not checked on their own |
+| SDC, func, capture and shift | `treehopper_sq_func.sdc`, `_capture.sdc`, `_shift.sdc` | the func SDC is the base of the timing models and of their check; `make check-mode-sdc` reads the capture and shift SDC on the final design at both corners and compares setup and hold with the flow's own mode reports, tolerance 0.1 ps | pass: every setup and hold figure within 0.05 ps of the flow reports; failing cases: a changed hold uncertainty, a changed port budget, a removed case analysis, a cut or unreadable report |
 | Scan-chain description | `treehopper_sq_scan.txt` | traced in the final netlist and compared with the stitched chains, then read by the shift simulation (`make scan-sim`) | pass: 16 chains, 13,858 flops, 4 lockup latches, agreeing with the stitched chains; failing cases: flops swapped, a parity flipped, an unread line, an open SI pin |
 | IR reports, both workloads | `ir/treehopper_sq_ir.txt`, `ir/*.png` | drawn from sign-off's power and IR runs; the supply and the worst node are held to sign-off's item | written for both workloads; failing cases: a missing rail item, a node below the reported worst, a cut file |
 
-The voltage maps of release-1.0 are committed as `doc/images/ir_*.png`,
+The voltage maps of release-1.1 are committed as `doc/images/ir_*.png`,
 written by `scripts/ir_report.py` in `make views` and reduced to 64 colours.
 
 The failing cases are `make check-gds-cases`, `check-lef-cases`,
-`check-timing-model-broken`, `scan-description-cases`,
-`scan-sim-bad-description` and `ir-report-cases`, and `make signoff` runs
-each of them.
+`check-timing-model-broken`, `check-mode-sdc-cases`,
+`scan-description-cases`, `scan-sim-bad-description` and
+`ir-report-cases`, and `make signoff` runs each of them.
 
 ### Open items and known weaknesses
 
@@ -119,12 +148,19 @@ each of them.
 - The reset runs set `rp_clk` phases in whole `clk` cycles only, and start
   from a random state only at power-up. Capture mode is specified but not
   run at the ports.
-- Placed cells are 87,417 against about 80,000 planned, with 7,002 hold
-  buffers. Which budgets added them was not read.
-- The timing models are checked in function mode with 4 fF loads only. The
-  setup arc of `scan_in[2]` to `rp_clk` reads 87 ps better in the model than
-  flat, because a crossing bound without clock latency cannot be held by a
-  Liberty arc. The check lists it and does not judge it.
+- Hold at the fast corner is +1.3 ps in sign-off, where the flow's own
+  extracted timing reads +3.2 ps. The flow repairs to a 3 ps margin in the
+  ECO, and sign-off reads about 1.5 to 1.9 ps less than the flow.
+- Of the 817 hold buffers and 640 port buffers that are hold cells, most
+  pad the inputs: an input budget counts from the reference register's
+  early clock arrival and its capture from the port register's late
+  arrival, with no common-path credit, so every port register needs about
+  a cell's delay. The write clocks of the register files were not scheduled
+  ahead of their registers, which would save some of the 134 hold buffers
+  at the macros' write inputs.
+- The setup arc of `scan_in[2]` to `rp_clk` reads better in the timing model
+  than flat, because a crossing bound without clock latency cannot be held
+  by a Liberty arc. The check lists it and does not judge it.
 - The scan-chain description takes each tree's shift edge from the flow's
   record of the chains. The phase decode in the netlist is not traced.
 - The GDS holds no layout of the register files, since the kit ships none.
@@ -142,11 +178,12 @@ The ASAP7 kit is read from its installed place and never copied.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off checks lock, design, bench, coverage and mutants, the flow through detailed routing, the slack check, the equivalence check of the routed netlist with its failing case, the floorplan and scan checks, the early sign-off run, and the retirement check's failing case |
+| `make ci` | the test command: the sign-off checks lock, design, bench, coverage and mutants, the flow through the ECO, the slack check of the ECO, the equivalence check of the routed netlist with its failing case, the floorplan and scan checks, the early sign-off run, and the retirement check's failing case |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off runs of both configurations, the power and IR run at the worst bump offset, the hand-off views and their checks, and the project's own checks, with a summary line for each step; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make release` | the sign-off command's release bars on the build as it stands |
 | `make views` | the hand-off views in `build/treehopper_sq/views/`, with the power and IR runs that the IR reports need |
-| `make check-lef`, `make check-gds`, `make check-timing-model` | the checks of the LEF abstract, the GDS and the timing models, each with a `-cases` or `-broken` target for its failing cases |
+| `make check-lef`, `make check-gds`, `make check-timing-model`, `make check-mode-sdc` | the checks of the LEF abstract, the GDS, the timing models and the mode SDC views, each with a `-cases` or `-broken` target for its failing cases |
+| `make cell-classes`, `make hold-cells` | the final design's cells by class, and its hold cells by class, inserting stage and the check that needs them, each with a `-cases` target |
 | `make scan-description`, `make scan-sim` | the scan-chain description traced in the final netlist, and the shift simulation through every chain that reads it |
 | `make place`, `make cts`, `make route`, `make final` | the flow from synthesis to the stage named, into `build/treehopper_sq/` |
 | `make function`, `make early` | the sign-off checks lock, design, bench, coverage and mutants, and the early sign-off run on the placed design |
