@@ -291,6 +291,14 @@ doc-picture: $(OUT)/final.stamp
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 	convert $(OUT)/doc_picture.png -resize 640x -colors 64 PNG8:doc/images/routed.png
 
+# The IR maps of the documents, from the hand-off views
+.PHONY: doc-ir-maps
+doc-ir-maps: $(OUT)/views.stamp
+	mkdir -p doc/images
+	for map in workload_VDD workload_VSS shift_VDD shift_VSS; do \
+	  convert $(OUT)/views/ir/$$map.png -colors 64 PNG8:doc/images/ir_$$map.png; \
+	done
+
 # Scan chains against the placed design, and the report's own failing cases
 .PHONY: scan-report
 scan-report: $(OUT)/place.stamp
