@@ -1,33 +1,38 @@
 Release 1.1
 ===========
 
-The candidate of release 1.1 is commit 9f852b4. It brings the hold repair
-back within the cell plan, as the record `hold cells and area recovery`_
-describes, and leaves the RTL, the outline and the margins of the
-constraints as release 1.0 had them. ``make signoff SIGNOFF_FLAGS=--record``
-rebuilt it from a clean checkout (synthesis to GDS in 679 s) and passed its
-checkout, rebuild and main sign-off steps::
+Release 1.1 is commit 2e3c6a5. It brings the hold repair back within the
+cell plan, as the record `hold cells and area recovery`_ describes, and
+leaves the RTL, the outline and the margins of the constraints as release
+1.0 had them. Its layout inputs are those of commit 9f852b4, the candidate
+that first passed the main sign-off run, and the commits between them
+changed only documents, run records and the tools' readme.
+
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt it from a clean checkout
+(synthesis to GDS in 724 s), and every one of its 27 steps passed. ``make
+release`` then ran the sign-off command with ``--release`` on the same
+build, in its own folder::
 
    SIGNOFF PASS treehopper_sq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS treehopper_sq-shift: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS treehopper_sq: 30 passed; not applicable: frozen, antenna, levels, faults   (--release)
 
-During the next step, the whole run of the shift configuration, every
-process of the session was stopped, so the run ended there. ``make
-release`` had been started beside it once the main run had written
-``runs/signoff.csv``, and was killed two minutes in, with the machine's
-memory shared by two whole runs. The shift configuration's whole run, the
-worst-offset run and the release bars are therefore not run on 1.1. The
-remaining steps of ``make signoff`` were then run one at a time on the same
-build, with the options that ``make signoff`` gives them, and the shift
-power and IR items were run alone for the IR reports.
+The first two lines are the whole runs of ``make signoff`` and the third is
+the release run. The record check was not applicable in the first two,
+because they wrote the figures, and it passed (25 of 25 items) against the
+figures in ``runs/signoff.csv`` in the release run.
 
-The main run took 3,969 s. Its constraint audits of each mode's slow corner
-took about 53 minutes, within the 120 minutes that the patience of 6 in the
-sign-off configuration allows. An earlier whole run on the same layout (run
-hold-eco), which shared the machine with the flow and the CI, had timed them
-out at 60 minutes.
+The rebuilt final DEF and netlist are identical, byte for byte, to those of
+the candidate's build, and both whole runs recorded the candidate's figures
+again. Only the shift configuration's rows of ``runs/signoff.csv`` changed,
+from release 1.0's figures to release 1.1's.
 
-The lines that the runs printed are in ``excerpts/release_1_1.txt``, and
-``runs/signoff.csv`` holds the figures that the main run recorded.
+``make release`` was started while the worst-offset step ran, after both
+whole runs had ended, because that step takes about 4 GB of memory. It then
+shared the machine with the remaining steps of ``make signoff``, which write
+nothing that the release run reads.
+
+The lines that the runs printed are in ``excerpts/release_1_1.txt``.
 
 .. list-table:: Steps of ``make signoff``
    :header-rows: 1
@@ -40,55 +45,88 @@ The lines that the runs printed are in ``excerpts/release_1_1.txt``, and
      - 0
    * - rebuild
      - pass
-     - 679
+     - 724
    * - signoff
      - pass
-     - 3969
+     - 4554
    * - signoff-shift
-     - stopped, not run to its end
-     - 
+     - pass
+     - 4008
    * - signoff-offset
-     - not run
-     - 
-   * - views (models, LEF, SDC, scan description)
-     - pass, run alone
-     - 54
-   * - check-lef, check-lef-cases
-     - pass, run alone
-     - 2, 9
-   * - check-gds, check-gds-cases
-     - pass, run alone
-     - 26, 72
-   * - check-timing-model, check-timing-model-broken
-     - pass, run alone
-     - 15, 14
-   * - check-mode-sdc, check-mode-sdc-cases
-     - pass, run alone
-     - 10, 27
-   * - check-slack (final)
-     - pass, run alone
-     - 3
-   * - scan-description-cases, scan-sim
-     - pass, run alone
-     - 24, 215
+     - pass
+     - 1908
+   * - views
+     - pass
+     - 61
+   * - check-lef
+     - pass
+     - 2
+   * - check-lef-cases
+     - pass
+     - 8
+   * - check-gds
+     - pass
+     - 25
+   * - check-gds-cases
+     - pass
+     - 69
+   * - check-timing-model
+     - pass
+     - 16
+   * - check-timing-model-broken
+     - pass
+     - 11
+   * - check-mode-sdc
+     - pass
+     - 10
+   * - check-mode-sdc-cases
+     - pass
+     - 26
+   * - ir-report-cases
+     - pass
+     - 6
+   * - check-slack
+     - pass
+     - 2
+   * - scan-description-cases
+     - pass
+     - 23
+   * - scan-sim
+     - pass
+     - 212
    * - scan-sim-bad-description
-     - pass, run alone
-     - 219
-   * - views-ir, ir-report-cases
-     - running when this record was written, result not recorded
-     - 
-   * - scan-report, floorplan-check
-     - pass, run alone
-     - 8, 16
-   * - cell-classes, cell-classes-cases, hold-cells, hold-cells-cases
-     - pass, run alone
-     - 6, 1, 57, 101
+     - pass
+     - 199
+   * - scan-report
+     - pass
+     - 8
+   * - floorplan-check
+     - pass
+     - 13
+   * - cell-classes
+     - pass
+     - 5
+   * - cell-classes-cases
+     - pass
+     - 1
+   * - hold-cells
+     - pass
+     - 62
+   * - hold-cells-cases
+     - pass
+     - 105
    * - sim-four-state
-     - pass, run alone
-     - 620
-   * - equiv (final netlist, 41 s to prove)
-     - pass, run alone
-     - 47
+     - pass
+     - 448
+   * - equiv
+     - pass
+     - 36
+
+The constraint audits (sdc, exceptions, clocks and constrained) finish
+last in each whole run, 66 to 75 minutes in, and the patience of 6 in the
+sign-off configuration gives each 120 minutes. The worst-offset
+step passes when its run gives the IR items, and it misses the limit there
+by design of the case.
 
 Release 1.0 against release 1.1
 -------------------------------
@@ -101,7 +139,7 @@ cell classes, which ``make cell-classes`` counted on each final DEF.
 
    * - Figure
      - Release 1.0 (7853977)
-     - Release 1.1 (9f852b4)
+     - Release 1.1 (2e3c6a5)
    * - Placed cells without taps
      - 87,417
      - 81,013
@@ -131,7 +169,7 @@ cell classes, which ``make cell-classes`` counted on each final DEF.
      - 96.9
    * - Power, shift (mW)
      - 53.6
-     - 53.5 (power and IR items alone)
+     - 53.5
    * - Setup, func at SS (ps)
      - +26.5
      - +53.6
@@ -152,10 +190,10 @@ cell classes, which ``make cell-classes`` counted on each final DEF.
      - 1.51% VDD, 1.43% VSS
    * - IR drop, shift, at the offset
      - 0.88% VDD, 0.98% VSS
-     - 0.89% VDD, 0.98% VSS (power and IR items alone)
+     - 0.89% VDD, 0.98% VSS
    * - IR drop, sustained workload, at the worst offset
      - 4.10% VDD, 2.99% VSS
-     - not run
+     - 4.03% VDD, 2.98% VSS
    * - Wire length (um)
      - 748,381
      - 736,881
@@ -172,10 +210,12 @@ design at both corners. It first found the views of release 1.0 3.6 ps
 optimistic in hold at the slow corner, because they had been written with
 the slow corner alone loaded and so counted their port budgets from another
 register than the flow's two-corner reports. The views are now written with
-both corners loaded. On release 1.1 every setup and hold figure of both views agrees with the flow reports within 0.05 ps.
+both corners loaded. On release 1.1 every setup and hold figure of both
+views agrees with the flow reports within 0.05 ps.
 
-``make check-timing-model`` now also times the output arcs at 2, 8 and
-20 fF. On release 1.1 every case passes with no fault at both corners and all four loads.
+``make check-timing-model`` now also times the output arcs at 2, 8 and 20
+fF. On release 1.1 every case passes with no fault at both corners and all
+four loads.
 
 ``make cell-classes`` and ``make hold-cells`` count the final design's
 cells by class and its hold cells by class, stage and check. On release
@@ -186,12 +226,11 @@ corner, against 1,806 of 7,002 on release 1.0 (``hold cells of release
 Not run or not judged
 ---------------------
 
-The whole run of the shift configuration, the power and IR run at the worst
-offset and ``make release`` were not run on 1.1, so the release bars and
-the record check against ``runs/signoff.csv`` are open. The shift power and
-IR items were run alone (``--only power,ir``), and the other sign-off items
-of the shift configuration were not. The results of
-``views-ir`` and ``ir-report-cases`` were not recorded. The capture-mode hold figures of 1.1 include the scan_en paths,
-so they are not the same checks as 1.0's.
+The capture-mode hold figures of 1.1 include the paths from ``scan_en``,
+so they are not the same checks as release 1.0's. The first-AND case of the
+equivalence check stays undecided (a listed miss). The sweep counter's
+bit 14 and two control mutants survive. The DRC deck ran on 63 of the die's
+315 windows, as sign-off chooses them. The worst offset misses the IR limit
+by design of the case.
 
 .. _hold cells and area recovery: hold_recovery.rst

@@ -191,10 +191,10 @@ Records of the runs that decided something follow the table.
      - 81,013
      - 12,249
      - `hold cells and area recovery`_
-   * - release-1.1 candidate
-     - 9f852b4
+   * - release-1.1
+     - 2e3c6a5
      - 44
-     - make signoff to the main sign-off run; the shift run, the offset run and the release bars not run
+     - make signoff, every step passed (SIGNOFF PASS for both configurations), and make release
      - +53.6 (func, SS)
      - 0
      - +1.3 (FF, every mode)

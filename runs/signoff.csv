@@ -28,20 +28,20 @@ treehopper_sq-shift,bench_searches,3600
 treehopper_sq-shift,bench_store_addresses,2400
 treehopper_sq-shift,bench_store_data,2400
 treehopper_sq-shift,bench_window_cycles,1200
-treehopper_sq-shift,cell_area_um2,12748.9
+treehopper_sq-shift,cell_area_um2,12248.9
 treehopper_sq-shift,core_area_um2,27703.3
 treehopper_sq-shift,die_area_um2,28776.9
 treehopper_sq-shift,drain_rate,1
 treehopper_sq-shift,excepted_endpoints,272
-treehopper_sq-shift,exceptions,13
-treehopper_sq-shift,hold_slack_ns,0.010789
+treehopper_sq-shift,exceptions,12
+treehopper_sq-shift,hold_slack_ns,0.001276
 treehopper_sq-shift,max_delays_ns,0.952
 treehopper_sq-shift,period_ns,0.952
-treehopper_sq-shift,power_mw,53.5577
+treehopper_sq-shift,power_mw,53.4993
 treehopper_sq-shift,search_rate,3
-treehopper_sq-shift,setup_slack_ns,0.026472
+treehopper_sq-shift,setup_slack_ns,0.05357
 treehopper_sq-shift,store_address_rate,2
 treehopper_sq-shift,store_data_rate,2
 treehopper_sq-shift,synth_cells,71357
-treehopper_sq-shift,timed_endpoints,94474
-treehopper_sq-shift,wire_length_um,748381
+treehopper_sq-shift,timed_endpoints,108832
+treehopper_sq-shift,wire_length_um,736881

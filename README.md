@@ -15,35 +15,36 @@ The picture shows the routed block at depth 44 (200.718 x 143.370 um): the
 16 SSIT macros along the north edge in back-to-back pairs, the six
 store-data macros in the west, and the keep-out in the southeast corner.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 is the first area recovery of the block: its hold repair was
-brought back within the cell plan, with the RTL, the outline and the margins
-of the constraints of release 1.0. Its candidate is commit 9f852b4.
-`make signoff SIGNOFF_FLAGS=--record` rebuilt it from a clean checkout and
-passed its first three steps, with this verdict of the sign-off command on
-the main configuration:
+Release 1.1 is commit 2e3c6a5, the first area recovery of the block: its
+hold repair was brought back within the cell plan, with the RTL, the
+outline and the margins of the constraints of release 1.0.
+`make signoff SIGNOFF_FLAGS=--record` rebuilt it from a clean checkout, and
+all 27 steps passed, with these verdicts of the sign-off command on the
+two configurations and, from `make release` on the same build, on the
+release bars:
 
     SIGNOFF PASS treehopper_sq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS treehopper_sq-shift: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS treehopper_sq: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The run stopped during its fourth step, the whole run of the shift
-configuration, when every process of the session was stopped, and
-`make release`, started beside it, had been killed before. The shift
-configuration's whole run, the worst-offset run and `make release` are
-therefore not run on 1.1, and release 1.1 is not declared. The steps that
-follow them in `make signoff` were run one by one on the same build, as
-the run record [Release 1.1](runs/release_1_1.rst) lists. Release 1.0 is
-commit 7853977, the last complete release, and rebuilds from that commit
-with `make signoff`. [Hold cells and area recovery](runs/hold_recovery.rst)
-gives the causes and fixes of the recovery. `release-1.1` in the Run
-column below means the main sign-off run of 9f852b4. The block is one
-level, so sign-off's own timing is flat timing.
+The worst-offset step passes when its run gives the IR items, and at that
+offset the drop misses the limit by design of the case, as the table below
+shows. The run record [Release 1.1](runs/release_1_1.rst) lists every step, and
+[Hold cells and area recovery](runs/hold_recovery.rst) gives the causes and
+fixes of the recovery. Release 1.0 is commit 7853977 and rebuilds from that
+commit with `make signoff`. Every figure below comes from the runs of
+2e3c6a5: `release-1.1` in the Run column means its main sign-off run, and
+`treehopper_sq-shift` and `treehopper_sq-offset` its runs of the shift and
+worst-offset configurations. The block is one level, so sign-off's own
+timing is flat timing.
 
-Closed on 1.1: every sign-off check of the main configuration, with the
-goals of the area recovery. `signoff/pending` holds no sign-off item, only
-the project's own row on the sweep-counter mutant, which sign-off does not
-read. Open: the shift configuration's whole run and the release bars, and
-the items and weaknesses at the end of this section.
+Closed on 1.1: every sign-off check of both configurations, the release
+bars, the goals of the area recovery and the project's own checks.
+`signoff/pending` holds no sign-off item, only the project's own row on the
+sweep-counter mutant, which sign-off does not read. Open: the items and
+weaknesses at the end of this section.
 
 **Placement rule.** Place the block unrotated at its fixed offset to the
 chip's 50 um bump grid, with a bump site at (25.4, 21.7) um from its lower
@@ -75,9 +76,9 @@ no layout in the kit, so their timing and power are estimates.
 | Load result | 6 cycles | 6 cycles | release-1.1 |
 | Power, sustained workload | goal: at most 97.5 mW | 96.9 mW (97.5 mW in release 1.0) | release-1.1 |
 | Static IR drop, sustained workload, at the offset | 2.4% | 1.51% VDD, 1.43% VSS | release-1.1 |
-| Static IR drop, sustained workload, at the worst offset (six pads) | 2.4% | not run on 1.1; 4.10% VDD, 2.99% VSS on release 1.0 (what breaking the placement rule costs) | release-1.0, `treehopper_sq-offset` |
-| Power, shift at 50% scan-data toggle, chains full | | 53.5 mW (power and IR items alone) | release-1.1, `treehopper_sq-shift` --only power,ir |
-| Static IR drop, shift, at the offset | 2.4% | 0.89% VDD, 0.98% VSS (power and IR items alone) | release-1.1, `treehopper_sq-shift` --only power,ir |
+| Static IR drop, sustained workload, at the worst offset (six pads) | 2.4% | 4.03% VDD, 2.98% VSS (4.10% VDD, 2.99% VSS in release 1.0), which shows what breaking the placement rule costs | `treehopper_sq-offset` |
+| Power, shift at 50% scan-data toggle, chains full | | 53.5 mW | `treehopper_sq-shift` |
+| Static IR drop, shift, at the offset | 2.4% | 0.89% VDD, 0.98% VSS | `treehopper_sq-shift` |
 | Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 90.0% (18 of 20) | release-1.1 |
 | Lines and branches covered | 90% | 98.5%, 97.8% | release-1.1 |
 | Scan flops on one shift edge | 27% (26% planned) | 25.13%, 25.04%, 24.77%, 25.06% | release-1.1, `make scan-report` |
@@ -124,7 +125,8 @@ way an integrator uses it, and each check was seen to fail on a bad copy.
 | IR reports, both workloads | `ir/treehopper_sq_ir.txt`, `ir/*.png` | drawn from sign-off's power and IR runs; the supply and the worst node are held to sign-off's item | written for both workloads; failing cases: a missing rail item, a node below the reported worst, a cut file |
 
 The voltage maps of release-1.1 are committed as `doc/images/ir_*.png`,
-written by `scripts/ir_report.py` in `make views` and reduced to 64 colours.
+written by `scripts/ir_report.py` in `make views` and reduced to 64 colours
+by `make doc-ir-maps`.
 
 The failing cases are `make check-gds-cases`, `check-lef-cases`,
 `check-timing-model-broken`, `check-mode-sdc-cases`,
@@ -191,7 +193,7 @@ The ASAP7 kit is read from its installed place and never copied.
 | `make equiv`, `make check-slack` | the equivalence of the routed netlist with the RTL, and the slack of the routed stage in every mode against `signoff/pending` |
 | `make sim-verilator`, `make sim-four-state` | the bench's twelve runs in Verilator, and in four states with the reset run from random starts |
 | `make model` | the Murphi models of the ordering protocol and the pipelines |
-| `make doc-picture` | the picture above, from the final DEF |
+| `make doc-picture`, `make doc-ir-maps` | the picture above, from the final DEF, and the IR maps, from the hand-off views |
 
 `build/` is a scratch folder. A stage is rerun only when the content of its
 inputs changes.
