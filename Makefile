@@ -388,7 +388,9 @@ equiv-broken-gate:
 # to GDS, run the sign-off command on both configurations and then the
 # project's own checks. Every step runs, whatever failed before it, and a
 # summary line per step ends the run. The steps after the rebuild take the
-# layout as it stands, so that a failed stage is not run again.
+# layout as it stands, so that a failed stage is not run again. The
+# worst-offset run needs only the layout and about 4 GB, so it runs beside
+# the shift run and its step waits for it.
 SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset views check-lef check-lef-cases check-gds \
   check-gds-cases check-timing-model check-timing-model-broken check-mode-sdc check-mode-sdc-cases ir-report-cases check-slack scan-description-cases \
   scan-sim scan-sim-bad-description scan-report floorplan-check cell-classes cell-classes-cases hold-cells \
@@ -415,7 +417,15 @@ signoff:
 	  esac; \
 	  echo "signoff: step $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$options $$target > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	  if [ $$step = signoff-shift ]; then \
+	    { $(MAKE) --no-print-directory signoff-signoff-offset; status=$$?; \
+	      date +%s > $(SIGNOFF_LOGS)/signoff-offset.end; exit $$status; } > $(SIGNOFF_LOGS)/signoff-offset.log 2>&1 & \
+	    offset_pid=$$!; offset_start=$$start; \
+	  fi; \
+	  if [ $$step = signoff-offset ]; then \
+	    if wait $$offset_pid; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	    start=$$(( offset_start + $$(date +%s) - $$(cat $(SIGNOFF_LOGS)/signoff-offset.end) )); \
+	  elif $(MAKE) --no-print-directory $$options $$target > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 	    result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
 	  line=$$(printf "signoff: %-16s %-4s %6d s  %s" $$step $$result $$(( $$(date +%s) - start )) \
 	    "$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log | tail -1)"); \
