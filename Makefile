@@ -161,6 +161,16 @@ $(SCAN_DESCRIPTION): $(OUT)/final.stamp scripts/scan_description.py
 scan-description-cases: $(SCAN_DESCRIPTION)
 	tests/scan_description_cases.sh $(OUT)/final.v $(OUT)/scan_chains.json build/scan/description_cases
 
+# Shift phase decode of the group clock gates, traced in the final netlist
+# and compared with the scan-chain description, and the check's own failing
+# cases
+.PHONY: scan-decode scan-decode-cases
+scan-decode: $(SCAN_DESCRIPTION)
+	python3 scripts/scan_decode.py --netlist $(OUT)/final.v --description $(SCAN_DESCRIPTION)
+
+scan-decode-cases: $(SCAN_DESCRIPTION)
+	tests/scan_decode_cases.sh $(OUT)/final.v $(SCAN_DESCRIPTION) build/scan/decode_cases
+
 # Timing models against flat timing of the final design, one session a
 # corner and a view, and the check on faulty models. The inputs are driven
 # ideally, which tests the model's tables alone, and by the budgets' driver
@@ -391,7 +401,7 @@ equiv-broken-gate:
 # layout as it stands, so that a failed stage is not run again.
 SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset views check-lef check-lef-cases check-gds \
   check-gds-cases check-timing-model check-timing-model-broken check-mode-sdc check-mode-sdc-cases ir-report-cases check-slack scan-description-cases \
-  scan-sim scan-sim-bad-description scan-report floorplan-check cell-classes cell-classes-cases hold-cells \
+  scan-decode scan-decode-cases scan-sim scan-sim-bad-description scan-report floorplan-check cell-classes cell-classes-cases hold-cells \
   hold-cells-cases sim-four-state equiv
 SIGNOFF_LOGS := build/signoff/steps
 SHIFT_CONFIG := signoff/treehopper_sq_shift.toml

@@ -305,6 +305,22 @@ position takes the four edges. A lockup latch (``DLLx1``, transparent while
 its clock is low) stands at each change of tree and runs on the clock of the
 tree before it. It holds a bit but does not count in the chain's length.
 
+The phase of each tree is traced in the final netlist by ``make
+scan-decode``. The group gates are the clock gates that ``test_clk`` reaches
+through logic alone. The enable cone of each one is traced back through the
+kit's cells, whose functions are read from its Liberty, and must end at the
+two phase-counter flops, ``scan_en`` and ``test_mode``. The counter is
+cleared and then stepped through four shift edges, and the gate must open on
+exactly one of them, the tree's phase, and be open in capture and in
+operation. The clock of every flop and lockup latch is traced up to its
+group gate through buffers, inverters and clock gates that ``scan_en``
+holds open, and must reach the gate of the tree that the description gives
+it. ``make scan-decode-cases`` runs the same check on copies of the netlist
+with the enables of two group gates exchanged, a test enable tied high and
+an enable fed from ``rst_n``, and each copy must fail. The trace is logical
+only. The timing of the enables against the gate latches is left to the
+shift-mode timing of sign-off.
+
 The start of the file, and chain 8 with most of its flops left out:
 
 .. code-block:: text
