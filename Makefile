@@ -326,6 +326,12 @@ ci:
 bench-cases:
 	tests/retire_early.sh BENCH_DIR=build/bench_cases
 
+# Drain rate of the forwarding workload at depths 32 to 44. Depth 32 misses
+# it and is listed in signoff/pending, so this target stays out of ci.
+.PHONY: depth-capacity
+depth-capacity:
+	tests/depth_capacity.sh
+
 # The slack is judged after the ECO, whose hold margin is the one set for
 # sign-off; the routed stage may still lie under it.
 .PHONY: layout-ci

@@ -407,3 +407,58 @@ Budgets
    * - scan flops on one shift edge
      - 26%
      - one point below the requirement's 27%
+
+Queue depth
+-----------
+
+A store holds its SQ entry from its rename cycle until the entry is free,
+four cycles after its drain handshake. Rename sends a group only while both
+queues have eight free entries, so when rename waits on the SQ about
+D - 7.5 entries hold stores (24.5 at depth 32, 28.5 at 36 and 36.5 at 44 in
+``+test=workload_forward``). A load gives up its LQ entry at retirement,
+well before its store's drain, so the SQ is the queue that limits.
+
+By Little's law, one drain a cycle needs a store lifetime, from rename to
+the free of its entry, of at most D - 7.5 cycles. The drain takes stores in
+order, so the store that retires last sets the pace. A store retired in
+cycle c is offered in cycle c + 5 at the earliest and its entry is free four
+cycles after the handshake, so the lifetime is the time R from rename to
+retirement plus nine cycles. The rate therefore holds while
+D >= R + 16.5, with R taken for the slowest stores of the workload. The
+runs at depths 32, 36, 40 and 44 agree with this rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Forwarding window
+     - R, mean
+     - R, slowest
+     - Least depth
+   * - random parity, even entries
+     - 12.0
+     - 14
+     - 32
+   * - one parity in three
+     - 14.3
+     - 18
+     - 36
+
+R is counted by the testbench's core at its earliest: the address is sent
+with the rename response in cycle 5, and the store retires six cycles after
+its last address, once the load ahead of it in its group has its result. In
+the third window the loads of one cycle in three may only search from one
+parity of store, so a load often waits for a pipe whose port has its source
+store's parity. Its result comes later, and the store behind it retires
+16 to 18 cycles after rename instead of 11 to 14.
+
+At depth 32 the third window drains 778 stores in its 800 cycles, close to
+the 24.5 / 25.2 = 0.97 that its mean lifetime of 25.2 cycles gives. Each of
+its 22 empty drain cycles is the cycle before the next store's earliest
+offer, so the drain never waited with a retired store. With its buffer below
+``DrainBorrowBelow`` the drain then borrows load pipe 2's port 16 times,
+which replays that pipe's loads and delays retirement a little more. Depth
+36 and every larger depth that was run (40 and 44) drain 800 stores in every
+window, with no borrowed port in the third. Depth 32 therefore misses the
+rate for this workload, inside the interface's range of 32 to 72, and stays
+a listed miss. ``make depth-capacity`` builds the testbench at depths 32 to
+44 and fails while a depth misses.
