@@ -50,6 +50,30 @@ All ports except ``rp_*`` belong to ``clk``. There is no ready signal on the
 load, store-address and store-data pipes: they accept one request per pipe in
 every cycle.
 
+An input field is ignored in every cycle where the valid that qualifies it is
+0, so the sender can leave any value on it. A valid of a slot or pipe
+qualifies only the fields of the same slot or pipe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Valid
+     - Fields that it qualifies
+   * - ``rn_valid``
+     - ``rn_store``, ``rn_pc``, ``rn_rob``
+   * - ``cm_valid``
+     - ``cm_store``
+   * - ``fl_valid``
+     - ``fl_sq_tail``, ``fl_lq_tail``
+   * - ``ld_valid``
+     - ``ld_addr``, ``ld_mask``, ``ld_lq_pos``, ``ld_sq_pos``
+   * - ``sa_valid``
+     - ``sa_idx``, ``sa_addr``, ``sa_mask``
+   * - ``sd_valid``
+     - ``sd_word``, ``sd_data``
+   * - ``rp_req``
+     - ``rp_write``, ``rp_addr``, ``rp_wdata``
+
 Ports
 -----
 

@@ -150,6 +150,9 @@ module tb_treehopper_sq;
   int tb_errors = 0;
   bit rst_ctl = 1'b0;
   bit garbage = 1'b0;
+  bit idle_fields = 1'b0;
+  bit idle_store_set = 1'b0;
+  bit [63:0] idle_state = 64'h9e37_79b9_7f4a_7c15;
   bit checking = 1'b1;
   int watchdog_limit = 1500;
   int max_cycles = 40000;
@@ -289,6 +292,48 @@ module tb_treehopper_sq;
     end
   endfunction
 
+  // Draw from a generator of its own, so that the traffic's $urandom
+  // stream, and with it every cycle count, stays as it was
+  function automatic bit [31:0] idle_random();
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 7;
+    idle_state ^= idle_state << 17;
+    return idle_state[63:32];
+  endfunction
+
+  // Put random values on the fields of every lane whose valid is low
+  function automatic void fill_idle_fields(sq_pins p);
+    for (int k = 0; k < 4; k++) begin
+      if (p.rn_valid[k]) continue;
+      p.rn_store[k] = 1'(idle_random()) | idle_store_set;
+      p.rn_pc[k] = {14'(idle_random()), idle_random()};
+      p.rn_rob[k] = 8'(idle_random());
+    end
+    for (int k = 0; k < 4; k++) if (!p.cm_valid[k]) p.cm_store[k] = 1'(idle_random());
+    if (!p.fl_valid) begin
+      p.fl_sq_tail = P'(idle_random());
+      p.fl_lq_tail = P'(idle_random());
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (p.ld_valid[k]) continue;
+      p.ld_addr[k] = {13'(idle_random()), idle_random()};
+      p.ld_mask[k] = 8'(idle_random());
+      p.ld_lq_pos[k] = P'(idle_random());
+      p.ld_sq_pos[k] = P'(idle_random());
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (!p.sa_valid[k]) begin
+        p.sa_idx[k] = I'(idle_random());
+        p.sa_addr[k] = {13'(idle_random()), idle_random()};
+        p.sa_mask[k] = 8'(idle_random());
+      end
+      if (!p.sd_valid[k]) begin
+        p.sd_word[k] = W'(idle_random());
+        p.sd_data[k] = {idle_random(), idle_random()};
+      end
+    end
+  endfunction
+
   // Print the pins of one cycle
   function automatic void trace_cycle();
     string line;
@@ -354,6 +399,7 @@ module tb_treehopper_sq;
     if (rst_ctl) begin
       core.plan(cycle, outs, pins);
       if (extra_set) add_extra(pins);
+      if (idle_fields) fill_idle_fields(pins);
     end else begin
       pins.clear();
       if (garbage) scramble(pins);
@@ -543,6 +589,11 @@ module tb_treehopper_sq;
   task automatic rp_loop();
     forever begin
       @(negedge rp_clk);
+      if (idle_fields && rp_req === 1'b0) begin
+        rp_write = 1'(idle_random());
+        rp_addr = 3'(idle_random());
+        rp_wdata = idle_random();
+      end
 
       // register-port reset
       if (rp_reset_request > 0) begin
@@ -1487,6 +1538,58 @@ module tb_treehopper_sq;
     keep_alive(12);
   endtask
 
+  // Commit one to four loads in one cycle with the LQ full, then reuse the freed entries
+  task automatic lq_commit_bursts();
+    int sizes[10] = '{3, 4, 1, 4, 3, 1, 2, 3, 4, 1};
+    int freed;
+    int retired_before;
+    int seen;
+    bit [44:0] a;
+    say($sformatf("commit bursts of one to four loads with the LQ full, %0d bursts", $size(sizes)));
+    core.rename_en = 1'b0;
+    freed = 0;
+    foreach (sizes[j]) begin
+      core.commit_en = 1'b0;
+      release_loads(sizes[j]);
+      keep_alive(4);
+      core.commit_en = 1'b1;
+      retired_before = core.commits_total;
+      keep_alive(1);
+      if (core.commits_total - retired_before != sizes[j])
+        tb_fail($sformatf("burst %0d retired %0d loads in one cycle, expected %0d", j, core.commits_total - retired_before,
+                          sizes[j]));
+      freed += sizes[j];
+      keep_alive(2);
+    end
+    if (model.lq_used() != D - freed)
+      tb_fail($sformatf("LQ holds %0d entries after the bursts, expected %0d", model.lq_used(), D - freed));
+
+    // Stores on the words of the retired loads, with a younger load of each word in a freed entry
+    seen = core.violations_seen;
+    a = 45'h0410_0000;
+    for (int j = 0; j < 6; j++) begin
+      core_op st;
+      core_op ld;
+      st = store_op(pc_bank(13, 71), a + 45'(j), 8'hff, "store on a retired load's word");
+      st.sa_delay = 8;
+      st.group_start = 1'b1;
+      ld = load_op(pc_bank(14, 72 + j), a + 45'(j), 8'h0f, "load in a freed entry");
+      ld.ld_delay = 0;
+      core.push(st);
+      core.push(ld);
+    end
+    for (int j = 0; j < 8; j++) begin
+      core_op ld;
+      ld = load_op(pc_bank(14, 80), a + 45'(freed + j), 8'hff, "load on a held load's word");
+      ld.group_start = (j % 4 == 0);
+      core.push(ld);
+    end
+    core.rename_en = 1'b1;
+    keep_alive(300);
+    say($sformatf("commit bursts done: %0d loads retired in bursts, 20 loads and 6 stores in the freed entries, %0d violations",
+                  freed, core.violations_seen - seen));
+  endtask
+
   task automatic test_full();
     say($sformatf("fill the SQ to eight free entries of %0d with the drain held", D));
     core.dc_mode = DC_HOLD;
@@ -1563,6 +1666,7 @@ module tb_treehopper_sq;
     say("two groups in consecutive cycles fill the LQ to the last entry");
     if (model.lq_used() != D) tb_fail($sformatf("LQ holds %0d entries, expected all %0d", model.lq_used(), D));
     expect_ready(1'b0, "no LQ entry free");
+    lq_commit_bursts();
     release_loads(D + 8);
     run_until_idle(2000);
 
@@ -1579,6 +1683,82 @@ module tb_treehopper_sq;
     core.dc_mode = DC_ALWAYS;
     release_loads(D + 8);
     run_until_idle(3000);
+  endtask
+
+  // Rename a store alone, so that slot 1 is invalid with random fields, and give the next SQ entry to a
+  // store with a prediction, whose merge and drain read that prediction back
+  task automatic invalid_slot_cases(bit [45:0] store_pc, bit [45:0] load_pc, bit [44:0] a);
+    int cases;
+    cases = 8;
+    say($sformatf("a store alone in its group with slot 1 invalid, then a predicted store in the next entry, %0d cases",
+                  cases));
+    for (int j = 0; j < cases; j++) begin
+      core_op lone;
+      core_op st;
+      core_op ld;
+      core_op late;
+      idle_store_set = (j % 2 == 0);
+      lone = store_op(pc_bank(9, 20 + j), a + 45'(4 * j), 8'hff, "store alone in its group");
+      lone.group_start = 1'b1;
+      core.push(lone);
+      while (!lone.accepted) keep_alive(1);
+      keep_alive(1);
+      idle_store_set = 1'b0;
+      keep_alive(j % 4);
+
+      st = store_op(store_pc, a + 45'(4 * j + 1), 8'hff, "predicted store in the next entry");
+      st.group_start = 1'b1;
+      st.sa_delay = 6;
+      ld = load_op(pc_bank(10, 30 + j), a + 45'(4 * j + 1), 8'h0f, "untrained load before the address");
+      ld.ld_delay = 0;
+      core.push(st);
+      core.push(ld);
+      run_until_idle(400);
+      run(12);
+
+      late = load_op(load_pc, a + 45'(4 * j + 2), 8'h0f, "load of the set after the drain");
+      late.group_start = 1'b1;
+      late.ld_delay = 2;
+      late.expect_dep_given = 1'b1;
+      late.expect_dep = null;
+      core.push(late);
+      run_until_idle(400);
+      expect_pair(store_pc, pc_bank(10, 30 + j), a + 45'(4 * j + 3), 1'b1, "load merged through the next entry");
+    end
+
+    say("a predicted store in slot 1 killed in rename, then its entry reused, 4 cases");
+    core.refetch = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      core_op head;
+      core_op st;
+      core_op reuse;
+      core_op late;
+      head = load_op(pc_bank(11, 40 + j), a + 45'(64 + 4 * j), 8'h0f, "load in slot 0");
+      head.group_start = 1'b1;
+      st = store_op(store_pc, a + 45'(65 + 4 * j), 8'hff, "predicted store in slot 1");
+      core.push(head);
+      core.push(st);
+      while (!st.accepted) keep_alive(1);
+      while (cycle < st.accept_cycle + 1 + j % 2) keep_alive(1);
+      core.flush_op = st;
+      keep_alive(1);
+      run_until_idle(400);
+
+      reuse = store_op(pc_bank(12, 40 + j), a + 45'(66 + 4 * j), 8'hff, "untrained store in the squashed entry");
+      reuse.group_start = 1'b1;
+      core.push(reuse);
+      run_until_idle(400);
+      run(12);
+      late = load_op(load_pc, a + 45'(67 + 4 * j), 8'h0f, "load of the set after the reuse");
+      late.group_start = 1'b1;
+      late.ld_delay = 2;
+      late.expect_dep_given = 1'b1;
+      late.expect_dep = null;
+      core.push(late);
+      run_until_idle(400);
+    end
+    core.refetch = 1'b1;
+    say("slot 1 cases done: 8 with slot 1 invalid, 4 with slot 1 killed");
   endtask
 
   task automatic test_ssit();
@@ -1612,6 +1792,7 @@ module tb_treehopper_sq;
     expect_pair(s0, l0, a + 4, 1'b1, "pair 0");
     expect_pair(s1, l1, a + 5, 1'b1, "pair 1");
     expect_pair(s2, l2, a + 6, 1'b1, "pair 2");
+    invalid_slot_cases(s0, l0, a + 200);
 
     say("a store in slot 1 updates the LFST");
     ops[0] = load_op(pc_bank(7, 9), a + 30, 8'h01, "load ahead of S0");
@@ -2230,6 +2411,7 @@ module tb_treehopper_sq;
     code = seed;
     foreach (test_name[j]) code = code * 31 + int'(test_name[j]);
     void'($urandom(code));
+    idle_state ^= 64'(code);
     rp_phase_ns = real'($urandom_range(1, 1999)) / 100.0;
     test_phase_ns = real'($urandom_range(1, 499)) / 100.0;
 
@@ -2258,6 +2440,10 @@ module tb_treehopper_sq;
     rp_reset_request = (test_name == "reset") ? 1 : 3;
     reset_core((test_name == "reset") ? 89 : 100);
     rp_enable = 1'b1;
+
+    // Keep the power runs as in release 1.1, since their activity gives the
+    // workload and shift power figures
+    idle_fields = (test_name != "workload" && test_name != "shift");
 
     case (test_name)
       "workload": test_workload();
