@@ -262,12 +262,13 @@ it. Every scan flop passes its inverted output to the next stage, because
 the kit's scan flop has only an inverted output. The scan-chain description
 gives the parity of every stage and of every chain.
 
-While ``test_mode`` is 1, every ``rn_``, ``fl_``, ``ld_`` and ``dc_``
-output can take any value, valid bits included, and the core must ignore
-them. The register-port host must ignore ``rp_ack``, ``rp_err`` and
-``rp_rdata`` in the same way. Test can also overwrite the register files.
-Apply both resets for at least their minimum lengths after ``test_mode``
-falls and before the block is used. In operation ``scan_out`` has no
+In shift, and from a change of ``test_mode`` until both resets have been
+applied on the clock that it selects, every output can take any value, valid
+bits included, and the core and the register-port host must ignore them. In
+capture after both resets on ``test_clk``, every output, ``rp_`` included,
+behaves as in operation on ``test_clk``. Shift can also overwrite the
+register files. Apply both resets for at least their minimum lengths, in
+their own clocks, after ``test_mode`` falls and before the block is used. In operation ``scan_out`` has no
 meaning. The interface document (section Test mode) gives the edge on which
 each output changes in shift and how each input is treated.
 

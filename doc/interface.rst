@@ -101,7 +101,8 @@ Clocks, resets and test
      - chain outputs (driven 0 in the RTL, connected at scan stitching)
 
 What the ports do while ``test_mode`` is 1 is given under Test mode below.
-Once a reset has ended with ``test_mode`` at 0, the control outputs
+Once a reset has ended with ``test_mode`` at 0, or in capture once both
+resets have been applied on ``test_clk``, the control outputs
 (``rn_ready``, ``rn_resp_valid``, ``fl_viol_valid``, ``ld_resp_valid`` and
 ``dc_valid``, and ``rp_ack`` and ``rp_err`` after ``rp_rst_n``) are never
 unknown.
@@ -747,8 +748,9 @@ Test mode
 
 With ``test_mode`` at 1, ``test_clk`` clocks every register of the block in
 both domains, and ``clk`` and ``rp_clk`` are not used. With ``scan_en`` at 0
-(capture), the four group clock gates are open and the block works as in
-operation, on ``test_clk``. With ``scan_en`` at 1 (shift), the registers
+(capture), the four group clock gates and the register-port gate are open,
+and the block works as in operation, with ``test_clk`` in place of both
+``clk`` and ``rp_clk``. With ``scan_en`` at 1 (shift), the registers
 form sixteen chains from ``scan_in`` to ``scan_out`` in four clock groups,
 and each group shifts on one edge of every four. A two-bit phase counter
 on ``test_clk`` is cleared by every rising edge with ``test_mode`` or
@@ -764,10 +766,20 @@ in test and change ``test_mode`` while ``test_clk`` is low.
 Outputs
 ~~~~~~~
 
-In capture, every output behaves as in operation, clocked by ``test_clk``.
-In shift, every output shows the scan data in the flop that drives it and
-changes only just after a rising ``test_clk`` edge of its group, so it holds
-through the other three edges of every four.
+From a change of ``test_mode`` until both resets have been applied on the
+clocks that its new value selects, every output can take any value, valid
+bits included. The core and the register-port host must ignore the outputs
+in that time.
+
+Once both resets have been applied on ``test_clk``, every output in capture,
+the ``rp_`` outputs included, behaves as in operation on ``test_clk``. The
+minimum reset lengths and the cycle counts of the Resets section then
+count ``test_clk`` cycles.
+
+In shift, every output shows the scan data in the flop that drives it, so
+it can take any value, valid bits included. It changes only just after a
+rising ``test_clk`` edge of its group, so it holds through the other three
+edges of every four.
 
 .. list-table::
    :header-rows: 1
@@ -792,13 +804,10 @@ through the other three edges of every four.
 Group 1 drives no output. In capture and in operation, ``scan_out[k]``
 follows the last flop of chain k too, and in operation it has no meaning.
 
-While ``test_mode`` is 1, every ``rn_``, ``fl_``, ``ld_`` and ``dc_`` output
-can take any value, valid bits included, so the core must ignore them. The
-register-port host must ignore ``rp_ack``, ``rp_err`` and ``rp_rdata`` in
-the same way. Test can also overwrite the register-file macros. Both resets
-must therefore be applied for at least their minimum lengths after
-``test_mode`` falls and before the block is used, and the SSIT sweep that
-follows ``rst_n`` clears the table.
+Shift can overwrite every register and the register-file macros. Both
+resets must therefore be applied for at least their minimum lengths, in
+their own clocks, after ``test_mode`` falls and before the block is used,
+and the SSIT sweep that follows ``rst_n`` clears the table.
 
 Inputs
 ~~~~~~

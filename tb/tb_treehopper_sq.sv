@@ -153,6 +153,7 @@ module tb_treehopper_sq;
   bit checking = 1'b1;
   int watchdog_limit = 1500;
   int max_cycles = 40000;
+  bit capture_reset_done = 1'b0;
   bit rp_ack_last = 1'b0;
   int rp_ack_rise_cycle = -NEVER;
   int trace_from = NEVER;
@@ -186,13 +187,49 @@ module tb_treehopper_sq;
   //--------------------------------------------------------------------
   // Clocks
 
+  // Set hold_clocks to stop clk and rp_clk low. Set rp_align_ps to delay the next rising edge of
+  // rp_clk until it comes that many ps after a rising edge of clk.
+  bit hold_clocks = 1'b0;
+  int rp_align_ps = -1;
+  longint rp_aligned_at_ps = -1;
+
+  // Read $realtime into a variable first, because the simulator takes it in whole ns in an expression
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Phase of a time against the rising edges of clk, which fall at half a period past a whole period
+  function automatic int clk_phase_ps(longint t);
+    int period;
+    period = int'(clk_period_ns * 1000.0);
+    return int'(((t - longint'(period / 2)) % period + period) % period);
+  endfunction
+
   task automatic clk_loop();
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (!hold_clocks || clk) clk = ~clk;
+    end
   endtask
 
   task automatic rp_clk_loop();
     #(rp_phase_ns);
-    forever #(rp_period_ns / 2.0) rp_clk = ~rp_clk;
+    forever begin
+      #(rp_period_ns / 2.0);
+
+      // stretch one low half-period
+      if (!rp_clk && rp_align_ps >= 0) begin
+        int period;
+        period = int'(clk_period_ns * 1000.0);
+        #(real'((rp_align_ps - clk_phase_ps(now_ps()) + period) % period) / 1000.0);
+        rp_align_ps = -1;
+        rp_aligned_at_ps = now_ps();
+      end
+
+      if (!hold_clocks || rp_clk) rp_clk = ~rp_clk;
+    end
   endtask
 
   task automatic test_clk_loop();
@@ -370,10 +407,10 @@ module tb_treehopper_sq;
     if (checking) model.check(cycle, outs);
 
     // Fail on a control output that is unknown once its reset has ended
-    if (rst_ctl && test_mode === 1'b0 && $isunknown({rn_ready, rn_resp_valid, fl_viol_valid, ld_resp_valid, dc_valid}))
+    if (rst_ctl && (test_mode === 1'b0 || capture_reset_done) && $isunknown({rn_ready, rn_resp_valid, fl_viol_valid, ld_resp_valid, dc_valid}))
       tb_fail($sformatf("a control output is unknown after reset: rn_ready %b, rn_resp_valid %b, fl_viol_valid %b, ld_resp_valid %b, dc_valid %b",
                         rn_ready, rn_resp_valid, fl_viol_valid, ld_resp_valid, dc_valid));
-    if (rp_rst_n === 1'b1 && test_mode === 1'b0 && $isunknown({rp_ack, rp_err}))
+    if (rp_rst_n === 1'b1 && (test_mode === 1'b0 || capture_reset_done) && $isunknown({rp_ack, rp_err}))
       tb_fail($sformatf("a register-port control output is unknown after reset: rp_ack %b, rp_err %b", rp_ack, rp_err));
     if (rst_ctl) core.observe(cycle, outs);
     if (rp_ack === 1'b1 && !rp_ack_last) rp_ack_rise_cycle = cycle;
@@ -395,12 +432,18 @@ module tb_treehopper_sq;
   bit step_wanted = 1'b0;
   event step_taken;
 
+  // The engine and the register-port host follow test_clk in the capture section. Switch only while
+  // both clocks of a pair are low, so that the switch makes no edge.
+  bit bench_on_test_clk = 1'b0;
+  wire engine_clk = bench_on_test_clk ? test_clk : clk;
+  wire host_clk = bench_on_test_clk ? test_clk : rp_clk;
+
   task automatic engine_loop();
     forever begin
       wait (step_wanted);
       step_wanted = 1'b0;
       step_begin();
-      @(negedge clk);
+      @(negedge engine_clk);
       step_end();
       ->step_taken;
     end
@@ -542,7 +585,7 @@ module tb_treehopper_sq;
 
   task automatic rp_loop();
     forever begin
-      @(negedge rp_clk);
+      @(negedge host_clk);
 
       // register-port reset
       if (rp_reset_request > 0) begin
@@ -579,9 +622,10 @@ module tb_treehopper_sq;
       end
       if (!rp_enable) continue;
 
-      // The interface promises nothing at the outputs in test mode, where
-      // the port's flops shift with the chains, so the port is not judged.
-      if (test_mode !== 1'b0 || scan_en !== 1'b0) continue;
+      // The interface promises nothing at the outputs in shift, where the
+      // port's flops shift with the chains, so the port is not judged. In
+      // capture it is judged once both resets have been applied.
+      if ((test_mode !== 1'b0 && !capture_reset_done) || scan_en !== 1'b0) continue;
 
       case (rp_state)
         0: begin
@@ -1766,6 +1810,85 @@ module tb_treehopper_sq;
     for (int n = 0; n < 8; n++) r = rp_post(1'b0, n, 0, 0);
     rp_wait(3000);
     if (rp_err_count != 10) tb_fail($sformatf("%0d accesses ended with rp_err, expected the 10 read-only writes", rp_err_count));
+
+    test_capture();
+  endtask
+
+  // Traffic and register accesses with the model's checks. Each access takes about 80 clk cycles in
+  // operation, so there only the clear period and two counters are read.
+  task automatic checked_traffic(int length, bit every_register);
+    rp_access r;
+    core.gen_mode = GEN_RANDOM;
+    core.pool_words = 4;
+    core.dc_mode = DC_RANDOM;
+    core.dc_pct = 80;
+    core.reissue_ld = 1'b1;
+    r = rp_post(1'b1, REG_CLEAR_PERIOD, 32'h0002_0000 + 32'(cycle), 0);
+    r = rp_post(1'b0, REG_CLEAR_PERIOD, 0, 1);
+    if (every_register) for (int n = 1; n < 8; n++) r = rp_post(1'b0, n, 0, 0);
+    keep_alive(length);
+    rp_wait(2000);
+    core.gen_mode = GEN_OFF;
+    core.dc_mode = DC_ALWAYS;
+    run_until_idle(3000);
+    keep_alive(20);
+    if (every_register) begin
+      for (int n = 0; n < 8; n++) r = rp_post(1'b0, n, 0, 0);
+    end else begin
+      r = rp_post(1'b0, REG_LOAD_COUNT, 0, 0);
+      r = rp_post(1'b0, REG_DRAIN_COUNT, 0, 0);
+    end
+    rp_wait(2000);
+    say($sformatf("%0d commits, %0d drains, %0d violations, %0d register accesses", core.commits_total,
+                  core.drains_total, core.violations_seen, rp_done_count));
+  endtask
+
+  // Capture on test_clk, entered and left with clk and rp_clk held low and test_mode changed
+  // while test_clk is low, so that the clock multiplexers make no edge
+  task automatic test_capture();
+    say("capture: stop clk and rp_clk low");
+    run_until_idle(3000);
+    rp_wait(3000);
+    hold_clocks = 1'b1;
+    wait (rp_clk === 1'b0);
+    @(negedge test_clk);
+
+    say("capture: raise test_mode with test_clk low, then both resets on test_clk");
+    checking = 1'b0;
+    test_mode = 1'b1;
+    bench_on_test_clk = 1'b1;
+    rp_reset_request = 2;
+    garbage = 1'b1;
+    reset_core(89);
+    garbage = 1'b0;
+    checking = 1'b1;
+    capture_reset_done = 1'b1;
+
+    say("capture: traffic and register accesses on test_clk");
+    keep_alive(150);
+    checked_traffic(300, 1'b1);
+
+    say("capture: lower test_mode with test_clk low, restart clk and rp_clk, both resets in their own clocks");
+    checking = 1'b0;
+    rp_enable = 1'b0;
+    capture_reset_done = 1'b0;
+    test_mode = 1'b0;
+    bench_on_test_clk = 1'b0;
+    hold_clocks = 1'b0;
+    rp_reset_request = 2;
+    garbage = 1'b1;
+    reset_core(89);
+    garbage = 1'b0;
+    while (rp_reset_request > 0 || rp_rst_n !== 1'b1) begin
+      core.progress_cycle = cycle;
+      step();
+    end
+    checking = 1'b1;
+    rp_enable = 1'b1;
+
+    say("operation after capture");
+    keep_alive(150);
+    checked_traffic(200, 1'b0);
   endtask
 
   // Searches that keep LOAD_COUNT moving
@@ -1917,6 +2040,68 @@ module tb_treehopper_sq;
     end
   endtask
 
+  // Times of the first edges that sample each reset in a reset case
+  bit reset_edges_armed = 1'b0;
+  longint core_reset_seen_ps = -1;
+  longint port_reset_seen_ps = -1;
+
+  always @(posedge clk)
+    if (reset_edges_armed && core_reset_seen_ps < 0 && rst_n === 1'b0) core_reset_seen_ps = now_ps();
+
+  always @(posedge rp_clk)
+    if (reset_edges_armed && port_reset_seen_ps < 0 && rp_rst_n === 1'b0) port_reset_seen_ps = now_ps();
+
+  // Rising edges of rp_clk from the one that a reset case aligns to the first one at or after the clk
+  // edge that first samples rst_n, or, without rst_n, the first one that samples rp_rst_n. The target
+  // access rises half an rp_clk period after the aligned edge, on a clk cycle that the phase sets.
+  function automatic int reset_case_edges(int core_at, int port_at, int aligned_phase);
+    int period;
+    int rp_period;
+    int to_count;
+    int span;
+    if (core_at < 0) return port_at + 1;
+    period = int'(clk_period_ns * 1000.0);
+    rp_period = int'(rp_period_ns * 1000.0);
+    to_count = ((-(period / 2 + aligned_phase + rp_period / 2)) % period + period) % period;
+    span = rp_period / 2 + to_count + period * (core_at - 1) + period / 2;
+    return (span + rp_period - 1) / rp_period;
+  endfunction
+
+  // Align rp_clk so that its edge of the case comes at one of four phases spread over a clk period.
+  // rp_clk gains rp_period mod period (8 ps) on clk in every rp_clk cycle, so the aligned edge comes
+  // that much earlier for each edge up to the one of the case.
+  task automatic align_reset_case(int core_at, int port_at, int point);
+    int period;
+    int drift;
+    int phase;
+    int edges;
+    period = int'(clk_period_ns * 1000.0);
+    drift = int'(rp_period_ns * 1000.0) % period;
+    phase = point * period / 4;
+    edges = 0;
+    repeat (3) edges = reset_case_edges(core_at, port_at, ((phase - drift * edges) % period + period) % period);
+    rp_align_ps = ((phase - drift * edges) % period + period) % period;
+    while (rp_align_ps >= 0) begin
+      core.progress_cycle = cycle;
+      step();
+    end
+    core_reset_seen_ps = -1;
+    port_reset_seen_ps = -1;
+    reset_edges_armed = 1'b1;
+  endtask
+
+  // Phase of the edge of the case as it came
+  function automatic int reset_case_phase(int core_at);
+    longint rp_period;
+    longint edge_ps;
+    reset_edges_armed = 1'b0;
+    if (core_at < 0) return (port_reset_seen_ps < 0) ? -1 : clk_phase_ps(port_reset_seen_ps);
+    if (core_reset_seen_ps < 0) return -1;
+    rp_period = longint'(rp_period_ns * 1000.0);
+    edge_ps = rp_aligned_at_ps + rp_period * ((core_reset_seen_ps - rp_aligned_at_ps + rp_period - 1) / rp_period);
+    return clk_phase_ps(edge_ps);
+  endfunction
+
   // One access with resets at the given points, then the accesses that show its outcome
   task automatic reset_case(bit write, int core_at, int port_at);
     rp_access target;
@@ -1925,15 +2110,23 @@ module tb_treehopper_sq;
     bit [31:0] value;
     string name;
     string outcome;
+    int point;
+    int phase;
     value = 32'h0100_0000 | 32'(reset_cases);
     name = $sformatf("%s with rst_n at clk cycle %0d and rp_rst_n at rp_clk cycle %0d", write ? "write" : "read",
                      core_at, port_at);
+    point = reset_cases % 4;
     reset_cases++;
     again = null;
     check = null;
-    if (!write) void'(rp_post(1'b1, REG_CLEAR_PERIOD, value, 0));
+    if (!write) begin
+      void'(rp_post(1'b1, REG_CLEAR_PERIOD, value, 0));
+      rp_wait(3000);
+    end
+    align_reset_case(core_at, port_at, point);
     target = rp_post(write, REG_CLEAR_PERIOD, value, 0);
     reset_across(target, core_at, port_at, value, again, check);
+    phase = reset_case_phase(core_at);
     rp_wait(3000);
 
     // read back once the port has seen the core leave reset
@@ -1955,7 +2148,8 @@ module tb_treehopper_sq;
     else if (write) outcome = "rp_ack";
     else outcome = $sformatf("rp_ack with %h", target.rdata);
     if (target.aborted && target.ack_cycle != 0) outcome = {outcome, ", then rp_rst_n"};
-    say($sformatf("case %0d, %s: %s", reset_cases, name, outcome));
+    say($sformatf("case %0d, %s, rp_clk phase %0.3f ns (%0d of 4): %s", reset_cases, name, real'(phase) / 1000.0,
+                  point + 1, outcome));
   endtask
 
   task automatic test_reset_transfer();
