@@ -154,7 +154,7 @@ SCAN_DESCRIPTION := $(VIEWS)/treehopper_sq_scan.txt
 .PHONY: scan-description scan-description-cases
 scan-description: $(SCAN_DESCRIPTION)
 
-$(SCAN_DESCRIPTION): $(OUT)/final.stamp scripts/scan_description.py
+$(SCAN_DESCRIPTION): $(OUT)/final.stamp scripts/scan_description.py scripts/verilog_netlist.py
 	rm -f $@
 	python3 scripts/scan_description.py --netlist $(OUT)/final.v --chains $(OUT)/scan_chains.json --output $@
 

@@ -9,6 +9,8 @@ import re
 import sys
 import time
 
+from verilog_netlist import NetlistError, net_name, read_netlist
+
 FORMAT_TITLE = "treehopper_sq scan-chain description"
 FORMAT_VERSION = 1
 TREE_PHASE = {"group0": 0, "group1": 1, "group2": 2, "group3": 3, "rp": 3}
@@ -34,13 +36,6 @@ def family(master):
     return re.sub(r"_ASAP7_75t_(L|R|SL)$", "", master)
 
 
-def net_name(token):
-    token = token.strip()
-    if token.startswith("\\"):
-        return token[1:].rstrip()
-    return token
-
-
 def read_directions(lef_dir):
     paths = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_*.lef")))
     paths += sorted(glob.glob(os.path.join(lef_dir, "fakeregfile_*.lef")))
@@ -64,74 +59,6 @@ def read_directions(lef_dir):
                 elif words[0] == "END" and words[1] == master:
                     master = pin = None
     return directions, paths
-
-
-def read_netlist(path, top):
-    with open(path) as handle:
-        text = handle.read()
-    match = re.search(r"^module\s+%s\s*\((.*?)\);(.*?)^endmodule" % re.escape(top), text, re.S | re.M)
-    if not match:
-        fail("no module %s in %s" % (top, path))
-    body = match.group(2)
-
-    # Split the body into statements, keeping escaped names whole
-    statements = []
-    current = []
-    for token in re.finditer(r"\\\S+\s|;|[^\\;]+", body):
-        piece = token.group(0)
-        if piece == ";":
-            statements.append("".join(current).strip())
-            current = []
-        else:
-            current.append(piece)
-    if "".join(current).strip():
-        fail("text after the last statement of %s" % top)
-
-    ports = {}
-    instances = {}
-    aliases = {}
-    for statement in statements:
-        if not statement:
-            continue
-        head = statement.split(None, 1)[0]
-        if head in ("input", "output", "inout"):
-            declared = re.match(r"^(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+)$", statement)
-            if not declared:
-                fail("unread port declaration '%s'" % statement[:80])
-            direction, high, low, name = declared.groups()
-            if high is None:
-                ports[net_name(name)] = direction
-            else:
-                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
-                    ports["%s[%d]" % (net_name(name), bit)] = direction
-            continue
-        if head == "wire":
-            continue
-        if head == "assign":
-            assigned = re.match(r"^assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)$", statement)
-            if not assigned:
-                fail("unread assignment '%s'" % statement[:80])
-            aliases[net_name(assigned.group(1))] = net_name(assigned.group(2))
-            continue
-        instance = re.match(r"^(\w+)\s+(\\\S+\s|\w+)\s*\((.*)\)$", statement, re.S)
-        if not instance:
-            fail("unread statement '%s'" % statement[:80])
-        master, name, connections = instance.groups()
-        pin_pattern = r"\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)"
-        if re.sub(pin_pattern, "", connections).strip(", \n\t"):
-            fail("unread connections of %s" % net_name(name))
-        pins = {}
-        for pin, nets in re.findall(pin_pattern, connections):
-            nets = nets.strip()
-            if nets.startswith("{"):
-                nets = nets.strip("{}")
-                pins[pin] = [net_name(n) for n in re.findall(r"\\\S+\s|[^,\s]+", nets)]
-            elif nets:
-                pins[pin] = [net_name(nets)]
-            else:
-                pins[pin] = []
-        instances[net_name(name)] = (master, pins)
-    return ports, instances, aliases
 
 
 class Design:
@@ -405,7 +332,10 @@ def main():
     # Read the pin directions and the netlist
     directions, lefs = read_directions(args.lef_dir)
     log("pin directions of %d cells from %d LEF files in %s" % (len(directions), len(lefs), args.lef_dir))
-    ports, instances, aliases = read_netlist(args.netlist, args.top)
+    try:
+        ports, instances, aliases = read_netlist(args.netlist, args.top)
+    except NetlistError as error:
+        fail(str(error))
     log("%d instances, %d port bits and %d assignments in %s" % (len(instances), len(ports), len(aliases), args.netlist))
     design = Design(ports, instances, aliases, directions)
     gates = find_gates(design)
