@@ -10,7 +10,8 @@ that covers it. Bench runs are named by their plusargs (for example
 ``+test=full``), and each is one of the twelve runs of the testbench. Model
 runs are the runs of ``make model`` by name. Where a named test or run does
 not exist yet, the row says so and that part is open. Rows H1 to H5 come
-from the area recovery of release 1.1, against the layout of release 1.0.
+from the area recovery of release 1.1, against the layout of release 1.0,
+and rows V1 to V7 from the verification closure of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +288,134 @@ from the area recovery of release 1.1, against the layout of release 1.0.
        slow corner exceeds 100 ps, and the sign-off configuration holds
        setup in function mode at the slow corner to +20 ps.
      - The sign-off ``goals`` check (``make signoff``).
+   * - V1
+     - low
+     - Sign-off runs at most twelve bench runs, and gate simulation and the
+       mutants repeat them many times, so a new run for each new check would
+       pass the limit and the time of the bench.
+     - New checks are sections of the existing functional runs. None goes
+       into ``+test=shift``, whose tail is the shift power window, and the
+       twelve runs together stay under 40 s.
+     - The sign-off ``design`` and ``bench`` checks (twelve runs) and
+       ``make sim-verilator`` (the time of each run).
+   * - V2
+     - medium
+     - Two control mutants survived release 1.1: LQ entry 36 kept live when
+       it is the head and one load retires (``sq_load_array.sv:144``), and
+       the prediction lane of an invalid rename slot 1 written
+       (``sq_store_array.sv:165``). The bench drove zeros on every field of
+       a lane whose valid was low, so the rule that such a field is ignored
+       was never run.
+     - The interface gives the rule, and every run but ``+test=workload``
+       and ``+test=shift`` drives random values on each field whose valid
+       is low. The two power runs keep zeros there, because the workload
+       gives the activity for power and shift's tail is the shift power
+       window. Neither mutant can reach an output under the interface's
+       rules, for the reasons under Surviving mutants.
+     - ``+test=full`` (bursts of one to four loads retired in one cycle with
+       the LQ full, and reuse of the freed entries), ``+test=ssit`` (a store
+       alone in its group with random fields on slot 1, and a predicted
+       slot-1 store killed by a flush), and the sign-off ``mutants`` check.
+   * - V3
+     - medium
+     - ``rp_clk`` at 20.000 ns drifts 8 ps a cycle against 21 ``clk``
+       periods and each run starts at a random offset, so the reset
+       transfer cases fell at phases that were neither set nor reported.
+     - Before each reset transfer case the bench stretches one low
+       half-period of ``rp_clk``, so that the ``rp_clk`` edge that first
+       samples the case's reset comes 0, 0.238, 0.476 or 0.714 ns after a
+       rising ``clk`` edge. The four points take turns over the 52 cases,
+       and each case prints the phase that it measured. The run keeps its
+       number of cases, its length and its cycle limit.
+     - ``+test=reset``, also in four states (``make sim-four-state``).
+   * - V4
+     - low
+     - A new test that fails on the RTL of a signed-off release would leave
+       the main bench failing on the database that ``make`` rebuilds.
+     - Such a test goes into a patch in ``eco/`` with its RTL fix, the main
+       bench keeps only runs that pass on the released RTL, and the fix is
+       an ECO on the routed database with its own sign-off configuration.
+       No section added for release 1.2 failed on the RTL of release 1.1,
+       so ``eco/`` holds no patch.
+     - ``make sim-verilator`` and the sign-off ``bench`` and ``gatesim``
+       checks on the RTL and netlists of release 1.1.
+   * - V5
+     - medium
+     - The interface said that every output can take any value while
+       ``test_mode`` is 1, and also that in capture every output behaves
+       as in operation. Capture was not run at the ports.
+     - Outputs can take any value in shift, and from a change of
+       ``test_mode`` until both resets have been applied on ``test_clk``.
+       After that every output, ``rp_`` included, behaves in capture as in
+       operation on ``test_clk``, and the reset lengths count ``test_clk``
+       cycles.
+     - The capture section of ``+test=regport``: ``clk`` and ``rp_clk``
+       held low, ``test_mode`` raised while ``test_clk`` is low, both resets
+       on ``test_clk``, traffic and register accesses with every output
+       checked, and both resets again after ``test_mode`` falls. Sign-off's
+       gate simulation repeats it on both netlists.
+   * - V6
+     - medium
+     - The third window of ``+test=workload_forward`` drains 778 stores in
+       800 cycles at depth 32, where the specification's range starts.
+     - The cause is capacity, not a defect: a store holds its entry from
+       rename to four cycles after its drain, and the slowest stores of the
+       window need 36 entries (see the specification, Queue depth). The
+       block stays at depth 44, and depth 32 stays a listed miss.
+     - ``make depth-capacity`` (drains per window at depths 32 to 44, and
+       the least depth that holds the rate), listed in ``signoff/pending``.
+   * - V7
+     - low
+     - The scan-chain description took each tree's shift edge from the
+       flow's record of the chains, so a decode wired to the wrong group
+       gate would have given a description that disagrees with the netlist.
+     - ``make scan-decode`` traces the enable of each group clock gate in
+       the final netlist to the phase counter and the clock of every scan
+       flop to its gate, and compares both with the description.
+     - ``make scan-decode`` and ``make scan-decode-cases`` (enables of two
+       gates exchanged, a test enable tied high, an enable fed from
+       ``rst_n``), both in ``make signoff``.
+
+Surviving mutants
+-----------------
+
+The mutant at ``sq_load_array.sv:144`` keeps LQ entry 36 live when it is
+the head and exactly one load retires. The head still advances, so the
+stale entry holds a position older than the head, with its old wrap bit,
+address and executed bit. The store check selects an entry only when it is
+not older than the store's next-load position, and that position always
+lies between the LQ head and the tail when the address is checked, because
+a store's address may not be sent after it retires and every younger load
+retires at least six cycles after it. Until the tail comes back to entry 36,
+every position from the head to the tail is younger than the stale entry,
+so no store check selects it. The flush compare is safe for the same
+reason, since the restored LQ tail lies between the head and the tail. A
+search writes into the entry only after its own load has allocated it
+again, and that allocation sets the entry live, clears its executed bit and
+writes a new wrap bit, as it would for a freed entry. ``fl_viol_valid``,
+``fl_viol_rob``, the merges and ``rn_ready`` therefore cannot differ.
+
+The mutant at ``sq_store_array.sv:165`` writes the SQ prediction lane of
+rename slot 1 whenever stage 3 holds a store bit in slot 1 with its
+prediction valid low. This happens in three cases:
+
+- Slot 1 is invalid in a valid group. Its SSIT lookup was not read, so the
+  lane is written with zeros. The valid slots are a prefix of the group, so
+  the entry is the one at the tail after the group, and the ``rn_ready``
+  rule leaves at least three SQ entries free after a group that has at most
+  one store. The entry is free.
+- Slot 1 is killed by a flush in stage 2 or 3. It writes its own lookup
+  into its own squashed entry.
+- The cycle is idle. Stage 3 and the lookup register hold the last group,
+  so the entry of that group's slot 1 is written again with the same value.
+
+In every case the entry written is free or already holds that value. Once
+it is allocated again, its own store overwrites the prediction in stage 3,
+two cycles after the allocation. The prediction is read only at that
+store's address check or at its drain, and both need its address at
+``sa_``, which may not come before the rename response. ``fl_viol_*``, the
+merges, ``dc_*`` and ``rn_resp_dep*`` therefore cannot differ.
+
+Both reasons were worked from the RTL and were not proved by a tool.
+The directed sections drive the cases that they name, and neither mutant
+makes a run fail.

@@ -437,6 +437,12 @@ drops are the block's own, from its M9 pins down, so the chip's drop from
 the bumps to those pins adds to them and needs its own share of the
 supply.
 
+The workload's power is measured with zeros on every input field whose
+valid is low. The input registers take every field in every cycle, so
+random values on idle fields raised the workload's power of release 1.1
+from 96.9 to 98.2 mW in a power run of the same layout. Hold idle fields
+steady to keep the block at its measured power.
+
 The core's rules
 ----------------
 

@@ -130,7 +130,7 @@ by `make doc-ir-maps`.
 
 The failing cases are `make check-gds-cases`, `check-lef-cases`,
 `check-timing-model-broken`, `check-mode-sdc-cases`,
-`scan-description-cases`, `scan-sim-bad-description` and
+`scan-description-cases`, `scan-decode-cases`, `scan-sim-bad-description` and
 `ir-report-cases`, and `make signoff` runs each of them.
 
 ### Open items and known weaknesses
@@ -139,17 +139,38 @@ The failing cases are `make check-gds-cases`, `check-lef-cases`,
   16,384 sweeps of 129 cycles each, about 2.1 million cycles or 420 to 530 s
   of the bench, against 40 s for the whole bench. `signoff/pending` lists it
   as a project row.
-- Two control mutants survive: `sq_load_array.sv:144` (a constant bit in the
-  commit count compare) and `sq_store_array.sv:165` (`pred_valid[1]` stuck at
-  1). No better test was written for them yet.
+- Two control mutants survive: `sq_load_array.sv:144` (LQ entry 36 kept
+  live when it is the head and one load retires) and `sq_store_array.sv:165`
+  (`pred_valid[1]` stuck at 1). Sections of `+test=full` and `+test=ssit`
+  drive their cases, and no run fails on them. The review document gives,
+  under Surviving mutants, why no legal input shows either at an output.
+  These reasons were worked from the RTL and not proved by a tool.
 - The equivalence check's first-AND case (`make equiv-broken-gate`) ends
   undecided, a listed miss. CI runs the output-buffer case, which the check
   finds different.
-- The third forwarding window of `+test=workload_forward` fails at depth 32,
-  outside the sign-off runs. It passes at 44 and 72.
-- The reset runs set `rp_clk` phases in whole `clk` cycles only, and start
-  from a random state only at power-up. Capture mode is specified but not
-  run at the ports.
+- Depth 32, the low end of the specification's range, misses one drain a
+  cycle in the third forwarding window of `+test=workload_forward` (778
+  stores in 800 cycles). The cause is capacity, as the specification
+  derives under Queue depth, and 36 is the least depth that holds the rate.
+  `make depth-capacity` fails while a depth misses, and `signoff/pending`
+  lists it as the project row `depth_capacity_32`. The block is built at
+  depth 44.
+- Every run but the workload and shift runs drives random values on the
+  fields whose valid is low. The two power runs keep zeros there. With
+  random values the workload's power rises from 96.9 to 98.2 mW (power run
+  `so-power-idle` on release 1.1's layout), because the input registers
+  take every field in every cycle. No copy of the RTL that uses an idle
+  field was run to see the random values make a run fail.
+- The reset run sets each reset transfer case to one of four `rp_clk`
+  phases and prints the phase that it measured, but no check fails on a
+  phase off its target. The reset run starts from a random state only at
+  power-up.
+- The capture section of `+test=regport` does not check the outputs while
+  the resets are applied on `test_clk`, where they may take any value, and
+  the check that a store retires six cycles after its address runs on `clk`
+  only. The model allows 75 cycles for the register port to see the core
+  leave reset, so the time of `rp_err` in capture, about three cycles on
+  one clock, is checked loosely.
 - Hold at the fast corner is +1.3 ps in sign-off, where the flow's own
   extracted timing reads +3.2 ps. The flow repairs to a 3 ps margin in the
   ECO, and sign-off reads about 1.5 to 1.9 ps less than the flow.
@@ -163,8 +184,9 @@ The failing cases are `make check-gds-cases`, `check-lef-cases`,
 - The setup arc of `scan_in[2]` to `rp_clk` reads better in the timing model
   than flat, because a crossing bound without clock latency cannot be held
   by a Liberty arc. The check lists it and does not judge it.
-- The scan-chain description takes each tree's shift edge from the flow's
-  record of the chains. The phase decode in the netlist is not traced.
+- `make scan-decode` traces the phase decode in the final netlist only, and
+  logically. The synthesized netlist is not traced, and the timing of the
+  enables is left to sign-off's shift mode.
 - The GDS holds no layout of the register files, since the kit ships none.
 - The DRC deck ran on 63 of the die's 315 windows, as sign-off chooses them.
 - `duplicates` lists repeated runs, mostly in the bench and the models, the
@@ -187,6 +209,8 @@ The ASAP7 kit is read from its installed place and never copied.
 | `make check-lef`, `make check-gds`, `make check-timing-model`, `make check-mode-sdc` | the checks of the LEF abstract, the GDS, the timing models and the mode SDC views, each with a `-cases` or `-broken` target for its failing cases |
 | `make cell-classes`, `make hold-cells` | the final design's cells by class, and its hold cells by class, inserting stage and the check that needs them, each with a `-cases` target |
 | `make scan-description`, `make scan-sim` | the scan-chain description traced in the final netlist, and the shift simulation through every chain that reads it |
+| `make scan-decode`, `make scan-decode-cases` | the shift phase of each group clock gate traced in the final netlist against the scan-chain description, and its failing cases |
+| `make depth-capacity` | the forwarding workload's drains per window at depths 32 to 44, and the least depth that holds one drain a cycle |
 | `make place`, `make cts`, `make route`, `make final` | the flow from synthesis to the stage named, into `build/treehopper_sq/` |
 | `make function`, `make early` | the sign-off checks lock, design, bench, coverage and mutants, and the early sign-off run on the placed design |
 | `make floorplan-check`, `make scan-report` | the floorplan and scan targets, each with its failing case |
