@@ -808,6 +808,18 @@ module tb_treehopper_sq;
     run_until_idle(400);
   endtask
 
+  // A load in a group of its own, which must be predicted to depend on no store
+  task automatic load_without_store(bit [45:0] load_pc, bit [44:0] addr, string name);
+    core_op l;
+    l = load_op(load_pc, addr, 8'h0f, name);
+    l.group_start = 1'b1;
+    l.ld_delay = 2;
+    l.expect_dep_given = 1'b1;
+    l.expect_dep = null;
+    core.push(l);
+    run_until_idle(400);
+  endtask
+
   task automatic pad_sq_to(int index);
     int n;
     n = (index - (core.sq_tail % D) + D) % D;
@@ -1740,7 +1752,6 @@ module tb_treehopper_sq;
       core_op lone;
       core_op st;
       core_op ld;
-      core_op late;
       idle_store_set = (j % 2 == 0);
       lone = store_op(pc_bank(9, 20 + j), a + 45'(4 * j), 8'hff, "store alone in its group");
       lone.group_start = 1'b1;
@@ -1760,13 +1771,7 @@ module tb_treehopper_sq;
       run_until_idle(400);
       run(12);
 
-      late = load_op(load_pc, a + 45'(4 * j + 2), 8'h0f, "load of the set after the drain");
-      late.group_start = 1'b1;
-      late.ld_delay = 2;
-      late.expect_dep_given = 1'b1;
-      late.expect_dep = null;
-      core.push(late);
-      run_until_idle(400);
+      load_without_store(load_pc, a + 45'(4 * j + 2), "load of the set after the drain");
       expect_pair(store_pc, pc_bank(10, 30 + j), a + 45'(4 * j + 3), 1'b1, "load merged through the next entry");
     end
 
@@ -1776,7 +1781,6 @@ module tb_treehopper_sq;
       core_op head;
       core_op st;
       core_op reuse;
-      core_op late;
       head = load_op(pc_bank(11, 40 + j), a + 45'(64 + 4 * j), 8'h0f, "load in slot 0");
       head.group_start = 1'b1;
       st = store_op(store_pc, a + 45'(65 + 4 * j), 8'hff, "predicted store in slot 1");
@@ -1793,13 +1797,7 @@ module tb_treehopper_sq;
       core.push(reuse);
       run_until_idle(400);
       run(12);
-      late = load_op(load_pc, a + 45'(67 + 4 * j), 8'h0f, "load of the set after the reuse");
-      late.group_start = 1'b1;
-      late.ld_delay = 2;
-      late.expect_dep_given = 1'b1;
-      late.expect_dep = null;
-      core.push(late);
-      run_until_idle(400);
+      load_without_store(load_pc, a + 45'(67 + 4 * j), "load of the set after the reuse");
     end
     core.refetch = 1'b1;
     say("slot 1 cases done: 8 with slot 1 invalid, 4 with slot 1 killed");
