@@ -402,8 +402,8 @@ The start of the file, and chain 8 with most of its flops left out:
 Power and IR drop
 -----------------
 
-These figures are from the release 1.0 sign-off run (release-1.0, commit
-7853977). The limit is 3% of the supply at 1.25 times the measured power,
+These figures are from the release 1.2 sign-off runs (release-1.2, commit
+2df6b7b). The limit is 3% of the supply at 1.25 times the measured power,
 which is 2.4% at the power itself. Sign-off counts each register file at
 its stated power (2.0 mW for a 128 x 64 and 1.5 mW for a 64 x 64) on top
 of its own Liberty power, so the drops are upper bounds at that macro
@@ -418,17 +418,17 @@ and a voltage map of each rail.
      - Drop on VDD
      - Drop on VSS
    * - sustained workload, at the offset
-     - 97.5 mW
-     - 1.69%
-     - 1.52%
+     - 96.9 mW
+     - 1.51%
+     - 1.43%
    * - shift at 50% scan-data toggle, chains full, at the offset
-     - 53.6 mW
-     - 0.88%
+     - 53.5 mW
+     - 0.89%
      - 0.98%
    * - sustained workload, at the worst offset
      - the same workload
-     - 4.10%
-     - 2.99%
+     - 4.03%
+     - 2.98%
 
 The worst offset has a bump site at (57.9, 35.5) um from the lower left
 corner, where only six whole pads, three of each rail, lie on the die. It
@@ -439,8 +439,8 @@ supply.
 
 The workload's power is measured with zeros on every input field whose
 valid is low. The input registers take every field in every cycle, so
-random values on idle fields raised the workload's power of release 1.1
-from 96.9 to 98.2 mW in a power run of the same layout. Hold idle fields
+random values on idle fields raised the workload's power from 96.9 to
+98.2 mW in a power run of the same layout. Hold idle fields
 steady to keep the block at its measured power.
 
 The core's rules

@@ -203,6 +203,18 @@ Records of the runs that decided something follow the table.
      - 81,013 (87,419 with the taps)
      - 12,249
      - `release 1.1`_
+   * - release-1.2
+     - 2df6b7b
+     - 44
+     - make signoff, every step passed (SIGNOFF PASS for both configurations), and make release; layout identical to release-1.1
+     - +53.6 (func, SS)
+     - 0
+     - +1.3 (FF, every mode)
+     - none
+     - 0
+     - 81,013 (87,419 with the taps)
+     - 12,249
+     - `release 1.2`_
 
 The check of the hand-off timing models against flat timing has a record of
 its own, `timing models against flat timing`_, and so do the hold buffers of
@@ -220,3 +232,4 @@ release 1.0, `hold cells of release 1.0`_.
 .. _hold cells and area recovery: hold_recovery.rst
 .. _hold cells of release 1.0: hold_cells_1_0.rst
 .. _release 1.1: release_1_1.rst
+.. _release 1.2: release_1_2.rst

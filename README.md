@@ -15,13 +15,18 @@ The picture shows the routed block at depth 44 (200.718 x 143.370 um): the
 16 SSIT macros along the north edge in back-to-back pairs, the six
 store-data macros in the west, and the keep-out in the southeast corner.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 2e3c6a5, the first area recovery of the block: its
-hold repair was brought back within the cell plan, with the RTL, the
-outline and the margins of the constraints of release 1.0.
+Release 1.2 is commit 2df6b7b, the verification closure of the block. It adds
+directed sections for the two surviving control mutants, random values on
+every input field whose valid is low, reset transfer cases at set `rp_clk`
+phases, a run of capture mode at the ports, a trace of the scan phase
+decode in the netlist and the cause of the depth-32 miss. The RTL, the
+layout scripts and the constraints are those of release 1.1, and no new
+test failed on them, so the release has no functional ECO. The rebuilt
+final DEF and netlist are identical, byte for byte, to release 1.1's.
 `make signoff SIGNOFF_FLAGS=--record` rebuilt it from a clean checkout, and
-all 27 steps passed, with these verdicts of the sign-off command on the
+all 29 steps passed, with these verdicts of the sign-off command on the
 two configurations and, from `make release` on the same build, on the
 release bars:
 
@@ -31,20 +36,21 @@ release bars:
 
 The worst-offset step passes when its run gives the IR items, and at that
 offset the drop misses the limit by design of the case, as the table below
-shows. The run record [Release 1.1](runs/release_1_1.rst) lists every step, and
-[Hold cells and area recovery](runs/hold_recovery.rst) gives the causes and
-fixes of the recovery. Release 1.0 is commit 7853977 and rebuilds from that
-commit with `make signoff`. Every figure below comes from the runs of
-2e3c6a5: `release-1.1` in the Run column means its main sign-off run, and
-`treehopper_sq-shift` and `treehopper_sq-offset` its runs of the shift and
-worst-offset configurations. The block is one level, so sign-off's own
+shows. The run record [Release 1.2](runs/release_1_2.rst) lists every step
+and what the new sections found. Releases 1.1 (commit 2e3c6a5, the area
+recovery, [record](runs/release_1_1.rst)) and 1.0 (commit 7853977) rebuild
+from their commits with `make signoff`. Every figure below comes from the
+runs of 2df6b7b: `release-1.2` in the Run column means its main sign-off run,
+and `treehopper_sq-shift` and `treehopper_sq-offset` its runs of the shift
+and worst-offset configurations. The block is one level, so sign-off's own
 timing is flat timing.
 
-Closed on 1.1: every sign-off check of both configurations, the release
-bars, the goals of the area recovery and the project's own checks.
-`signoff/pending` holds no sign-off item, only the project's own row on the
-sweep-counter mutant, which sign-off does not read. Open: the items and
-weaknesses at the end of this section.
+Closed on 1.2: every sign-off check of both configurations, the release
+bars, the goals of the area recovery and the project's own checks but the
+listed misses. `signoff/pending` holds no sign-off item, only the project's
+own rows on the sweep-counter mutant and the depth-32 capacity, which
+sign-off does not read. Open: the items and weaknesses at the end of this
+section.
 
 **Placement rule.** Place the block unrotated at its fixed offset to the
 chip's 50 um bump grid, with a bump site at (25.4, 21.7) um from its lower
@@ -60,32 +66,34 @@ no layout in the kit, so their timing and power are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Synthesized cells | at most 160,000 | 71,357 (71,228 without buffers and ties) | release-1.1 |
-| Placed cells, without taps | about 80,000 (goal: at most 82,000) | 81,013, and 87,419 with the taps (87,417 and 93,823 in release 1.0) | release-1.1 |
-| Cell area | goal: below release 1.0's 12,749 um2 | 12,249 um2 | release-1.1 |
-| Die area (frozen outline) | at most 28,777 um2 | 200.718 x 143.370 um (28,777 um2), 61.89% at the floorplan | release-1.1 |
-| Setup, every mode, SS, FF and TT | >= 0 | met (54 of 54 slack items) | release-1.1 |
-| Setup, func at SS | goal: at least +20 ps | +53.6 ps (+26.5 ps in release 1.0) | release-1.1 |
-| Hold, func, capture and shift, FF | >= 0 | +1.3 ps in each mode (+10.8 ps in release 1.0) | release-1.1 |
-| Clock-pin slew at TT | 60 ps | 35.8 ps | release-1.1 |
-| Slew, capacitance, fanout | the kit's limits | 19 of 19 items | release-1.1 |
-| Clock trees, port skew | the limits | 18 of 18 items, port registers within 24.0 ps of the mean | release-1.1 |
-| Router violations, DRC, LVS | 0, no new class, clean | pass (drc 3 of 3, lvs 7 of 7) | release-1.1 |
-| Equivalence with the RTL | equal | equal (sign-off), and the final netlist in 41 s (`make equiv`, the last step) | release-1.1, `make equiv` |
-| Searches, store addresses, store data, drains a cycle | 3, 2, 2, 1 | 3.0, 2.0, 2.0, 1.0 | release-1.1, `+test=workload` |
-| Load result | 6 cycles | 6 cycles | release-1.1 |
-| Power, sustained workload | goal: at most 97.5 mW | 96.9 mW (97.5 mW in release 1.0) | release-1.1 |
-| Static IR drop, sustained workload, at the offset | 2.4% | 1.51% VDD, 1.43% VSS | release-1.1 |
+| Synthesized cells | at most 160,000 | 71,357 (71,228 without buffers and ties) | release-1.2 |
+| Placed cells, without taps | about 80,000 (goal: at most 82,000) | 81,013, and 87,419 with the taps (87,417 and 93,823 in release 1.0) | release-1.2 |
+| Cell area | goal: below release 1.0's 12,749 um2 | 12,249 um2 | release-1.2 |
+| Die area (frozen outline) | at most 28,777 um2 | 200.718 x 143.370 um (28,777 um2), 61.89% at the floorplan | release-1.2 |
+| Setup, every mode, SS, FF and TT | >= 0 | met (54 of 54 slack items) | release-1.2 |
+| Setup, func at SS | goal: at least +20 ps | +53.6 ps (+26.5 ps in release 1.0) | release-1.2 |
+| Hold, func, capture and shift, FF | >= 0 | +1.3 ps in each mode (+10.8 ps in release 1.0) | release-1.2 |
+| Clock-pin slew at TT | 60 ps | 35.8 ps | release-1.2 |
+| Slew, capacitance, fanout | the kit's limits | 19 of 19 items | release-1.2 |
+| Clock trees, port skew | the limits | 18 of 18 items, port registers within 24.0 ps of the mean | release-1.2 |
+| Router violations, DRC, LVS | 0, no new class, clean | pass (drc 3 of 3, lvs 7 of 7) | release-1.2 |
+| Equivalence with the RTL | equal | equal (sign-off), and the final netlist in 32 s (`make equiv`, the last step) | release-1.2, `make equiv` |
+| Searches, store addresses, store data, drains a cycle | 3, 2, 2, 1 | 3.0, 2.0, 2.0, 1.0 | release-1.2, `+test=workload` |
+| Load result | 6 cycles | 6 cycles | release-1.2 |
+| Power, sustained workload | goal: at most 97.5 mW | 96.9 mW (97.5 mW in release 1.0) | release-1.2 |
+| Static IR drop, sustained workload, at the offset | 2.4% | 1.51% VDD, 1.43% VSS | release-1.2 |
 | Static IR drop, sustained workload, at the worst offset (six pads) | 2.4% | 4.03% VDD, 2.98% VSS (4.10% VDD, 2.99% VSS in release 1.0), which shows what breaking the placement rule costs | `treehopper_sq-offset` |
 | Power, shift at 50% scan-data toggle, chains full | | 53.5 mW | `treehopper_sq-shift` |
 | Static IR drop, shift, at the offset | 2.4% | 0.89% VDD, 0.98% VSS | `treehopper_sq-shift` |
-| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 90.0% (18 of 20) | release-1.1 |
-| Lines and branches covered | 90% | 98.5%, 97.8% | release-1.1 |
-| Scan flops on one shift edge | 27% (26% planned) | 25.13%, 25.04%, 24.77%, 25.06% | release-1.1, `make scan-report` |
-| Chain balance | 2% | 866 to 867 flops in each of 16 chains | release-1.1, `make scan-report` |
-| SLVT share of cells | 32% | 2.37% | release-1.1, `make scan-report` |
-| Shift simulation through every chain, final netlist | every bit | 13,858 flops compared eight times during the flush and 41,630 scan_out bits after load, capture and unload, no mismatch | release-1.1, `make scan-sim` |
-| Four-state runs, and the reset run from three random starts | pass | pass (620 s) | release-1.1, `make sim-four-state` |
+| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 90.0% (18 of 20) | release-1.2 |
+| Bench, twelve runs together | under 40 s | 19.3 s (24.8 s for release 1.1's bench) | sign-off's bench build of release-1.2, each run timed alone |
+| Lines and branches covered | 90% | 98.5%, 97.8% | release-1.2 |
+| Scan flops on one shift edge | 27% (26% planned) | 25.13%, 25.04%, 24.77%, 25.06% | release-1.2, `make scan-report` |
+| Chain balance | 2% | 866 to 867 flops in each of 16 chains | release-1.2, `make scan-report` |
+| SLVT share of cells | 32% | 2.37% | release-1.2, `make scan-report` |
+| Shift simulation through every chain, final netlist | every bit | 13,858 flops compared eight times during the flush and 41,630 scan_out bits after load, capture and unload, no mismatch | release-1.2, `make scan-sim` |
+| Shift phase of each group clock gate, final netlist | as the scan-chain description | five gates on their stated edges (group0 to group3 on 0 to 3, rp on 3), 13,862 flops and latches behind their gates | release-1.2, `make scan-decode` |
+| Four-state runs, and the reset run from three random starts | pass | pass (462 s) | release-1.2, `make sim-four-state` |
 
 The goals of the area recovery stand in the project's own sign-off
 configuration, and sign-off's `goals` check judges them.
@@ -95,7 +103,7 @@ configuration, and sign-off's `goals` check judges them.
 `make cell-classes` counts the final DEF by the cells' names and by the
 nets that the DEF marks as clock nets. Placed cells leave out the taps, the
 fill and decap cells and the 22 register-file macros, as sign-off counts
-them.
+them. Release 1.2 has the layout of release 1.1, so its column holds for both.
 
 | Class | Release 1.0 | Release 1.1 |
 |---|---|---|
@@ -126,7 +134,8 @@ way an integrator uses it, and each check was seen to fail on a bad copy.
 
 The voltage maps of release-1.1 are committed as `doc/images/ir_*.png`,
 written by `scripts/ir_report.py` in `make views` and reduced to 64 colours
-by `make doc-ir-maps`.
+by `make doc-ir-maps`. Release 1.2 has the same layout, power and drops, so
+they were not drawn again.
 
 The failing cases are `make check-gds-cases`, `check-lef-cases`,
 `check-timing-model-broken`, `check-mode-sdc-cases`,
