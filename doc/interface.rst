@@ -406,10 +406,27 @@ queue: a store takes the next SQ position and a load the next LQ position,
 in slot order. In cycle 5 the block returns, for each slot of the group,
 ``rn_resp_valid`` with the operation's positions and its prediction.
 
+A group transfers in a cycle where ``rn_ready`` is 1 and at least one
+``rn_valid`` bit is 1. After cycle t, an entry of a queue is taken when an
+operation of a group that transferred in cycle t or earlier was given it,
+and it is not yet free. An entry becomes free:
+
+- in the SQ, at the end of cycle c + 4, where c is the cycle of its store's
+  drain handshake (see Drain);
+- in the LQ, at the end of cycle r + 1, where r is the cycle in which
+  ``cm_valid`` retires its load;
+- in either queue, at the end of cycle f + 1, when a flush at the pins in
+  cycle f squashes it (see Flush).
+
 ``rn_ready`` is a register. It is 1 in cycle t+1 exactly when both queues
-have at least eight free entries after every group that was at the pins up to
-cycle t-1 is counted. Eight are needed because the group at the pins in cycle
-t is not yet counted. It is 0 while ``rst_n`` is 0 and in the cycle after.
+have at least four entries that are not taken after cycle t, so a group of
+four operations of one kind always finds its entries. It is 0 while
+``rst_n`` is 0 and in the cycle after. A group at the pins while
+``rn_ready`` is 0 is not allowed, and the block does not count it.
+
+The count of the group at the pins in cycle t reaches ``rn_ready`` in the
+same cycle: ``rn_valid`` and ``rn_store`` have logic ahead of the
+``rn_ready`` register, beside the path from ``dc_ready``.
 
 Rename sends no group in the cycle of a flush (``fl_valid`` at the pins) or
 in the cycle after it.

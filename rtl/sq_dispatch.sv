@@ -62,15 +62,19 @@ module sq_dispatch
 
   // Queue heads
   input  logic [PosWidth-1:0]                  sq_head_pos,
-  input  logic [PosWidth-1:0]                  lq_head_pos
+  input  logic [PosWidth-1:0]                  lq_head_pos,
+
+  // Entries that the heads free at the end of this cycle
+  input  logic                                 sq_free_now,
+  input  logic [2:0]                           lq_free_now
 );
 
   localparam int CountWidth     = IndexWidth + 1;
   localparam int SlotCountWidth = $clog2(Slots + 1);
 
-  // Ask for room for two groups, because one more group can be at the pins
-  // while rn_ready is computed
-  localparam int ReadyFree = 8;
+  // rn_ready in cycle t+1 asks for room for one group in both queues after
+  // cycle t
+  localparam int ReadyFree = Slots;
 
   typedef logic [PosWidth-1:0] position_t;
 
@@ -115,6 +119,10 @@ module sq_dispatch
   position_t                            lq_next_tail;
   logic [CountWidth-1:0]                sq_free;
   logic [CountWidth-1:0]                lq_free;
+  logic [Slots:0]                       sq_room;
+  logic [Slots:0]                       lq_room;
+  logic [SlotCountWidth-1:0]            pin_stores;
+  logic [SlotCountWidth-1:0]            pin_loads;
 
   logic [Slots-1:0]                     stage2_valid;
   logic [Slots-1:0]                     stage2_store;
@@ -200,15 +208,38 @@ module sq_dispatch
     end
   end
 
-  // Raise ready with room for two groups in both queues
-  assign sq_free = free_entries(sq_head_pos, sq_next_tail);
-  assign lq_free = free_entries(lq_head_pos, lq_next_tail);
+  // Free entries after this cycle, before the group at the pins: the group
+  // in the input flop is in the next tail, and this cycle's frees are added
+  assign sq_free = free_entries(sq_head_pos, sq_next_tail) + CountWidth'(sq_free_now);
+  assign lq_free = free_entries(lq_head_pos, lq_next_tail) + CountWidth'(lq_free_now);
 
+  // Room for one more group after n more operations, for n from 0 to Slots.
+  // These come from registers only.
+  always_comb begin
+    for (int n = 0; n <= Slots; n++) begin
+      sq_room[n] = sq_free >= CountWidth'(ReadyFree + n);
+      lq_room[n] = lq_free >= CountWidth'(ReadyFree + n);
+    end
+  end
+
+  // Count the group that transfers at the pins in this cycle. Only this count
+  // and the select below sit behind the pins.
+  always_comb begin
+    pin_stores = '0;
+    pin_loads  = '0;
+    for (int k = 0; k < Slots; k++) begin
+      pin_stores = pin_stores + SlotCountWidth'(rn_ready && rn_valid[k] && rn_store[k]);
+      pin_loads  = pin_loads + SlotCountWidth'(rn_ready && rn_valid[k] && !rn_store[k]);
+    end
+  end
+
+  // rn_ready is 1 in the next cycle exactly when both queues have room for a
+  // group after this cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rn_ready <= 1'b0;
     end else begin
-      rn_ready <= (sq_free >= CountWidth'(ReadyFree)) && (lq_free >= CountWidth'(ReadyFree));
+      rn_ready <= sq_room[pin_stores] && lq_room[pin_loads];
     end
   end
 

@@ -53,7 +53,8 @@ module sq_load_array
   output logic [QUEUE_DEPTH-1:0][SsitIndexWidth-1:0]   entry_ssit_index,
   output logic [QUEUE_DEPTH-1:0][SsitEntryWidth-1:0]   entry_pred,
 
-  output logic [PosWidth-1:0]                          lq_head_pos
+  output logic [PosWidth-1:0]                          lq_head_pos,
+  output logic [2:0]                                   lq_free_now
 );
 
   localparam int Blocks = (QUEUE_DEPTH + BlockEntries - 1) / BlockEntries;
@@ -157,6 +158,9 @@ module sq_load_array
   end
 
   assign lq_head_pos = head;
+
+  // The entries that the head frees at the end of this cycle, for rn_ready
+  assign lq_free_now = load_commits;
 
   // Entries
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry

@@ -71,7 +71,8 @@ module sq_store_array
   output logic [MaskWidth-1:0]                                    offer_mask,
   output logic [SsitEntryWidth-1:0]                               offer_entry,
   input  logic                                                    drain_valid,
-  output logic [PosWidth-1:0]                                     sq_head_pos
+  output logic [PosWidth-1:0]                                     sq_head_pos,
+  output logic                                                    sq_free_now
 );
 
   localparam int Blocks = (QUEUE_DEPTH + BlockEntries - 1) / BlockEntries;
@@ -270,6 +271,9 @@ module sq_store_array
   end
 
   assign sq_head_pos = head;
+
+  // The entry that the head frees at the end of this cycle, for rn_ready
+  assign sq_free_now = free_event;
 
   // Entries
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry

@@ -118,6 +118,8 @@ module treehopper_sq
   position_t                                    lq_tail;
   position_t                                    sq_head_pos;
   position_t                                    lq_head_pos;
+  logic                                         sq_free_now;
+  logic [2:0]                                   lq_free_now;
 
   // Commit
   logic [Slots-1:0]                             commit_valid;
@@ -256,7 +258,9 @@ module treehopper_sq
     .sq_tail          (sq_tail),
     .lq_tail          (lq_tail),
     .sq_head_pos      (sq_head_pos),
-    .lq_head_pos      (lq_head_pos)
+    .lq_head_pos      (lq_head_pos),
+    .sq_free_now      (sq_free_now),
+    .lq_free_now      (lq_free_now)
   );
 
   sq_ssit u_ssit (
@@ -398,7 +402,8 @@ module treehopper_sq
     .offer_mask        (offer_mask),
     .offer_entry       (offer_entry),
     .drain_valid       (drain_valid),
-    .sq_head_pos       (sq_head_pos)
+    .sq_head_pos       (sq_head_pos),
+    .sq_free_now       (sq_free_now)
   );
 
   // Store data macros
@@ -484,7 +489,8 @@ module treehopper_sq
     .entry_rob        (lq_entry_rob),
     .entry_ssit_index (lq_entry_ssit_index),
     .entry_pred       (lq_entry_pred),
-    .lq_head_pos      (lq_head_pos)
+    .lq_head_pos      (lq_head_pos),
+    .lq_free_now      (lq_free_now)
   );
 
   // Violation selects, one per store-address pipe
