@@ -57,6 +57,7 @@ proc open_stage_corners {stage} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::dont_use
+  pad_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   puts "flow: opened $stage at the slow and fast corners"
 }

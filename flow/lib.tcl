@@ -20,7 +20,17 @@ proc open_stage {stage} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 
   set_dont_use $::dont_use
+  pad_cells
   puts "flow: opened $stage"
+}
+
+# Pad the cells whose pins are hard to reach, in every threshold flavour
+proc pad_cells {} {
+  set masters {}
+  foreach vt $::vt_flavours {
+    foreach base $::padded_cells { lappend masters ${base}_ASAP7_75t_$vt }
+  }
+  set_placement_padding -masters $masters -left $::cell_padding -right $::cell_padding
 }
 
 # Write the database and a DEF of a finished stage

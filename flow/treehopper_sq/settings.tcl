@@ -129,6 +129,13 @@ set worst_bump_origin {57.9 35.5}
 
 # Placement
 set place_density 0.70
+
+# Cells padded by one site on each side in every placement and legalization.
+# Routed abutted, their M2 pin access broke end-of-line rules: on the first
+# 1.3 netlist 159 of the router's 391 violations lay on OA332x1 cells and
+# one OA222x2 in four had one.
+set padded_cells {OA332x1 OA331x1 OA22x2 OA222x2 AND5x1}
+set cell_padding 1
 set thread_count 8
 
 # Clock tree. LVT buffers cut the insertion delay of clk from 401-417 ps
