@@ -215,6 +215,13 @@ nothing added outside.
      - ``test_clk``
      - 2 ns (40%)
 
+Two inputs have logic ahead of their first flop, so their 380 ps leave
+less inside the block than the other inputs. ``dc_ready`` drives the load
+enable of the drain's output register. ``rn_valid`` and ``rn_store`` are
+counted in the cycle of the transfer and select the next value of
+``rn_ready``. The run record of release 1.3 gives the slack of both paths
+at the slow corner.
+
 Test
 ----
 

@@ -77,10 +77,13 @@ Pipelines
 ---------
 
 Cycle 0 is the cycle in which a request is at the input pins. Every input is
-registered at the end of cycle 0 with no logic ahead of its flop, except
-``dc_ready``, which drives the load enable of the drain's output register so
-that the cache sees an ordinary same-cycle handshake. Every output comes from
-a flop.
+registered at the end of cycle 0 with no logic ahead of its flop, with two
+exceptions. ``dc_ready`` drives the load enable of the drain's output
+register, so that the cache sees an ordinary same-cycle handshake. The
+``rn_valid`` and ``rn_store`` bits of the group at the pins are counted in
+the same cycle and select one of five comparisons that come from registers,
+which sets the ``rn_ready`` register, so that the group that transfers in
+cycle t is in the ready of cycle t+1. Every output comes from a flop.
 
 .. list-table::
    :header-rows: 1
@@ -386,6 +389,9 @@ Budgets
    * - ``dc_ready`` to the drain register's enable
      - 542 ps
      - 952 - 380 - 30, through the load enables of 118 flops
+   * - ``rn_valid`` and ``rn_store`` to the ``rn_ready`` register
+     - 542 ps
+     - 952 - 380 - 30, through a count of four bits and a five-way select
    * - output path, ``ld_`` and ``fl_``
      - 492 ps
      - 952 - 430 - 30
