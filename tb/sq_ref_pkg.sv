@@ -21,9 +21,11 @@ package sq_ref_pkg;
   // Lookups and merges this close to either end of a sweep may see it or not.
   localparam int SWEEP_MARGIN = 6;
 
-  // A free is counted by rn_ready at the latest this many cycles after its event.
-  localparam int SQ_FREE_SLACK = 8;
-  localparam int LQ_FREE_SLACK = 4;
+  // Cycles from a free's event at the pins to the end of the cycle in which the entry is free
+  localparam int DRAIN_FREE_DELAY = 4;
+  localparam int RETIRE_FREE_DELAY = 1;
+  localparam int SQUASH_FREE_DELAY = 1;
+  localparam int READY_FREE = 4;
 
   // Register numbers
   localparam int REG_CLEAR_PERIOD = 0;
@@ -451,15 +453,22 @@ package sq_ref_pkg;
     m_counter counter[8];
     m_reg_write writes[$];
 
-    // rn_ready accounting
+    // rn_ready accounting, totals by the cycle of their event at the pins
     int sq_alloc_cum[HISTORY];
     int lq_alloc_cum[HISTORY];
-    int sq_free_cum[HISTORY];
-    int lq_free_cum[HISTORY];
+    int sq_drain_cum[HISTORY];
+    int sq_squash_cum[HISTORY];
+    int lq_retire_cum[HISTORY];
+    int lq_squash_cum[HISTORY];
     int sq_alloc_total;
     int lq_alloc_total;
-    int sq_free_total;
-    int lq_free_total;
+    int sq_drain_total;
+    int sq_squash_total;
+    int lq_retire_total;
+    int lq_squash_total;
+    int ready_checks;
+    int ready_ones;
+    int ready_at_threshold;
 
     // drain state
     bit drain_pending_hist[HISTORY];
@@ -490,6 +499,9 @@ package sq_ref_pkg;
       observed_violations = 0;
       observed_drains = 0;
       max_load_result_cycles = 0;
+      ready_checks = 0;
+      ready_ones = 0;
+      ready_at_threshold = 0;
       clear_state();
     endfunction
 
@@ -546,14 +558,18 @@ package sq_ref_pkg;
       for (int k = 0; k < HISTORY; k++) begin
         sq_alloc_cum[k] = 0;
         lq_alloc_cum[k] = 0;
-        sq_free_cum[k] = 0;
-        lq_free_cum[k] = 0;
+        sq_drain_cum[k] = 0;
+        sq_squash_cum[k] = 0;
+        lq_retire_cum[k] = 0;
+        lq_squash_cum[k] = 0;
         drain_pending_hist[k] = 1'b0;
       end
       sq_alloc_total = 0;
       lq_alloc_total = 0;
-      sq_free_total = 0;
-      lq_free_total = 0;
+      sq_drain_total = 0;
+      sq_squash_total = 0;
+      lq_retire_total = 0;
+      lq_squash_total = 0;
       dc_valid_last = 1'b0;
       dc_ready_last = 1'b0;
       dc_offer_last = null;
@@ -901,6 +917,12 @@ package sq_ref_pkg;
       end
 
       // Allocation never passes the head
+      if (n_sq > D - sq_taken_after(t - 1))
+        fail($sformatf("SQ allocation passes the head: a group of %0d stores with %0d entries not taken", n_sq,
+                       D - sq_taken_after(t - 1)));
+      if (n_lq > D - lq_taken_after(t - 1))
+        fail($sformatf("LQ allocation passes the head: a group of %0d loads with %0d entries not taken", n_lq,
+                       D - lq_taken_after(t - 1)));
       if (sq_live.size() > D) fail($sformatf("SQ allocation passes the head: %0d entries in use", sq_live.size()));
       if (lq_live.size() > D) fail($sformatf("LQ allocation passes the head: %0d entries in use", lq_live.size()));
       sq_alloc_total += n_sq;
@@ -939,8 +961,8 @@ package sq_ref_pkg;
       end
       sq_tail = sq_new;
       lq_tail = lq_new;
-      sq_free_total += sq_count;
-      lq_free_total += lq_count;
+      sq_squash_total += sq_count;
+      lq_squash_total += lq_count;
       flush_last = t;
 
       // LFST entries of squashed stores are cleared; a killed update in flight leaves the older store
@@ -994,7 +1016,7 @@ package sq_ref_pkg;
           op = lq_live.pop_front();
           op.committed = 1'b1;
           op.commit_cycle = t;
-          lq_free_total++;
+          lq_retire_total++;
         end
       end
     endfunction
@@ -1176,7 +1198,7 @@ package sq_ref_pkg;
         if (op != null) begin
           op.drained = 1'b1;
           op.drain_cycle = t;
-          sq_free_total++;
+          sq_drain_total++;
           counter[REG_DRAIN_COUNT].add(epoch_id, t, t + 3, 1'b1);
           observed_drains++;
           for (int s = 0; s < 128; s++) begin
@@ -1212,8 +1234,10 @@ package sq_ref_pkg;
 
       sq_alloc_cum[slot] = sq_alloc_total;
       lq_alloc_cum[slot] = lq_alloc_total;
-      sq_free_cum[slot] = sq_free_total;
-      lq_free_cum[slot] = lq_free_total;
+      sq_drain_cum[slot] = sq_drain_total;
+      sq_squash_cum[slot] = sq_squash_total;
+      lq_retire_cum[slot] = lq_retire_total;
+      lq_squash_cum[slot] = lq_squash_total;
       drain_pending_hist[slot] = drain_pending();
     endfunction
 
@@ -1241,26 +1265,30 @@ package sq_ref_pkg;
       check_drain(t, outs);
     endfunction
 
+    // Entries taken after cycle c: given to groups up to c, less those whose free takes effect by the end of c
+    function int sq_taken_after(int c);
+      return sq_alloc_cum[hist(c)] - sq_drain_cum[hist(c - DRAIN_FREE_DELAY)] - sq_squash_cum[hist(c - SQUASH_FREE_DELAY)];
+    endfunction
+
+    function int lq_taken_after(int c);
+      return lq_alloc_cum[hist(c)] - lq_retire_cum[hist(c - RETIRE_FREE_DELAY)] - lq_squash_cum[hist(c - SQUASH_FREE_DELAY)];
+    endfunction
+
+    // rn_ready in cycle t is 1 exactly when both queues have four entries not taken after cycle t-1
     function void check_ready(int t, sq_outs outs);
-      int sq_opt;
-      int lq_opt;
-      int sq_pess;
-      int lq_pess;
-      int a;
-      int f;
-      a = hist(t - 2);
-      f = hist(t - 1);
-      sq_opt = D - (sq_alloc_cum[a] - sq_free_cum[f]);
-      lq_opt = D - (lq_alloc_cum[a] - lq_free_cum[f]);
-      sq_pess = D - (sq_alloc_cum[a] - sq_free_cum[hist(t - 1 - SQ_FREE_SLACK)]);
-      lq_pess = D - (lq_alloc_cum[a] - lq_free_cum[hist(t - 1 - LQ_FREE_SLACK)]);
-      if (outs.rn_ready === 1'b1) begin
-        if (sq_opt < 8 || lq_opt < 8)
-          fail($sformatf("rn_ready is 1 with %0d SQ and %0d LQ entries free", sq_opt, lq_opt));
-      end else begin
-        if (sq_pess >= 8 && lq_pess >= 8)
-          fail($sformatf("rn_ready is 0 with %0d SQ and %0d LQ entries free", sq_pess, lq_pess));
-      end
+      int sq_left;
+      int lq_left;
+      bit expected;
+      sq_left = D - sq_taken_after(t - 1);
+      lq_left = D - lq_taken_after(t - 1);
+      expected = (sq_left >= READY_FREE) && (lq_left >= READY_FREE);
+      ready_checks++;
+      if (expected) ready_ones++;
+      if (sq_left == READY_FREE || lq_left == READY_FREE || sq_left == READY_FREE - 1 || lq_left == READY_FREE - 1)
+        ready_at_threshold++;
+      if (outs.rn_ready !== expected)
+        fail($sformatf("rn_ready is %b, expected %b with %0d SQ and %0d LQ entries not taken after cycle %0d",
+                       outs.rn_ready, expected, sq_left, lq_left, t - 1));
     endfunction
 
     // A named store is older than the op, was renamed before it, and is live or just gone

@@ -178,6 +178,8 @@ module tb_treehopper_sq;
   function automatic void finish_bench();
     say($sformatf("%0d cycles, %0d commits, %0d drains, %0d violations, %0d flushes, %0d value checks", cycle,
                   core.commits_total, core.drains_total, core.violations_seen, core.flushes_sent, core.value_checks));
+    say($sformatf("rn_ready checked in %0d cycles, 1 in %0d, %0d of them with a queue at four or three entries left",
+                  model.ready_checks, model.ready_ones, model.ready_at_threshold));
     if (total_errors() != 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
       $error("testbench failed");
