@@ -394,9 +394,11 @@ module sq_store_array
     assign entry_addr[e]       = addr_q;
     assign entry_mask[e]       = mask_q;
 
-    // Check that allocation lands only on a free entry out of the search
+    // Check that allocation lands only on a free entry out of the search.
+    // rn_ready counts a free in its own cycle, so the earliest allocation
+    // of a drained entry comes on the edge that ends its search.
     assert property (@(posedge entry_clk) disable iff (!rst_n)
-      !alloc_hit || (!live_q && !addr_valid_q));
+      !alloc_hit || (!live_q && (!addr_valid_q || expire_now)));
   end
 
   // Search blocks. Each block holds its own copy of the three search

@@ -593,15 +593,17 @@ module treehopper_sq
   );
 
   // Check that a forward reads a store whose data has arrived. An entry
-  // freed or squashed since the compare is left out.
+  // freed or squashed since the compare is left out, and so is one given to
+  // a new store since then, which has no address yet. The old data stays in
+  // the macro until the new store's data arrives.
   for (genvar p = 0; p < LoadPipes; p++) begin : g_forward_check
     logic [IndexWidth-1:0] read_index;
 
     assign read_index = {read_word[p], read_parity[p]};
 
     assert property (@(posedge group_clk[LoadPipeGroup]) disable iff (!rst_n)
-      !read_request[p] ||
-      u_store_array.entry_data_valid[read_index] || !u_store_array.entry_live[read_index]);
+      !read_request[p] || u_store_array.entry_data_valid[read_index] ||
+      !u_store_array.entry_live[read_index] || !u_store_array.entry_addr_valid[read_index]);
   end
 
 endmodule
