@@ -97,7 +97,7 @@ check msg_no_lq_squash  sq_message.m fail "squashed|reused entry|does not expect
 check msg_early_reuse   sq_message.m fail "reused entry" $small QUIET_BEFORE_REUSE=false
 
 # Pipeline model: the design, in three cuts
-search="PREDICT=false BRANCH_FLUSH=false CHECK_PROGRESS=false"
+search="PREDICT=false BRANCH_FLUSH=false CHECK_PROGRESS=false LQ_DEPTH=2"
 rename="LOADS=false CHECK_PROGRESS=false"
 check pipe_search   sq_pipeline.m pass "" $search
 check pipe_rename   sq_pipeline.m pass "" $rename
@@ -114,12 +114,23 @@ check pipe_short_window sq_pipeline.m fail "differs from the interface" $search 
 check pipe_early_commit sq_pipeline.m fail "retired load|sequential" $search COMMIT_MIN=5
 check pipe_late_request sq_pipeline.m fail "reused" $search LATE_LAST=3
 check pipe_early_rename sq_pipeline.m fail "did not squash|did not expect" $rename RENAME_BLACKOUT=0
-check pipe_full_age     sq_pipeline.m fail "differs from the interface|sequential" $search FULL_QUEUE_AGE=false
 
-# Pipeline model: the margin of three rules, which pass one step looser
-check pipe_margin_macro  sq_pipeline.m pass "" $search MACRO_LAG=1
-check pipe_margin_late   sq_pipeline.m pass "" $search LATE_LAST=2
+# rn_ready never lets a load see a full SQ, so this run renames past it
+past="PREDICT=false BRANCH_FLUSH=false CHECK_PROGRESS=false RENAME_PAST_READY=true CHECK_READY=false"
+check pipe_full_age     sq_pipeline.m fail "differs from the interface|sequential" $past FULL_QUEUE_AGE=false
+
+# Pipeline model: each part of the rn_ready rule removed
+check pipe_ready_frees  sq_pipeline.m fail "rn_ready differs from the interface" $rename READY_FREES=false
+check pipe_ready_input  sq_pipeline.m fail "allocation over a live" $rename READY_INPUT=false CHECK_READY=false
+check pipe_ready_early  sq_pipeline.m fail "allocation over a live" $rename READY_FREE=0 CHECK_READY=false
+check pipe_ready_late   sq_pipeline.m fail "rn_ready differs from the interface" $rename READY_FREE=2
+
+# Pipeline model: the margin of three rules, which pass one step looser,
+# and rn_ready without the frees of the cycle, which only costs throughput
+check pipe_margin_macro  sq_pipeline.m pass "" $past MACRO_LAG=1
+check pipe_margin_late   sq_pipeline.m pass "" $past LATE_LAST=2
 check pipe_margin_rename sq_pipeline.m pass "" $rename RENAME_BLACKOUT=1
+check pipe_margin_frees  sq_pipeline.m pass "" $rename READY_FREES=false CHECK_READY=false
 
 echo
 cat "$summary"

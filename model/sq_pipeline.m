@@ -21,10 +21,20 @@ const
   BRANCH_FLUSH : true;   -- the core may flush at any op, not only on a violation
   LOADS        : true;   -- rename may send loads
 
-  -- Rename ready: the plan's rule, room for two groups (true), or only room
-  -- for the op itself (false). The second lets the core fill two-entry
-  -- queues, so ops can meet, and admits every sequence that the first does.
-  PLAN_READY : false;
+  -- Rename ready. A group here is one op, so the interface's four entries
+  -- per queue scale to GROUP_OPS. The block's rule has three parts that a
+  -- reviewer can change: the entries it asks for after the group at the
+  -- pins, the frees at the end of the cycle, and the group in the input flop
+  -- (false keeps the comparisons in flops from the tail register).
+  GROUP_OPS     : 1;
+  READY_FREE    : 1;
+  READY_FREES   : true;
+  READY_INPUT   : true;
+
+  -- Rename that sends whenever the op's own queue will have an entry free,
+  -- past rn_ready. It admits every sequence that rn_ready admits and more,
+  -- such as a load renamed behind a full SQ, which rn_ready never allows.
+  RENAME_PAST_READY : false;
 
   -- The block's age compare of two positions with equal index and different
   -- wrap: older (true), or not older as the interface's rule reads (false).
@@ -33,6 +43,7 @@ const
   -- Checks that can be turned off to reach the failure behind them
   CHECK_OUTCOME   : true;   -- each search result is the interface's outcome
   CHECK_RESPONSES : true;   -- no rename response of a squashed op after the flush
+  CHECK_READY     : true;   -- rn_ready is the interface's rule in every cycle
 
   -- Check that every drain completes and the queues can empty (slow).
   CHECK_PROGRESS : true;
@@ -465,7 +476,7 @@ begin
   endfor;
 end;
 
--- An entry is free for a new op of this kind, counting the op in stage 1
+-- An entry will be free for a new op of this kind, counting the op in stage 1
 function room(r : rn_in_t) : boolean;
 var used : 0..SQ_DEPTH + LQ_DEPTH + 1;
 begin
@@ -583,7 +594,7 @@ begin
   lq_tail := 0;
   core_sq_tail := 0;
   core_lq_tail := 0;
-  rn_ready := true;
+  rn_ready := false;
   clear_lfst();
   for k : 1..5 do clear_rename(rn[k]); endfor;
   for k : 1..6 do clear_load(ld[k]); endfor;
@@ -620,7 +631,7 @@ ruleset r : rn_in_t; c : 0..2; f : fl_in_t do
     & (PREDICT | r = 0 | r = 1 | r = 3)
     & (LOADS | r = 0 | r >= 3)
     -- rename only with ready, and not near a flush
-    & (r = 0 | ((PLAN_READY -> rn_ready) & (PLAN_READY | room(r))
+    & (r = 0 | ((RENAME_PAST_READY -> room(r)) & (!RENAME_PAST_READY -> rn_ready)
                 & (f = 0 | RENAME_BLACKOUT = 0)
                 & since_flush + 1 >= RENAME_BLACKOUT))
     -- retire none while flushing
@@ -675,8 +686,12 @@ ruleset ls : 0..LQ_DEPTH; ss : 0..SQ_DEPTH; ds : 0..2*SQ_DEPTH; ready : boolean 
     s         : sq_idx_t;
     l         : lq_idx_t;
     best      : sq_idx_t;
-    free_sq   : 0..SQ_DEPTH;
-    free_lq   : 0..LQ_DEPTH;
+    free_sq   : -1..SQ_DEPTH + 2;
+    free_lq   : -1..LQ_DEPTH + 2;
+    pin_sq    : 0..1;
+    pin_lq    : 0..1;
+    taken_sq  : 0..SQ_DEPTH + 1;
+    taken_lq  : 0..LQ_DEPTH + 1;
     fsq       : sq_pos_t;
     flq       : lq_pos_t;
     p         : sq_pos_t;
@@ -1225,28 +1240,46 @@ ruleset ls : 0..LQ_DEPTH; ss : 0..SQ_DEPTH; ds : 0..2*SQ_DEPTH; ready : boolean 
       pending.value := old_dc.value;
     endif;
 
-    -- rename ready, counting the op in stage 1
+    -- rename ready: free entries after this cycle, before the group at the
+    -- pins, from the tails, the input flop and the frees of this cycle
     free_sq := 0;
     free_lq := 0;
     for i : sq_idx_t do
-      if !old_sq[i].live then
+      if !old_sq[i].live
+         | (old_fl.valid & sq_in_range(old_sq[i].pos, old_fl.sq_tail, old_sq_tail)) then
+        free_sq := free_sq + 1;
+      elsif READY_FREES
+            & ((!isundefined(old_sq[i].handed) & old_sq[i].handed >= SEARCH_WINDOW)
+               | (SEARCH_WINDOW = 0 & handshake & old_dc.idx = i)) then
         free_sq := free_sq + 1;
       endif;
     endfor;
     for i : lq_idx_t do
-      if old_lq[i].fate != LIVE then
+      if old_lq[i].fate != LIVE
+         | (old_fl.valid & lq_in_range(old_lq[i].pos, old_fl.lq_tail, old_lq_tail)) then
         free_lq := free_lq + 1;
       endif;
     endfor;
-    if old_rn[1].valid & old_rn[1].kind = STORE & free_sq > 0 then
-      free_sq := free_sq - 1;
+    if READY_FREES then
+      free_lq := free_lq + old_cm.loads;
     endif;
-    if old_rn[1].valid & old_rn[1].kind = LOAD & free_lq > 0 then
-      free_lq := free_lq - 1;
+    if READY_INPUT & old_rn[1].valid & !old_fl.valid then
+      if old_rn[1].kind = STORE then
+        free_sq := free_sq - 1;
+      else
+        free_lq := free_lq - 1;
+      endif;
     endif;
-    if PLAN_READY then
-      rn_ready := free_sq >= 2 & free_lq >= 2;
+
+    -- rename ready: select by the group that transfers at the pins
+    pin_sq := 0;
+    pin_lq := 0;
+    if rn_ready & in_rn >= 3 then
+      pin_sq := 1;
+    elsif rn_ready & in_rn != 0 then
+      pin_lq := 1;
     endif;
+    rn_ready := free_sq >= READY_FREE + pin_sq & free_lq >= READY_FREE + pin_lq;
 
     ---------------------------------------------------------------- inputs
     -- flush register
@@ -1338,6 +1371,24 @@ ruleset ls : 0..LQ_DEPTH; ss : 0..SQ_DEPTH; ds : 0..2*SQ_DEPTH; ready : boolean 
     if since_flush >= LATE_LAST then
       for i : sq_idx_t do late_sq[i] := false; endfor;
       for i : lq_idx_t do late_lq[i] := false; endfor;
+    endif;
+
+    -- the interface's rn_ready: entries taken after this cycle, the group at
+    -- the pins included
+    if CHECK_READY then
+      taken_sq := 0;
+      taken_lq := 0;
+      for i : sq_idx_t do
+        if sq[i].live then taken_sq := taken_sq + 1; endif;
+      endfor;
+      for i : lq_idx_t do
+        if lq[i].fate = LIVE then taken_lq := taken_lq + 1; endif;
+      endfor;
+      if rn[1].valid & rn[1].kind = STORE then taken_sq := taken_sq + 1; endif;
+      if rn[1].valid & rn[1].kind = LOAD then taken_lq := taken_lq + 1; endif;
+      if rn_ready != (taken_sq + GROUP_OPS <= SQ_DEPTH & taken_lq + GROUP_OPS <= LQ_DEPTH) then
+        error "rn_ready differs from the interface";
+      endif;
     endif;
 
     normalize_incarnations();
