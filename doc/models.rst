@@ -25,8 +25,9 @@ To repeat one run, give its name as a regular expression::
 
    MODEL_ONLY='^pipe_stage2_kill$' model/run.sh
 
-The whole set takes about 12 minutes (704 s measured). Rumur is the Debian
-package ``rumur`` (version v2025.02.02).
+The whole set takes about 27 minutes, of which the model runs take 1,142 s
+and the rest is generating and compiling the verifiers (see Results). Rumur
+is the Debian package ``rumur`` (version v2025.02.02).
 
 Message model
 -------------
@@ -104,13 +105,47 @@ hardware does. The stage timing follows the interface specification.
    * - drain handshake in cycle c
      - LFST entry cleared at the end of c, cache write seen by loads at the
        pins from c + 2, SQ entry searched through c + 4 and free after it
+   * - ``rn_ready`` computed in cycle 0
+     - in the register in cycle 1, from the state of cycle 0, the group in
+       the input flop, the frees at the end of cycle 0 and the group at the
+       pins
 
-The model holds an SQ of two entries, an LQ of one, one load pipe, one
-store-address pipe, one store-data pipe, rename groups of one operation,
-commit of up to two operations a cycle, one LFST set, one word address, one
-byte and one data bit. Each store's data bit is chosen when it is sent. The
+The model holds an SQ of two entries, an LQ of one (two in the search cut),
+one load pipe, one store-address pipe, one store-data pipe, rename groups of
+one operation, commit of up to two operations a cycle, one LFST set, one
+word address, one byte and one data bit. Each store's data bit is chosen when it is sent. The
 SSIT lookup is a free choice of "in the set" or "no prediction" for each
 operation.
+
+Rename ready
+~~~~~~~~~~~~
+
+The core sends a group only in a cycle where ``rn_ready`` is 1, and
+``rn_ready`` is a register of the block. The interface asks for four entries
+in each queue after cycle t, one group of four operations. A group in the
+model is one operation, so the rule scales to one entry: ``rn_ready`` is 1 in
+cycle t+1 exactly when both queues have at least one entry that is not taken
+after cycle t. The block computes it as the RTL does. From the state of cycle
+t it counts the free entries, takes off the group in the rename input flop
+(unless a flush in that flop restores the tails, which frees the squashed
+entries), and adds the SQ entry that its drain frees and the LQ entries that
+commit frees at the end of cycle t. It then compares that count with one
+entry plus the count of the group that transfers at the pins. The eight-entry
+rule of release 1.2 (room for two groups, the group at the pins not counted)
+scales to two entries in the same way.
+
+Because the rule asks for room in both queues, an LQ of one entry lets no
+store be renamed behind a live load, and the search cut then reaches no
+flush of an operation in rename. The search cut therefore has an LQ of two.
+
+Three constants each change one part of the rule: ``READY_FREE`` (the
+entries asked for), ``READY_FREES`` (the frees of the cycle) and
+``READY_INPUT`` (the group in the input flop, which is missed when the
+comparisons are kept in flops from the tail register). ``CHECK_READY`` turns
+off the rename ready check below. ``RENAME_PAST_READY`` lets the core send
+whenever the operation's own queue will have an entry free. That admits
+every sequence that ``rn_ready`` admits and more, and only ``pipe_full_age``
+and two margin runs use it.
 
 Besides the data, ownership and expected-message checks of the message
 model, the pipeline model checks:
@@ -139,6 +174,10 @@ model, the pipeline model checks:
    * - late messages
      - no rename response or violation of a squashed operation is at the
        pins from cycle f + 2 after a flush at cycle f
+   * - rename ready
+     - in every cycle ``rn_ready`` equals the interface's rule, counted from
+       the entries that are live after the clock edge and the group at the
+       pins
 
 The full model does not finish in five minutes, so it is checked in three
 cuts. Cover properties confirm that each cut reaches forwards, replays,
@@ -152,7 +191,7 @@ against operations in rename, and drains.
      - Contents
      - Leaves out
    * - search
-     - loads and stores, violation flushes
+     - loads and stores, an LQ of two, violation flushes
      - predictions, flushes other than violations
    * - rename
      - stores only, predictions, flushes at any operation
@@ -164,49 +203,265 @@ against operations in rename, and drains.
 Results
 -------
 
-Figures from one run of ``make model`` on this machine.
+The figures below are from one run of ``make model`` at commit 520bb21 on
+this machine, 4 threads a run, while other jobs shared it (load average up
+to 26 on 15 cores). Every run gave its expected result. The cuts are those
+of ``run.sh``: the small message cut has ``BRANCH_FLUSH`` and
+``CHECK_PROGRESS`` false, and the pipeline cut "search past rn_ready" is the
+search cut of release 1.2 (an LQ of one, ``RENAME_PAST_READY`` true and
+``CHECK_READY`` false).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Model and cut
+     - Setting
+     - Expected
+     - Result
      - States
      - Time (s)
-     - Result
-   * - message, 3 ops, violation flushes, with progress
+   * - ``msg_violation``
+     - message
+     - ``BRANCH_FLUSH=false``
+     - pass
+     - pass
      - 1,070,807
-     - 44
+     - 60
+   * - ``msg_branch``
+     - message
+     - ``CHECK_PROGRESS=false``
      - pass
-   * - message, 3 ops, all flushes, without progress
+     - pass
      - 17,848,680
-     - 124
+     - 188
+   * - ``msg_branch_two``
+     - message
+     - ``OPS=2``
      - pass
-   * - message, 2 ops, all flushes, with progress
+     - pass
      - 65,120
+     - 2
+   * - ``msg_no_violation``
+     - message, small
+     - ``CHECK_VIOLATION=false``
+     - fail
+     - fail
+     - 7,809
+     - 0
+   * - ``msg_no_two_store``
+     - message, small
+     - ``REPLAY_TWO_STORES=false``
+     - fail
+     - fail
+     - 417,365
+     - 3
+   * - ``msg_no_data_wait``
+     - message, small
+     - ``REPLAY_NO_DATA=false``
+     - fail
+     - fail
+     - 28,563
+     - 0
+   * - ``msg_early_retire``
+     - message, small
+     - ``RETIRE_AFTER_CHECK=false``
+     - fail
+     - fail
+     - 36,312
      - 1
+   * - ``msg_early_free``
+     - message, small
+     - ``SEARCH_TILL_CACHED=false``
+     - fail
+     - fail
+     - 234,437
+     - 2
+   * - ``msg_no_lq_squash``
+     - message, small
+     - ``SQUASH_LOADS=false``
+     - fail
+     - fail
+     - 13,214
+     - 0
+   * - ``msg_early_reuse``
+     - message, small
+     - ``QUIET_BEFORE_REUSE=false``
+     - fail
+     - fail
+     - 182,359
+     - 1
+   * - ``pipe_search``
+     - pipeline, search
+     - none
      - pass
-   * - pipeline, search cut
-     - 4,555,675
-     - 65
      - pass
-   * - pipeline, rename cut
-     - 582,552
-     - 13
+     - 9,918,597
+     - 257
+   * - ``pipe_rename``
+     - pipeline, rename
+     - none
      - pass
-   * - pipeline, progress cut
-     - 187,040
-     - 20
      - pass
+     - 582,554
+     - 24
+   * - ``pipe_progress``
+     - pipeline, progress
+     - none
+     - pass
+     - pass
+     - 187,042
+     - 31
+   * - ``pipe_write_lead``
+     - pipeline, search
+     - ``WRITE_LEAD=0`` ``CHECK_OUTCOME=false``
+     - fail
+     - fail
+     - 92,823
+     - 2
+   * - ``pipe_macro_lag``
+     - pipeline, search
+     - ``MACRO_LAG=2``
+     - fail
+     - fail
+     - 31,652
+     - 1
+   * - ``pipe_stage2_kill``
+     - pipeline, rename
+     - ``UNKILLED_STAGE=2`` ``CHECK_RESPONSES=false``
+     - fail
+     - fail
+     - 593
+     - 0
+   * - ``pipe_stage3_kill``
+     - pipeline, rename
+     - ``UNKILLED_STAGE=3``
+     - fail
+     - fail
+     - 1,071
+     - 0
+   * - ``pipe_stage4_kill``
+     - pipeline, rename
+     - ``UNKILLED_STAGE=4``
+     - fail
+     - fail
+     - 289
+     - 0
+   * - ``pipe_early_free``
+     - pipeline, search
+     - ``SEARCH_WINDOW=0`` ``CHECK_OUTCOME=false``
+     - fail
+     - fail
+     - 307,538
+     - 7
+   * - ``pipe_short_window``
+     - pipeline, search
+     - ``SEARCH_WINDOW=3``
+     - fail
+     - fail
+     - 11,108
+     - 0
+   * - ``pipe_early_commit``
+     - pipeline, search
+     - ``COMMIT_MIN=5``
+     - fail
+     - fail
+     - 77,872
+     - 2
+   * - ``pipe_late_request``
+     - pipeline, search
+     - ``LATE_LAST=3``
+     - fail
+     - fail
+     - 197,171
+     - 4
+   * - ``pipe_early_rename``
+     - pipeline, rename
+     - ``RENAME_BLACKOUT=0``
+     - fail
+     - fail
+     - 110
+     - 1
+   * - ``pipe_full_age``
+     - pipeline, search past rn_ready
+     - ``FULL_QUEUE_AGE=false``
+     - fail
+     - fail
+     - 44,162
+     - 1
+   * - ``pipe_ready_frees``
+     - pipeline, rename
+     - ``READY_FREES=false``
+     - fail
+     - fail
+     - 47,782
+     - 1
+   * - ``pipe_ready_input``
+     - pipeline, rename
+     - ``READY_INPUT=false`` ``CHECK_READY=false``
+     - fail
+     - fail
+     - 166
+     - 0
+   * - ``pipe_ready_early``
+     - pipeline, rename
+     - ``READY_FREE=0`` ``CHECK_READY=false``
+     - fail
+     - fail
+     - 122
+     - 0
+   * - ``pipe_ready_late``
+     - pipeline, rename
+     - ``READY_FREE=2``
+     - fail
+     - fail
+     - 2
+     - 0
+   * - ``pipe_margin_macro``
+     - pipeline, search past rn_ready
+     - ``MACRO_LAG=1``
+     - pass
+     - pass
+     - 7,697,974
+     - 221
+   * - ``pipe_margin_late``
+     - pipeline, search past rn_ready
+     - ``LATE_LAST=2``
+     - pass
+     - pass
+     - 7,752,028
+     - 258
+   * - ``pipe_margin_rename``
+     - pipeline, rename
+     - ``RENAME_BLACKOUT=1``
+     - pass
+     - pass
+     - 846,698
+     - 49
+   * - ``pipe_margin_frees``
+     - pipeline, rename
+     - ``READY_FREES=false`` ``CHECK_READY=false``
+     - pass
+     - pass
+     - 586,362
+     - 26
+
+Three pass runs take most of the 300 s limit: ``pipe_search`` (257 s),
+``pipe_margin_late`` (258 s) and ``pipe_margin_macro`` (221 s). On a machine
+with less spare capacity they can reach it, and the script then fails.
 
 Counterexamples
 ---------------
 
 Each protection is a constant at the top of its model. Setting it as in the
 table makes the model fail, and ``run.sh`` checks that it does. The runs are
-multi-threaded, so the trace found can differ from run to run. The traces
-below are from the runs above, with the cycle of each request given from the
-first rename. Each row names the testbench case that the counterexample
-should become.
+multi-threaded, so the trace found can differ from run to run. The cycle of
+each request is given from the first rename. The traces of ``pipe_full_age``
+and of the ``pipe_ready_*`` runs are from the runs above. The other pipeline
+traces are from the runs of release 1.2, whose search cut had an LQ of one
+and renamed past ``rn_ready``. Their runs above fail with the same messages,
+on traces that can differ. Each row names the testbench case that the
+counterexample should become.
 
 .. list-table::
    :header-rows: 1
@@ -299,17 +554,50 @@ should become.
      - A group sent in the cycle of the flush is killed by that flush,
        although it belongs to the new path.
      - as above
-   * - ``pipe_full_age``, ``FULL_QUEUE_AGE`` false
-     - Two stores fill the SQ, so the load after them has SQ position
-       {1, 0}. Under the interface's age rule the store at {0, 0} is not
-       older than it, and the search in cycle 10 misses it.
-     - load behind a full SQ, at every depth
+   * - ``pipe_full_age``, ``FULL_QUEUE_AGE`` false (and
+       ``RENAME_PAST_READY``)
+     - Stores in cycles 0 and 1 fill the SQ, and the load renamed in cycle 2
+       past ``rn_ready`` has SQ position {1, 0}. Under the earlier age rule
+       the store at {0, 0} is not older than it, and the search in cycle 8,
+       with that store's address in the same cycle, misses it.
+     - none, because ``rn_ready`` never lets a load see a full SQ
+   * - ``pipe_ready_input``, ``READY_INPUT`` false (and ``CHECK_READY``
+       false)
+     - Store A in cycle 0 is flushed in cycle 2. Stores B, C and D follow in
+       cycles 4, 5 and 6. In cycle 5 the block leaves out B, which is in the
+       input flop, and sees one free entry after C, so ``rn_ready`` is 1 in
+       cycle 6. D is allocated over B at the end of cycle 7. At full size
+       this is three groups of four stores in consecutive cycles from eight
+       free entries.
+     - four-store groups in three consecutive cycles from the threshold
+   * - ``pipe_ready_early``, ``READY_FREE`` 0 (and ``CHECK_READY`` false)
+     - Stores in cycles 0, 1 and 2. ``rn_ready`` asks for no entry beyond
+       the group at the pins and is 1 in cycle 2 with both entries taken.
+       The third store is allocated over the first at the end of cycle 3.
+     - fill to the threshold with the drain held, and one entry below it
+   * - ``pipe_ready_frees``, ``READY_FREES`` false
+     - Store A in cycle 0, its address in cycle 6, data in cycle 11,
+       retirement in cycle 12 and drain handshake in cycle 15, so A is free
+       at the end of cycle 19. Store B is at the pins in cycle 19. The block
+       still counts A in cycle 19, and ``rn_ready`` is 0 in cycle 20 where
+       the interface has one free SQ entry.
+     - groups at the threshold with frees due in the same cycles
+   * - ``pipe_ready_late``, ``READY_FREE`` 2
+     - The LQ has one entry, so ``rn_ready`` stays 0 after the first clock
+       edge with both queues empty.
+     - fill to the threshold with the drain held
 
 Three rules have a cycle of margin, which the runs ``pipe_margin_*`` show:
 the search cut passes with the macro write one cycle after data valid, and
 with late requests up to cycle 2 after a flush, and the rename cut passes
-with groups allowed from the cycle after a flush. The drain window needs only
-c + w + 1 for correct data. The extra cycle gives the overlap that the
+with groups allowed from the cycle after a flush. The first two runs rename
+past ``rn_ready`` with an LQ of one, as in release 1.2, because with an LQ of
+two they do not finish in five minutes (in a trial run at this model,
+``pipe_margin_macro`` with an LQ of two reached 12.6 million states at the
+300 s limit). ``pipe_margin_frees`` passes with the frees of the cycle left
+out of ``rn_ready``, so that fault costs throughput only, and only the rename
+ready check finds it. The drain window needs only c + w + 1 for correct
+data. The extra cycle gives the overlap that the
 model's outcome check expects.
 
 Decisions and findings
@@ -329,8 +617,19 @@ testbench follow it.
    * - Equal indexes with different wraps count as older, as the head of a
        full queue does against the next position.
      - The earlier rule called the oldest entry of a full queue not older
-       (``pipe_full_age``).
+       (``pipe_full_age``). Under ``rn_ready`` a group always leaves an
+       entry free behind its last store, so no load is renamed behind a full
+       SQ and no store behind a full LQ. The case is reached only when the
+       core renames past ``rn_ready``, and the rule is kept for it.
      - Conventions
+   * - ``rn_ready`` in cycle t+1 counts the group that transfers at the pins
+       in cycle t and the frees at the end of cycle t, and asks for one
+       group's entries in both queues.
+     - The design cuts pass with ``rn_ready`` checked in every cycle.
+       ``pipe_ready_input`` shows the fault of comparisons kept in flops from
+       the tail register, ``pipe_ready_frees`` and ``pipe_margin_frees`` show
+       that leaving out the frees only makes ``rn_ready`` late.
+     - Rename
    * - The drain's search window is stated for a load at the pins.
      - The models read the earlier "through cycle c + w + 2" as a compare
        cycle, which is c + w at the pins. The RTL and the testbench keep
@@ -368,7 +667,7 @@ testbench follow it.
 In the message model a store retires only after the block has taken its
 address and data. This stands for the cycle rules of the Commit section.
 
-The design differs from the pipeline model in two timings, both checked by
+The design differs from the pipeline model in three timings, all checked by
 the testbench and not by the model:
 
 * The RTL keeps a drained store searchable for loads at the pins through
@@ -378,6 +677,13 @@ the testbench and not by the model:
   cycle after the model does, so a prediction can name a store that the
   cache has taken. The interface allows that for groups sent before cycle
   c + 4.
+* A store retired at the pins in cycle r is committed at the end of cycle
+  r + 1 and offered at ``dc_`` from cycle r + 3 in the model, where the
+  interface gives r + 5 at the earliest. ``dc_ready`` is a free choice in
+  the model, so its handshakes include every handshake cycle of the longer
+  latency. The design's latency, five cycles or four, would go into the
+  drain's offer step of ``sq_pipeline.m`` as a delay from the commit to the
+  offer register.
 
 What the models leave out
 -------------------------
@@ -391,10 +697,10 @@ model covers its race with a flush. The pipeline model leaves out:
 * the two-store replay, which needs two bytes (the message model checks it)
 * more than one load, store-address or store-data pipe, and more than one op
   in a rename group, and so the in-group LFST bypass and SSIT bank conflicts
-* the plan's ``rn_ready`` rule (room for two groups), which with two-entry
-  queues never lets two operations meet. The core sends a group whenever an
-  entry will be free, which admits every sequence that the rule admits.
-  ``PLAN_READY`` keeps the rule and needs an LQ of two or more.
+* a group at the pins while ``rn_ready`` is 0, which the interface does not
+  allow. A block that counted such a waiting group in ``rn_ready`` therefore
+  behaves in the model exactly as the design does, and no run can show that
+  fault.
 * a store address sent twice, retirement in the cycle of a flush, and a
   first request in the cycle of the rename response (the model sends it in
   the next cycle)
