@@ -85,6 +85,11 @@ module sq_drain
   logic [1:0][SlotWidth-1:0]        flight_slot;
   logic [1:0][DataWidth-1:0]        flight_data;
 
+  logic [1:0]                       flight_head;
+  logic                             head_full;
+  logic                             head_valid;
+  logic [DataWidth-1:0]             head_data;
+
   logic                             offer_valid;
   logic                             output_free;
   logic                             pop;
@@ -195,14 +200,35 @@ module sq_drain
 
     assign slot_data[s] = data_q;
 
+    // Leave the slot empty when its read went straight to the output
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_full[s] <= 1'b0;
-      end else if (|slot_write) begin
-        slot_full[s] <= 1'b1;
-      end else if (pop && (head_slot == SlotWidth'(s))) begin
-        slot_full[s] <= 1'b0;
+      end else begin
+        slot_full[s] <= (slot_full[s] | (|slot_write)) & ~(pop & (head_slot == SlotWidth'(s)));
       end
+    end
+  end
+
+  // Take the head from its slot, or straight from the macros in the cycle
+  // that its read data arrives. The selects come from flops, so the macro
+  // data passes one multiplexer more than on its way into a slot.
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      flight_head[parity] = flight_valid[parity] & (flight_slot[parity] == head_slot);
+    end
+  end
+
+  assign head_full  = slot_full[head_slot];
+  assign head_valid = head_full | (|flight_head);
+
+  always_comb begin
+    if (head_full) begin
+      head_data = slot_data[head_slot];
+    end else if (flight_head[1]) begin
+      head_data = flight_data[1];
+    end else begin
+      head_data = flight_data[0];
     end
   end
 
@@ -210,7 +236,7 @@ module sq_drain
   // output register. offer_valid copies dc_valid, so that the pin flop
   // drives the pin alone.
   assign output_free = ~offer_valid | dc_ready;
-  assign pop         = output_free & slot_full[head_slot];
+  assign pop         = output_free & head_valid;
   assign offer_index = offer_pos[IndexWidth-1:0];
 
   always_ff @(posedge clk) begin
@@ -229,8 +255,8 @@ module sq_drain
       write_slot  <= write_slot + SlotWidth'(issue_count);
       head_slot   <= head_slot + SlotWidth'(pop);
       if (output_free) begin
-        dc_valid    <= slot_full[head_slot];
-        offer_valid <= slot_full[head_slot];
+        dc_valid    <= head_valid;
+        offer_valid <= head_valid;
       end
     end
   end
@@ -254,7 +280,7 @@ module sq_drain
     end else begin
       dc_addr     <= offer_addr;
       dc_mask     <= offer_mask;
-      dc_data     <= slot_data[head_slot];
+      dc_data     <= head_data;
       drain_pos   <= offer_pos;
       drain_entry <= offer_entry;
     end
