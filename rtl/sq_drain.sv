@@ -12,8 +12,10 @@ module sq_drain
   input  logic                                      rst_n,
   input  logic                                      scan_en,
 
-  // Committed stores
+  // Committed stores, and the stores retiring in the commit input flops
   input  logic [PosWidth-1:0]                       commit_pos,
+  input  logic [Slots-1:0]                          commit_valid,
+  input  logic [Slots-1:0]                          commit_store,
 
   // Port use by the loads, cycle 4
   input  logic [LoadPipes-1:0]                      load_read,
@@ -66,6 +68,11 @@ module sq_drain
   logic [DrainBufferDepth-1:0]      slot_full;
   logic [DataWidth-1:0]             slot_data [DrainBufferDepth];
 
+  logic [Slots-1:0]                 retiring;
+  logic                             retiring_one;
+  logic                             retiring_two;
+  logic                             committed_one;
+
   logic [1:0]                       port_free;
   logic [1:0][1:0]                  free_pair;
   logic                             first_parity;
@@ -111,13 +118,28 @@ module sq_drain
     end
   end
 
+  // Count the stores that retire in the commit flops, up to two. They
+  // take the positions from commit_pos on, so a store can be read in the
+  // cycle before commit_pos passes it.
+  assign retiring = commit_valid & commit_store;
+
+  always_comb begin
+    retiring_one = 1'b0;
+    retiring_two = 1'b0;
+    for (int k = 0; k < Slots; k++) begin
+      retiring_two = retiring_two | (retiring_one & retiring[k]);
+      retiring_one = retiring_one | retiring[k];
+    end
+  end
+
   // Read the next one or two committed stores, in order. The count does not
   // wait for this cycle's handshake, to keep dc_ready off the macro inputs.
   assign second_pos    = advance(read_pos, 2'd1);
   assign first_parity  = read_pos[0];
   assign second_parity = second_pos[0];
-  assign first_ready   = read_pos != commit_pos;
-  assign second_ready  = second_pos != commit_pos;
+  assign committed_one = read_pos != commit_pos;
+  assign first_ready   = committed_one | retiring_one;
+  assign second_ready  = (committed_one & ((second_pos != commit_pos) | retiring_one)) | retiring_two;
   assign can_borrow    = occupancy < CountWidth'(DrainBorrowBelow);
 
   assign issue_first  = first_ready &&
@@ -293,6 +315,6 @@ module sq_drain
     !drain_valid || older(drain_pos, commit_pos));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !issue_first || older(read_pos, commit_pos));
+    !issue_first || older(read_pos, commit_pos) || ((read_pos == commit_pos) && retiring_one));
 
 endmodule
