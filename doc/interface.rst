@@ -655,6 +655,10 @@ Committed stores are offered to the cache in SQ order, one per handshake.
 next cycle. While ``dc_ready`` is 0 the offered store holds. The drain
 sustains one store a cycle while the cache is ready.
 
+A store retired in cycle c is offered in cycle c + 3 at the earliest. It is
+offered in that cycle when no older committed store is still waiting for
+its handshake and it is the oldest store of its retirement group.
+
 The cache's write-to-read latency w is 2: a store taken in cycle c is seen by
 the cache reads of loads whose search is at ``ld_`` in cycle c + 2 or later.
 Loads at ``ld_`` in cycle c + w + 2 (c + 4) or earlier still find the store
@@ -915,7 +919,7 @@ Outcomes of meeting requests
    * - rename group in the cycle where ``rn_ready`` is 0
      - not allowed; the block's behaviour is then undefined
    * - commit of a store and its drain
-     - a store retired in cycle c is offered to the cache in cycle c + 5 at
-       the earliest
+     - a store retired in cycle c is offered to the cache in cycle c + 3 at
+       the earliest (see Drain)
    * - sweep and merge
      - the merge is dropped

@@ -116,6 +116,13 @@ a flop.
      - LFST read, group bypass and update
      - prediction output flop (response at the pins in cycle 5)
      -
+   * - drain, from retirement
+     - commit flops, macro read address of the oldest committed store
+     - macro data into the output register, or into a buffer slot while the
+       register holds (store at the pins in cycle 3)
+     -
+     -
+     -
 
 These invariants hold, and the pipeline model checks them:
 
@@ -421,11 +428,12 @@ well before its store's drain, so the SQ is the queue that limits.
 By Little's law, one drain a cycle needs a store lifetime, from rename to
 the free of its entry, of at most D - 7.5 cycles. The drain takes stores in
 order, so the store that retires last sets the pace. A store retired in
-cycle c is offered in cycle c + 5 at the earliest and its entry is free four
+cycle c is offered in cycle c + 3 at the earliest and its entry is free four
 cycles after the handshake, so the lifetime is the time R from rename to
-retirement plus nine cycles. The rate therefore holds while
-D >= R + 16.5, with R taken for the slowest stores of the workload. The
-runs at depths 32, 36, 40 and 44 agree with this rule.
+retirement plus seven cycles. The rate therefore holds while
+D >= R + 14.5, with R taken for the slowest stores of the workload. The
+runs of release 1.2 at depths 32, 36, 40 and 44, which offered a store in
+cycle c + 5 at the earliest, agree with the same rule at D >= R + 16.5.
 
 .. list-table::
    :header-rows: 1
