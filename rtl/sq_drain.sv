@@ -12,8 +12,10 @@ module sq_drain
   input  logic                                      rst_n,
   input  logic                                      scan_en,
 
-  // Committed stores
+  // Committed stores, and the stores retiring in the commit input flops
   input  logic [PosWidth-1:0]                       commit_pos,
+  input  logic [Slots-1:0]                          commit_valid,
+  input  logic [Slots-1:0]                          commit_store,
 
   // Port use by the loads, cycle 4
   input  logic [LoadPipes-1:0]                      load_read,
@@ -66,6 +68,11 @@ module sq_drain
   logic [DrainBufferDepth-1:0]      slot_full;
   logic [DataWidth-1:0]             slot_data [DrainBufferDepth];
 
+  logic [Slots-1:0]                 retiring;
+  logic                             retiring_one;
+  logic                             retiring_two;
+  logic                             committed_one;
+
   logic [1:0]                       port_free;
   logic [1:0][1:0]                  free_pair;
   logic                             first_parity;
@@ -84,6 +91,11 @@ module sq_drain
   logic [1:0][1:0]                  flight_pair;
   logic [1:0][SlotWidth-1:0]        flight_slot;
   logic [1:0][DataWidth-1:0]        flight_data;
+
+  logic [1:0]                       flight_head;
+  logic                             head_full;
+  logic                             head_valid;
+  logic [DataWidth-1:0]             head_data;
 
   logic                             offer_valid;
   logic                             output_free;
@@ -106,13 +118,28 @@ module sq_drain
     end
   end
 
+  // Count the stores that retire in the commit flops, up to two. They
+  // take the positions from commit_pos on, so a store can be read in the
+  // cycle before commit_pos passes it.
+  assign retiring = commit_valid & commit_store;
+
+  always_comb begin
+    retiring_one = 1'b0;
+    retiring_two = 1'b0;
+    for (int k = 0; k < Slots; k++) begin
+      retiring_two = retiring_two | (retiring_one & retiring[k]);
+      retiring_one = retiring_one | retiring[k];
+    end
+  end
+
   // Read the next one or two committed stores, in order. The count does not
   // wait for this cycle's handshake, to keep dc_ready off the macro inputs.
   assign second_pos    = advance(read_pos, 2'd1);
   assign first_parity  = read_pos[0];
   assign second_parity = second_pos[0];
-  assign first_ready   = read_pos != commit_pos;
-  assign second_ready  = second_pos != commit_pos;
+  assign committed_one = read_pos != commit_pos;
+  assign first_ready   = committed_one | retiring_one;
+  assign second_ready  = (committed_one & ((second_pos != commit_pos) | retiring_one)) | retiring_two;
   assign can_borrow    = occupancy < CountWidth'(DrainBorrowBelow);
 
   assign issue_first  = first_ready &&
@@ -195,14 +222,35 @@ module sq_drain
 
     assign slot_data[s] = data_q;
 
+    // Leave the slot empty when its read went straight to the output
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_full[s] <= 1'b0;
-      end else if (|slot_write) begin
-        slot_full[s] <= 1'b1;
-      end else if (pop && (head_slot == SlotWidth'(s))) begin
-        slot_full[s] <= 1'b0;
+      end else begin
+        slot_full[s] <= (slot_full[s] | (|slot_write)) & ~(pop & (head_slot == SlotWidth'(s)));
       end
+    end
+  end
+
+  // Take the head from its slot, or straight from the macros in the cycle
+  // that its read data arrives. The selects come from flops, so the macro
+  // data passes one multiplexer more than on its way into a slot.
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      flight_head[parity] = flight_valid[parity] & (flight_slot[parity] == head_slot);
+    end
+  end
+
+  assign head_full  = slot_full[head_slot];
+  assign head_valid = head_full | (|flight_head);
+
+  always_comb begin
+    if (head_full) begin
+      head_data = slot_data[head_slot];
+    end else if (flight_head[1]) begin
+      head_data = flight_data[1];
+    end else begin
+      head_data = flight_data[0];
     end
   end
 
@@ -210,7 +258,7 @@ module sq_drain
   // output register. offer_valid copies dc_valid, so that the pin flop
   // drives the pin alone.
   assign output_free = ~offer_valid | dc_ready;
-  assign pop         = output_free & slot_full[head_slot];
+  assign pop         = output_free & head_valid;
   assign offer_index = offer_pos[IndexWidth-1:0];
 
   always_ff @(posedge clk) begin
@@ -229,8 +277,8 @@ module sq_drain
       write_slot  <= write_slot + SlotWidth'(issue_count);
       head_slot   <= head_slot + SlotWidth'(pop);
       if (output_free) begin
-        dc_valid    <= slot_full[head_slot];
-        offer_valid <= slot_full[head_slot];
+        dc_valid    <= head_valid;
+        offer_valid <= head_valid;
       end
     end
   end
@@ -254,7 +302,7 @@ module sq_drain
     end else begin
       dc_addr     <= offer_addr;
       dc_mask     <= offer_mask;
-      dc_data     <= slot_data[head_slot];
+      dc_data     <= head_data;
       drain_pos   <= offer_pos;
       drain_entry <= offer_entry;
     end
@@ -267,6 +315,6 @@ module sq_drain
     !drain_valid || older(drain_pos, commit_pos));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !issue_first || older(read_pos, commit_pos));
+    !issue_first || older(read_pos, commit_pos) || ((read_pos == commit_pos) && retiring_one));
 
 endmodule
