@@ -2161,6 +2161,7 @@ module tb_treehopper_sq;
   int rp_rises = 0;
   int reset_cases = 0;
   int reset_errors = 0;
+  int reset_phase_misses = 0;
 
   task automatic count_rp_rises();
     forever begin
@@ -2246,6 +2247,16 @@ module tb_treehopper_sq;
     return (span + rp_period - 1) / rp_period;
   endfunction
 
+  // A case passes when its edge comes within RESET_PHASE_TOLERANCE_PS of its phase. The times are
+  // whole ps, and one rp_clk edge miscounted in the drift below moves the edge by 8 ps, so the
+  // tolerance is half of that. The plusarg reset_phase_skew shifts every case off its phase.
+  localparam int RESET_PHASE_TOLERANCE_PS = 4;
+  int reset_phase_skew_ps = 0;
+
+  function automatic int reset_case_target(int point);
+    return point * int'(clk_period_ns * 1000.0) / 4;
+  endfunction
+
   // Align rp_clk so that its edge of the case comes at one of four phases spread over a clk period.
   // rp_clk gains rp_period mod period (8 ps) on clk in every rp_clk cycle, so the aligned edge comes
   // that much earlier for each edge up to the one of the case.
@@ -2256,7 +2267,7 @@ module tb_treehopper_sq;
     int edges;
     period = int'(clk_period_ns * 1000.0);
     drift = int'(rp_period_ns * 1000.0) % period;
-    phase = point * period / 4;
+    phase = ((reset_case_target(point) + reset_phase_skew_ps) % period + period) % period;
     edges = 0;
     repeat (3) edges = reset_case_edges(core_at, port_at, ((phase - drift * edges) % period + period) % period);
     rp_align_ps = ((phase - drift * edges) % period + period) % period;
@@ -2291,6 +2302,8 @@ module tb_treehopper_sq;
     string outcome;
     int point;
     int phase;
+    int period;
+    int off;
     value = 32'h0100_0000 | 32'(reset_cases);
     name = $sformatf("%s with rst_n at clk cycle %0d and rp_rst_n at rp_clk cycle %0d", write ? "write" : "read",
                      core_at, port_at);
@@ -2306,6 +2319,20 @@ module tb_treehopper_sq;
     target = rp_post(write, REG_CLEAR_PERIOD, value, 0);
     reset_across(target, core_at, port_at, value, again, check);
     phase = reset_case_phase(core_at);
+
+    // check the measured phase against the case's target
+    period = int'(clk_period_ns * 1000.0);
+    off = (phase - reset_case_target(point) + period) % period;
+    if (off > period / 2) off = period - off;
+    if (phase < 0) begin
+      reset_phase_misses++;
+      tb_fail($sformatf("%s: no rp_clk edge sampled the reset, so its phase is unknown", name));
+    end else if (off > RESET_PHASE_TOLERANCE_PS) begin
+      reset_phase_misses++;
+      tb_fail($sformatf("%s: rp_clk phase %0.3f ns is %0d ps off its target %0.3f ns, more than the tolerance of %0d ps",
+                        name, real'(phase) / 1000.0, off, real'(reset_case_target(point)) / 1000.0,
+                        RESET_PHASE_TOLERANCE_PS));
+    end
     rp_wait(3000);
 
     // read back once the port has seen the core leave reset
@@ -2370,7 +2397,8 @@ module tb_treehopper_sq;
       reset_case(1'b1, 21 * k + j, (k % 2 == 1) ? k : k + 1);
       reset_case(1'b1, 21 * k + j, k + 4);
     end
-    say($sformatf("%0d reset cases, %0d with a wrong value read back", reset_cases, reset_errors));
+    say($sformatf("%0d reset cases, %0d with a wrong value read back, %0d with an rp_clk phase more than %0d ps off its target",
+                  reset_cases, reset_errors, reset_phase_misses, RESET_PHASE_TOLERANCE_PS));
   endtask
 
   // Search, address and data for every entry of empty queues, then a program on the same word. A
@@ -2616,6 +2644,9 @@ module tb_treehopper_sq;
 
     // A core that retires stores earlier, for the failing case of the retirement check alone
     void'($value$plusargs("retire_gap=%d", core.retire_gap));
+
+    // Reset transfer cases aimed off their phases, for the failing case of the phase check
+    void'($value$plusargs("reset_phase_skew=%d", reset_phase_skew_ps));
     $display("[0] %s: clk %0.3f ns, rp_clk phase %0.2f ns, test_clk phase %0.2f ns, seed %0d, depth %0d", test_name,
              clk_period_ns, rp_phase_ns, test_phase_ns, seed, D);
 
