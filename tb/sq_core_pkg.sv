@@ -316,6 +316,7 @@ package sq_core_pkg;
     int fig_drains;
     int max_result_cycles;
     int fig_borrows;
+    longint fig_sq_free;
     int_fifo issue_fifo[3];
     int drains_total;
     int commits_total;
@@ -363,6 +364,7 @@ package sq_core_pkg;
       fig_drains = 0;
       max_result_cycles = 0;
       fig_borrows = 0;
+      fig_sq_free = 0;
       drains_total = 0;
       commits_total = 0;
       violations_seen = 0;
@@ -677,6 +679,7 @@ package sq_core_pkg;
         fig_searches += int'(pins.ld_valid[0]) + int'(pins.ld_valid[1]) + int'(pins.ld_valid[2]);
         fig_store_addresses += int'(pins.sa_valid[0]) + int'(pins.sa_valid[1]);
         fig_store_data += int'(pins.sd_valid[0]) + int'(pins.sd_valid[1]);
+        fig_sq_free += D - model.sq_used();
       end
     endfunction
 

@@ -863,6 +863,9 @@ module tb_treehopper_sq;
     core.reissue_sd = 1'b0;
     core.reissue_ld = 1'b0;
     run_until_idle(2000);
+    $display("workload sustained drains %0d window %0d searches %0d store addresses %0d store data %0d mean free SQ %0.2f",
+             core.fig_drains, core.window_end - core.window_start, core.fig_searches, core.fig_store_addresses,
+             core.fig_store_data, mean_sq_free());
     $display("FIGURE window_cycles %0d", core.window_end - core.window_start);
     $display("FIGURE searches %0d", core.fig_searches);
     $display("FIGURE store_addresses %0d", core.fig_store_addresses);
@@ -872,17 +875,23 @@ module tb_treehopper_sq;
     if (core.violations_seen != 0) tb_fail("the workload raised violations");
   endtask
 
+  // Mean of the SQ entries that the model holds free over the cycles of the window
+  function automatic real mean_sq_free();
+    return real'(core.fig_sq_free) / real'(core.window_end - core.window_start);
+  endfunction
+
   task automatic forward_window(int mode, string label);
     core.gen_mode = mode;
     core.fig_drains = 0;
     core.fig_searches = 0;
     core.fig_borrows = 0;
+    core.fig_sq_free = 0;
     core.window_start = cycle + 150;
     core.window_end = core.window_start + 800;
     while (cycle < core.window_end) step();
     run(6);
-    $display("workload_forward %s drains %0d window %0d searches %0d borrowed %0d", label, core.fig_drains,
-             core.window_end - core.window_start, core.fig_searches, core.fig_borrows);
+    $display("workload_forward %s drains %0d window %0d searches %0d borrowed %0d mean free SQ %0.2f", label,
+             core.fig_drains, core.window_end - core.window_start, core.fig_searches, core.fig_borrows, mean_sq_free());
     if (core.fig_drains != core.window_end - core.window_start)
       tb_fail($sformatf("%s: %0d drains in a window of %0d cycles", label, core.fig_drains,
                         core.window_end - core.window_start));
