@@ -342,6 +342,15 @@ bench-cases:
 depth-capacity:
 	tests/depth_capacity.sh
 
+# The reset phase check on cases aimed off their phases, and the bench's
+# random idle fields on a block that counts the rn_store of invalid slots
+.PHONY: reset-phase-cases idle-field-case
+reset-phase-cases:
+	tests/reset_phase_cases.sh BENCH_DIR=build/bench_cases
+
+idle-field-case:
+	tests/idle_field_case.sh
+
 # The slack is judged after the ECO, whose hold margin is the one set for
 # sign-off; the routed stage may still lie under it.
 .PHONY: layout-ci
@@ -410,7 +419,7 @@ equiv-broken-gate:
 SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset views check-lef check-lef-cases check-gds \
   check-gds-cases check-timing-model check-timing-model-broken check-mode-sdc check-mode-sdc-cases ir-report-cases check-slack scan-description-cases \
   scan-decode scan-decode-cases scan-sim scan-sim-bad-description scan-report floorplan-check cell-classes cell-classes-cases hold-cells \
-  hold-cells-cases sim-four-state equiv
+  hold-cells-cases sim-four-state reset-phase-cases idle-field-case equiv
 SIGNOFF_LOGS := build/signoff/steps
 SHIFT_CONFIG := signoff/treehopper_sq_shift.toml
 OFFSET_CONFIG := signoff/treehopper_sq_offset.toml

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Reset phase check on reset transfer cases aimed off their phases
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# Arguments go to make, for example BENCH_DIR=build/bench
+bench_dir=build/bench
+for argument in "$@"; do
+  [[ $argument == BENCH_DIR=* ]] && bench_dir=${argument#BENCH_DIR=}
+done
+log=$bench_dir/reset_phase/reset.log
+message="ps off its target"
+
+# Build the bench
+echo "reset_phase_cases: building the bench in $bench_dir"
+if ! make --no-print-directory sim-build "$@"; then
+  echo "reset_phase_cases: FAIL, the bench did not build"
+  exit 1
+fi
+
+# Aim every case an eighth of a clk period (119 ps) past its phase, midway to the next one
+mkdir -p "$(dirname "$log")"
+echo "reset_phase_cases: running +test=reset +reset_phase_skew=119, log in $log"
+timeout 300 "$bench_dir/verilator/obj/tb" +test=reset +reset_phase_skew=119 +period_ns=0.952 > "$log" 2>&1
+status=$?
+fired=$(grep -c "$message" "$log")
+others=$(grep "^BENCH FAIL cycle" "$log" | grep -vc "$message")
+cases=$(grep -c "reset: case [0-9]*, .*rp_clk phase" "$log")
+grep "$message" "$log" | head -3
+
+# Pass only when the phase check failed every case that ran and no other check failed
+if [[ $status -ne 0 && $status -ne 124 && $fired -gt 0 && $others -eq 0 && $fired -ge $cases ]] &&
+   grep -q "^BENCH FAIL reset" "$log"; then
+  echo "reset_phase_cases: PASS, the phase check failed $fired cases ($cases finished before the run stopped), and no other check failed"
+  exit 0
+fi
+echo "reset_phase_cases: FAIL, the run ended with exit $status, $fired phase failures in $cases cases and $others other failures"
+exit 1
