@@ -336,8 +336,8 @@ ci:
 bench-cases:
 	tests/retire_early.sh BENCH_DIR=build/bench_cases
 
-# Drain rate of the forwarding workload at depths 32 to 44. Depth 32 misses
-# it and is listed in signoff/pending, so this target stays out of ci.
+# Drain rate and mean free SQ count of every window of both workloads at
+# depths 32, 36, 44, 64 and 72. It builds five benches, so it stays out of ci.
 .PHONY: depth-capacity
 depth-capacity:
 	tests/depth_capacity.sh

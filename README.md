@@ -219,7 +219,7 @@ The ASAP7 kit is read from its installed place and never copied.
 | `make cell-classes`, `make hold-cells` | the final design's cells by class, and its hold cells by class, inserting stage and the check that needs them, each with a `-cases` target |
 | `make scan-description`, `make scan-sim` | the scan-chain description traced in the final netlist, and the shift simulation through every chain that reads it |
 | `make scan-decode`, `make scan-decode-cases` | the shift phase of each group clock gate traced in the final netlist against the scan-chain description, and its failing cases |
-| `make depth-capacity` | the forwarding workload's drains per window at depths 32 to 44, and the least depth that holds one drain a cycle |
+| `make depth-capacity` | the drains and mean free SQ count of every window of both workloads at depths 32, 36, 44, 64 and 72, and the least depth that holds one drain a cycle |
 | `make reset-phase-cases`, `make idle-field-case` | the reset phase check on cases aimed off their phases, and the random idle fields on a block that counts the `rn_store` of invalid slots; both run in `make signoff` |
 | `make place`, `make cts`, `make route`, `make final` | the flow from synthesis to the stage named, into `build/treehopper_sq/` |
 | `make function`, `make early` | the sign-off checks lock, design, bench, coverage and mutants, and the early sign-off run on the placed design |
