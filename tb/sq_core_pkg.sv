@@ -679,7 +679,7 @@ package sq_core_pkg;
         fig_searches += int'(pins.ld_valid[0]) + int'(pins.ld_valid[1]) + int'(pins.ld_valid[2]);
         fig_store_addresses += int'(pins.sa_valid[0]) + int'(pins.sa_valid[1]);
         fig_store_data += int'(pins.sd_valid[0]) + int'(pins.sd_valid[1]);
-        fig_sq_free += D - model.sq_used();
+        fig_sq_free += D - model.sq_taken_after(k - 1);
       end
     endfunction
 

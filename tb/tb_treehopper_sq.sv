@@ -877,7 +877,8 @@ module tb_treehopper_sq;
     if (core.violations_seen != 0) tb_fail("the workload raised violations");
   endtask
 
-  // Mean of the SQ entries that the model holds free over the cycles of the window
+  // Mean over the window of the SQ entries not taken after the cycle before each cycle, the count
+  // that rn_ready follows
   function automatic real mean_sq_free();
     return real'(core.fig_sq_free) / real'(core.window_end - core.window_start);
   endfunction
