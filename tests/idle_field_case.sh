@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 case_dir=${CASE_DIR:-build/idle_field_case}
-run=${IDLE_RUN:-test=random,seed=1}
+run=${IDLE_RUN:-test=forward}
 copy=$case_dir/rtl/sq_dispatch.sv
 original="store_total      = store_total + SlotCountWidth'(input_valid[k] && input_store[k]);"
 mutated="store_total      = store_total + SlotCountWidth'(input_store[k]);"
