@@ -25,6 +25,11 @@ timeout 300 "$bench_dir/verilator/obj/tb" +test=reset +reset_phase_skew=119 +per
 status=$?
 fired=$(grep -c "$message" "$log")
 others=$(grep "^BENCH FAIL cycle" "$log" | grep -vc "$message")
+
+# Count the design's own assertions too; the bench's failure ends in one of finish_bench
+asserts=$(grep "Assertion failed in" "$log" | grep -vc "finish_bench")
+others=$(( others + asserts ))
+grep "Assertion failed in" "$log" | grep -v "finish_bench" | head -3
 cases=$(grep -c "reset: case [0-9]*, .*rp_clk phase" "$log")
 grep "$message" "$log" | head -3
 
@@ -34,5 +39,5 @@ if [[ $status -ne 0 && $status -ne 124 && $fired -gt 0 && $others -eq 0 && $fire
   echo "reset_phase_cases: PASS, the phase check failed $fired cases ($cases finished before the run stopped), and no other check failed"
   exit 0
 fi
-echo "reset_phase_cases: FAIL, the run ended with exit $status, $fired phase failures in $cases cases and $others other failures"
+echo "reset_phase_cases: FAIL, the run ended with exit $status, $fired phase failures in $cases cases and $others other failures ($asserts assertions of the design)"
 exit 1
