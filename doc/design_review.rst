@@ -11,7 +11,8 @@ that covers it. Bench runs are named by their plusargs (for example
 runs are the runs of ``make model`` by name. Where a named test or run does
 not exist yet, the row says so and that part is open. Rows H1 to H5 come
 from the area recovery of release 1.1, against the layout of release 1.0,
-and rows V1 to V7 from the verification closure of release 1.2.
+rows V1 to V7 from the verification closure of release 1.2, and rows N1 to
+N4 from the change of the rename rule and the drain timing in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +31,14 @@ and rows V1 to V7 from the verification closure of release 1.2.
        committed stores. A drain that advances while ``dc_ready`` is low
        for one cycle loses a store, and one that waits drains one store in
        two cycles.
-     - ``rn_ready`` is a register, high only with room for eight entries in
-       both queues. ``dc_ready`` drives the load enable of the drain output
-       register. Rename sends no group in a flush cycle or the cycle after.
-     - ``+test=full`` (exactly four and eight free entries with the drain
-       held), also at depths 32 and 72 by ``make sim-depths``.
+     - ``rn_ready`` is a register, high only when both queues keep four
+       entries after the cycle, with the group at the pins and the frees of
+       the cycle counted (rows N1 and N2). ``dc_ready`` drives the load
+       enable of the drain output register. Rename sends no group in a flush
+       cycle or the cycle after.
+     - ``+test=full`` (four and three entries left with the drain held),
+       also at depths 32, 64 and 72 by ``make sim-depths``. The reference
+       model checks ``rn_ready`` in every cycle of every run.
        ``+test=drain`` (back-to-back drains to one word while ``dc_ready``
        drops for single cycles).
    * - R2
@@ -219,7 +223,9 @@ and rows V1 to V7 from the verification closure of release 1.2.
        head.
      - Equal indexes with different wraps count as older, in the interface
        and in every age compare of the RTL.
-     - Model run ``pipe_full_age``. ``+test=full`` (two groups in
+     - Model run ``pipe_full_age``, whose core renames past ``rn_ready``,
+       since under the rule no load is renamed behind a full SQ.
+       ``+test=full`` (two groups in
        consecutive cycles fill the SQ to its last entry, and a full SQ
        drains 6 to 14 cycles after its last group).
    * - C6
@@ -361,9 +367,10 @@ and rows V1 to V7 from the verification closure of release 1.2.
      - The cause is capacity, not a defect: a store holds its entry from
        rename to four cycles after its drain, and the slowest stores of the
        window need 36 entries (see the specification, Queue depth). The
-       block stays at depth 44, and depth 32 stays a listed miss.
-     - ``make depth-capacity`` (drains per window at depths 32 to 44, and
-       the least depth that holds the rate), listed in ``signoff/pending``.
+       block stays at depth 44. Release 1.3 cut the overhead of the rename
+       rule and the drain (rows N1 to N4), and depth 32 now holds the rate.
+     - ``make depth-capacity`` (drains and mean free SQ entries of every
+       window of both workloads at depths 32, 36, 44, 64 and 72).
    * - V7
      - low
      - The scan-chain description took each tree's shift edge from the
@@ -375,6 +382,65 @@ and rows V1 to V7 from the verification closure of release 1.2.
      - ``make scan-decode`` and ``make scan-decode-cases`` (enables of two
        gates exchanged, a test enable tied high, an enable fed from
        ``rst_n``), both in ``make signoff``.
+   * - N1
+     - medium
+     - A rule that counts the group in the input flop but leaves out the
+       frees that take effect at the end of the cycle sees an SQ entry freed
+       in cycle t only in t+1. Derived as in the specification (Queue depth),
+       that leaves a mean reserve of 4.5 entries, or 5.5 where a group that
+       waits while ``rn_ready`` is 0 is counted as well, against 3.5, and at
+       one drain a cycle each entry of reserve costs a cycle of store
+       lifetime.
+     - The frees of cycle t (an SQ entry whose handshake was in t-4, the LQ
+       entries of loads retired from the input flop) and only a group that
+       transfers are counted, so ``rn_ready`` is 1 in t+1 exactly when both
+       queues have four entries left after cycle t.
+     - The reference model's exact ``rn_ready`` check in every run. Model
+       runs ``pipe_ready_frees`` (fails, ``rn_ready`` differs from the
+       interface) and ``pipe_margin_frees`` (passes: the omission costs
+       throughput only). ``make ready-threshold-cases`` (a threshold one
+       entry early and one late both fail ``+test=full``).
+       ``make depth-capacity`` measures the mean free SQ count.
+   * - N2
+     - high
+     - Comparisons kept in flops from the tail register miss the group in
+       the input flop. With eight entries free, groups of four stores in
+       three consecutive cycles put twelve stores into eight entries at
+       depth 32.
+     - The comparisons for 4 to 8 entries are made in cycle t from the
+       registered head and tail, the count in the input flop and the frees
+       of the cycle. Only the count of the group at the pins and the
+       five-way select sit behind the pins.
+     - Model run ``pipe_ready_input`` (fails, allocation over a live SQ
+       entry). The directed section of ``+test=full`` with four-store
+       groups in three consecutive cycles from the threshold, with frees
+       due in the same cycles, and its LQ counterpart.
+   * - N3
+     - medium
+     - Under the new rule, an SQ entry drained in cycle c can go to a group
+       at the pins in c + 5, on the edge that ends its search (c + 6). A
+       load that compared it in c + 6 reads the macro after the new store
+       has the entry. The RTL's allocation and forward checks stopped
+       ``+test=full``, ``+test=regport``, ``+test=reset`` and
+       ``+test=random`` there.
+     - The old data stays in the macro until the new store's data, which
+       comes no earlier than the new store's rename response, and the
+       compare and priority stages use flops of the compare cycle. The two
+       RTL checks admit the search that ends on the allocation edge and an
+       entry whose new store has no address yet.
+     - Every bench run with the RTL's assertions, and the reference model's
+       load results in those runs.
+   * - N4
+     - medium
+     - A store retired in cycle c was offered in c + 5 at the earliest, two
+       cycles of store lifetime more than the drain's reads and its buffer
+       need.
+     - The first reads start from the commit input flops, and an empty
+       buffer slot passes the macro data straight to the output register,
+       so the earliest offer is c + 3. ``dc_ready`` still drives only the
+       output register's enable.
+     - ``+test=drain`` (offer in c + 3), and the reference model's bound on
+       an early offer in every run.
 
 Surviving mutants
 -----------------

@@ -425,21 +425,23 @@ Queue depth
 -----------
 
 A store holds its SQ entry from its rename cycle until the entry is free,
-four cycles after its drain handshake. Rename sends a group only while both
-queues have eight free entries, so when rename waits on the SQ about
-D - 7.5 entries hold stores (24.5 at depth 32, 28.5 at 36 and 36.5 at 44 in
-``+test=workload_forward``). A load gives up its LQ entry at retirement,
-well before its store's drain, so the SQ is the queue that limits.
+four cycles after its drain handshake. ``rn_ready`` is 1 in cycle t+1 only
+when both queues keep four entries after cycle t, counting the group that
+transfers in cycle t and the frees at the end of it, so when rename waits on
+the SQ the free count after each cycle stays at three or four entries. The
+testbench measures 3.50 free entries on average in every window of
+``+test=workload_forward`` and ``+test=workload`` at every depth from 32 to
+72, so D - 3.5 entries hold stores. A load gives up its LQ entry at
+retirement, well before its store's drain, so the SQ is the queue that
+limits.
 
 By Little's law, one drain a cycle needs a store lifetime, from rename to
-the free of its entry, of at most D - 7.5 cycles. The drain takes stores in
+the free of its entry, of at most D - 3.5 cycles. The drain takes stores in
 order, so the store that retires last sets the pace. A store retired in
 cycle c is offered in cycle c + 3 at the earliest and its entry is free four
 cycles after the handshake, so the lifetime is the time R from rename to
 retirement plus seven cycles. The rate therefore holds while
-D >= R + 14.5, with R taken for the slowest stores of the workload. The
-runs of release 1.2 at depths 32, 36, 40 and 44, which offered a store in
-cycle c + 5 at the earliest, agree with the same rule at D >= R + 16.5.
+D >= R + 10.5, with R taken for the slowest stores of the workload.
 
 .. list-table::
    :header-rows: 1
@@ -447,32 +449,28 @@ cycle c + 5 at the earliest, agree with the same rule at D >= R + 16.5.
    * - Forwarding window
      - R, mean
      - R, slowest
-     - Least depth
+     - Least depth by the rule
    * - random parity, even entries
      - 12.0
      - 14
-     - 32
+     - 24.5
    * - one parity in three
      - 14.3
      - 18
-     - 36
+     - 28.5
 
-R is counted by the testbench's core at its earliest: the address is sent
-with the rename response in cycle 5, and the store retires six cycles after
-its last address, once the load ahead of it in its group has its result. In
-the third window the loads of one cycle in three may only search from one
-parity of store, so a load often waits for a pipe whose port has its source
-store's parity. Its result comes later, and the store behind it retires
-16 to 18 cycles after rename instead of 11 to 14.
+R is counted by the testbench's core at its earliest, and the figures are
+those of the release 1.2 runs: the address is sent with the rename response
+in cycle 5, and the store retires six cycles after its last address, once
+the load ahead of it in its group has its result. In the third window the
+loads of one cycle in three may only search from one parity of store, so a
+load often waits for a pipe whose port has its source store's parity. Its
+result comes later, and the store behind it retires 16 to 18 cycles after
+rename instead of 11 to 14.
 
-At depth 32 the third window drains 778 stores in its 800 cycles, close to
-the 24.5 / 25.2 = 0.97 that its mean lifetime of 25.2 cycles gives. Each of
-its 22 empty drain cycles is the cycle before the next store's earliest
-offer, so the drain never waited with a retired store. With its buffer below
-``DrainBorrowBelow`` the drain then borrows load pipe 2's port 16 times,
-which replays that pipe's loads and delays retirement a little more. Depth
-36 and every larger depth that was run (40 and 44) drain 800 stores in every
-window, with no borrowed port in the third. Depth 32 therefore misses the
-rate for this workload, inside the interface's range of 32 to 72, and stays
-a listed miss. ``make depth-capacity`` builds the testbench at depths 32 to
-44 and fails while a depth misses.
+Release 1.2 asked for eight free entries and did not count the frees of the
+cycle (a mean reserve of 7.5 entries), and offered a store five cycles after
+its retirement, so its rule was D >= R + 16.5 and its third window drained
+778 stores in 800 cycles at depth 32. With the rule and drain of release
+1.3, ``make depth-capacity`` drains one store a cycle in every window of
+both workloads at depths 32, 36, 44, 64 and 72.
