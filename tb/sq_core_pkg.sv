@@ -294,6 +294,11 @@ package sq_core_pkg;
     int pattern_parity;
     int retire_gap;
 
+    // Set by the top in a cycle where the reference model expects rn_ready 0. The core then
+    // sends no group even if rn_ready is 1, so that a block that raises rn_ready early fails on
+    // that check alone and does not overwrite its head.
+    bit room_hold;
+
     // requests from a test for the next cycle
     core_op flush_op;
     bit flush_tail;
@@ -355,6 +360,7 @@ package sq_core_pkg;
       pattern_period = 3;
       pattern_parity = 0;
       retire_gap = 6;
+      room_hold = 1'b0;
       window_start = NEVER;
       window_end = NEVER;
       fig_searches = 0;
@@ -632,7 +638,7 @@ package sq_core_pkg;
       else if (flush_tail) do_flush(k, pins);
 
       if (commit_en) do_commit(k, pins);
-      if (rename_en && outs.rn_ready === 1'b1 && k > last_flush + 1) do_rename(k, pins);
+      if (rename_en && outs.rn_ready === 1'b1 && !room_hold && k > last_flush + 1) do_rename(k, pins);
       if (late_requests && k <= last_flush + 1) send_late(k, pins);
       else late_ops.delete();
       issue_store_addresses(k, pins);

@@ -1274,6 +1274,11 @@ package sq_ref_pkg;
       return lq_alloc_cum[hist(c)] - lq_retire_cum[hist(c - RETIRE_FREE_DELAY)] - lq_squash_cum[hist(c - SQUASH_FREE_DELAY)];
     endfunction
 
+    function bit ready_due(int t);
+      if (in_reset) return 1'b1;
+      return (D - sq_taken_after(t - 1) >= READY_FREE) && (D - lq_taken_after(t - 1) >= READY_FREE);
+    endfunction
+
     // rn_ready in cycle t is 1 exactly when both queues have four entries not taken after cycle t-1
     function void check_ready(int t, sq_outs outs);
       int sq_left;

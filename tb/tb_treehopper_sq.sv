@@ -159,6 +159,7 @@ module tb_treehopper_sq;
   bit capture_reset_done = 1'b0;
   bit rp_ack_last = 1'b0;
   int rp_ack_rise_cycle = -NEVER;
+  bit rename_guard = 1'b1;
   int trace_from = NEVER;
   int trace_to = NEVER;
 
@@ -436,6 +437,7 @@ module tb_treehopper_sq;
   // One clk cycle: plan and drive the inputs, let the model take them, then check the next outputs
   function automatic void step_begin();
     if (rst_ctl) begin
+      core.room_hold = rename_guard && !model.ready_due(cycle);
       core.plan(cycle, outs, pins);
       if (extra_set) add_extra(pins);
       if (idle_fields) fill_idle_fields(pins);
@@ -1648,31 +1650,191 @@ module tb_treehopper_sq;
                   freed, core.violations_seen - seen));
   endtask
 
-  task automatic test_full();
-    say($sformatf("fill the SQ to eight free entries of %0d with the drain held", D));
+  // Entries taken after each recent cycle, by the reference model's queues and the rule's free times
+  bit sq_taken_at[32][D];
+  bit lq_taken_at[32][D];
+  bit sq_given[D];
+  bit lq_given[D];
+  m_op lq_last_live[$];
+  int entries_given;
+
+  function automatic void note_taken();
+    int slot;
+    slot = cycle % 32;
+    for (int j = 0; j < D; j++) begin
+      sq_taken_at[slot][j] = 1'b0;
+      lq_taken_at[slot][j] = 1'b0;
+    end
+    foreach (model.sq_live[j])
+      if (!(model.sq_live[j].drained && model.sq_live[j].drain_cycle + 4 <= cycle - 1))
+        sq_taken_at[slot][model.sq_live[j].serial % D] = 1'b1;
+    foreach (model.lq_live[j]) lq_taken_at[slot][model.lq_live[j].serial % D] = 1'b1;
+    foreach (lq_last_live[j])
+      if (lq_last_live[j].committed && lq_last_live[j].commit_cycle == cycle - 1)
+        lq_taken_at[slot][lq_last_live[j].serial % D] = 1'b1;
+    lq_last_live = model.lq_live;
+  endfunction
+
+  // Check the positions in this cycle's responses against the entries taken before their group
+  function automatic void check_given(core_op ops[$]);
+    int group_cycle;
+    group_cycle = cycle - 5;
+    foreach (ops[j]) begin
+      int index;
+      string queue;
+      bit taken;
+      if (!ops[j].accepted || ops[j].accept_cycle != group_cycle) continue;
+      if (rn_resp_valid[ops[j].slot] !== 1'b1) begin
+        tb_fail($sformatf("no rename response in slot %0d for the group of cycle %0d", ops[j].slot, group_cycle));
+        continue;
+      end
+      if (ops[j].is_store) begin
+        index = int'(rn_resp_sq_pos[P*ops[j].slot +: I]);
+        queue = "SQ";
+        taken = (index < D) ? (sq_taken_at[group_cycle % 32][index] || sq_given[index]) : 1'b1;
+        if (index < D) sq_given[index] = 1'b1;
+      end else begin
+        index = int'(rn_resp_lq_pos[P*ops[j].slot +: I]);
+        queue = "LQ";
+        taken = (index < D) ? (lq_taken_at[group_cycle % 32][index] || lq_given[index]) : 1'b1;
+        if (index < D) lq_given[index] = 1'b1;
+      end
+      entries_given++;
+      if (taken) tb_fail($sformatf("the group of cycle %0d was given %s entry %0d, which was taken", group_cycle, queue, index));
+    end
+  endfunction
+
+  // Step once, noting the entries taken and checking the entries given
+  task automatic step_given(core_op ops[$]);
+    note_taken();
+    check_given(ops);
+    step();
+  endtask
+
+  function automatic void clear_given();
+    foreach (sq_given[j]) begin
+      sq_given[j] = 1'b0;
+      lq_given[j] = 1'b0;
+    end
+    entries_given = 0;
+  endfunction
+
+  // Three groups of four stores in consecutive cycles, down to the threshold, with a drain free
+  // at the end of each. Ten entries are left, so the third group goes only because the frees
+  // at the end of the first two cycles count.
+  task automatic ready_groups_sq();
+    core_op ops[$];
+    int start;
+    int drains;
+    bit [3:0] ready;
+    say("three groups of four stores in consecutive cycles with a drain free in each cycle");
     core.dc_mode = DC_HOLD;
     core.dc_override = -1;
-    fill(D - 8, 0);
+    fill(D - 10, 0);
     keep_alive(40);
-    if (model.sq_used() != D - 8) tb_fail($sformatf("SQ holds %0d entries, expected %0d", model.sq_used(), D - 8));
-    expect_ready(1'b1, "eight SQ entries free");
+    if (model.sq_used() != D - 10) tb_fail($sformatf("SQ holds %0d entries, expected %0d", model.sq_used(), D - 10));
+    core.rename_en = 1'b0;
+    fill(12, 0);
+    ops = core.fetch;
+    clear_given();
 
-    say("four more stores leave four free");
-    fill(4, 0);
-    keep_alive(20);
-    expect_ready(1'b0, "four SQ entries free");
-    fill(8, 0);
-    keep_alive(30);
-    if (model.sq_used() != D - 4) tb_fail("a group was accepted with four entries free");
-
-    say("drain one store at a time until eight are free");
+    // Take three stores at the drain in consecutive cycles, so their frees fall in the group cycles
+    start = cycle;
+    drains = core.drains_total;
+    core.dc_override = 1;
+    repeat (3) step_given(ops);
     core.dc_override = 0;
-    for (int j = 0; j < 3; j++) drain_one();
-    keep_alive(12);
-    if (rn_ready !== 1'b0) tb_fail("rn_ready is 1 with seven entries free");
+    step_given(ops);
+    core.rename_en = 1'b1;
+    for (int k = 3; k >= 0; k--) begin
+      ready[k] = (rn_ready === 1'b1);
+      step_given(ops);
+    end
+    repeat (8) step_given(ops);
+
+    if (core.drains_total - drains != 3) tb_fail($sformatf("%0d drain handshakes, expected 3", core.drains_total - drains));
+    for (int g = 0; g < 3; g++)
+      if (!ops[4 * g].accepted || ops[4 * g].accept_cycle != start + 4 + g)
+        tb_fail($sformatf("store group %0d transferred in cycle %0d, expected %0d", g, ops[4 * g].accept_cycle, start + 4 + g));
+    if (ready != 4'b1110) tb_fail($sformatf("rn_ready %b in cycles %0d to %0d, expected 1110", ready, start + 4, start + 7));
+    if (entries_given != 12) tb_fail($sformatf("%0d SQ entries given, expected 12", entries_given));
+    if (model.sq_used() != D - 1) tb_fail($sformatf("SQ holds %0d entries, expected %0d", model.sq_used(), D - 1));
+    say($sformatf("handshakes in cycles %0d to %0d, groups in %0d to %0d, rn_ready %b in %0d to %0d, %0d entries given, none taken before",
+                  start, start + 2, start + 4, start + 6, ready, start + 4, start + 7, entries_given));
+    core.dc_override = -1;
+    core.dc_mode = DC_ALWAYS;
+    run_until_idle(2000);
+  endtask
+
+  // Three groups of four loads in consecutive cycles at the threshold, each cycle with four loads
+  // retired in the cycle before, whose entries are free at the end of the group's cycle
+  task automatic ready_groups_lq();
+    core_op held[$];
+    core_op ops[$];
+    int start;
+    int retired;
+    bit [3:0] ready;
+    say("three groups of four loads in consecutive cycles at four entries left with four loads retired in each cycle");
+    fill(0, D - 4);
+    keep_alive(40);
+    if (model.lq_used() != D - 4) tb_fail($sformatf("LQ holds %0d entries, expected %0d", model.lq_used(), D - 4));
+    core.commit_en = 1'b0;
+    release_loads(12);
+    keep_alive(8);
+    core.rename_en = 1'b0;
+    fill(0, 12);
+    ops = core.fetch;
+    clear_given();
+
+    // Retire four loads a cycle from cycle start, with the groups one cycle later
+    start = cycle;
+    retired = core.commits_total;
+    core.commit_en = 1'b1;
+    step_given(ops);
+    core.rename_en = 1'b1;
+    for (int k = 3; k >= 0; k--) begin
+      ready[k] = (rn_ready === 1'b1);
+      step_given(ops);
+    end
+    repeat (8) step_given(ops);
+
+    if (core.commits_total - retired != 12) tb_fail($sformatf("%0d loads retired, expected 12", core.commits_total - retired));
+    for (int g = 0; g < 3; g++)
+      if (!ops[4 * g].accepted || ops[4 * g].accept_cycle != start + 1 + g)
+        tb_fail($sformatf("load group %0d transferred in cycle %0d, expected %0d", g, ops[4 * g].accept_cycle, start + 1 + g));
+    if (ready != 4'b1111) tb_fail($sformatf("rn_ready %b in cycles %0d to %0d, expected 1111", ready, start + 1, start + 4));
+    if (entries_given != 12) tb_fail($sformatf("%0d LQ entries given, expected 12", entries_given));
+    if (model.lq_used() != D - 4) tb_fail($sformatf("LQ holds %0d entries, expected %0d", model.lq_used(), D - 4));
+    say($sformatf("retirements in cycles %0d to %0d, groups in %0d to %0d, rn_ready %b in %0d to %0d, %0d entries given, none taken before",
+                  start, start + 2, start + 1, start + 3, ready, start + 1, start + 4, entries_given));
+    release_loads(D + 8);
+    run_until_idle(2000);
+  endtask
+
+  task automatic test_full();
+    core_op single;
+    core_op quad;
+    say($sformatf("fill the SQ to four entries left of %0d with the drain held", D));
+    core.dc_mode = DC_HOLD;
+    core.dc_override = -1;
+    fill(D - 4, 0);
+    keep_alive(40);
+    if (model.sq_used() != D - 4) tb_fail($sformatf("SQ holds %0d entries, expected %0d", model.sq_used(), D - 4));
+    expect_ready(1'b1, "four SQ entries left");
+
+    say("one more store leaves three");
+    fill(1, 0);
+    keep_alive(20);
+    if (model.sq_used() != D - 3) tb_fail($sformatf("SQ holds %0d entries, expected %0d", model.sq_used(), D - 3));
+    expect_ready(1'b0, "three SQ entries left");
+    fill(4, 0);
+    keep_alive(30);
+    if (model.sq_used() != D - 3) tb_fail("a group was accepted with three SQ entries left");
+
+    say("one drain leaves four, and the waiting group fills the SQ to the last entry");
+    core.dc_override = 0;
     drain_one();
     keep_alive(4);
-    say("two groups in consecutive cycles fill the SQ to the last entry");
     if (model.sq_used() != D) tb_fail($sformatf("SQ holds %0d entries, expected all %0d", model.sq_used(), D));
     if (rn_ready !== 1'b0) tb_fail("rn_ready is 1 with no SQ entry free");
 
@@ -1681,6 +1843,22 @@ module tb_treehopper_sq;
     keep_alive(4);
     for (int j = 0; j < 3; j++) drain_one();
     expect_ready(1'b0, "three SQ entries free");
+
+    // The second drain frees its entry at the end of the first group's cycle, so the groups go in consecutive cycles.
+    say("two drains in consecutive cycles: two groups in consecutive cycles fill the SQ to the last entry");
+    fill(1, 0);
+    fill(4, 0);
+    single = core.fetch[0];
+    quad = core.fetch[1];
+    core.dc_override = 1;
+    keep_alive(2);
+    core.dc_override = 0;
+    keep_alive(12);
+    if (!single.accepted || !quad.accepted || quad.accept_cycle != single.accept_cycle + 1)
+      tb_fail($sformatf("groups of one and four stores transferred in cycles %0d and %0d, expected consecutive cycles",
+                        single.accept_cycle, quad.accept_cycle));
+    if (model.sq_used() != D) tb_fail($sformatf("SQ holds %0d entries, expected all %0d", model.sq_used(), D));
+    expect_ready(1'b0, "no SQ entry free after two groups");
 
     say("drain everything");
     core.dc_override = -1;
@@ -1691,7 +1869,8 @@ module tb_treehopper_sq;
     for (int offset = 6; offset <= 14; offset++) begin
       core_op last;
       core.dc_mode = DC_HOLD;
-      fill(D, 0);
+      fill(D % 4, 0);
+      fill(D - D % 4, 0);
       last = core.fetch[$];
       while (!last.accepted) keep_alive(1);
       while (cycle < last.accept_cycle + offset) keep_alive(1);
@@ -1707,37 +1886,65 @@ module tb_treehopper_sq;
       run_until_idle(1000);
     end
 
-    say("fill the LQ to eight and then four free entries");
-    fill(0, D - 8);
+    ready_groups_sq();
+
+    say("fill the LQ to four and then three entries left");
+    fill(0, D - 4);
     keep_alive(40);
-    expect_ready(1'b1, "eight LQ entries free");
-    fill(0, 4);
+    expect_ready(1'b1, "four LQ entries left");
+    fill(0, 1);
     keep_alive(20);
-    expect_ready(1'b0, "four LQ entries free");
-    fill(0, 8);
+    expect_ready(1'b0, "three LQ entries left");
+    fill(0, 4);
     keep_alive(30);
-    release_loads(3);
-    keep_alive(12);
-    if (rn_ready !== 1'b0) tb_fail("rn_ready is 1 with seven LQ entries free");
+    if (model.lq_used() != D - 3) tb_fail("a group was accepted with three LQ entries left");
+    say("one retired load leaves four, and the waiting group fills the LQ to the last entry");
     release_loads(1);
     keep_alive(20);
-    say("two groups in consecutive cycles fill the LQ to the last entry");
     if (model.lq_used() != D) tb_fail($sformatf("LQ holds %0d entries, expected all %0d", model.lq_used(), D));
     expect_ready(1'b0, "no LQ entry free");
+    release_loads(3);
+    keep_alive(12);
+    if (rn_ready !== 1'b0) tb_fail("rn_ready is 1 with three LQ entries left");
+
+    // Two loads retired in one cycle leave five entries after the next cycle, so a group of one
+    // and a group of four go in consecutive cycles.
+    say("two loads retired together: two groups in consecutive cycles fill the LQ to the last entry");
+    core.commit_en = 1'b0;
+    release_loads(2);
+    fill(0, 1);
+    fill(0, 4);
+    single = core.fetch[0];
+    quad = core.fetch[1];
+    core.commit_en = 1'b1;
+    keep_alive(20);
+    if (!single.accepted || !quad.accepted || quad.accept_cycle != single.accept_cycle + 1)
+      tb_fail($sformatf("groups of one and four loads transferred in cycles %0d and %0d, expected consecutive cycles",
+                        single.accept_cycle, quad.accept_cycle));
+    if (model.lq_used() != D) tb_fail($sformatf("LQ holds %0d entries, expected all %0d", model.lq_used(), D));
+    expect_ready(1'b0, "no LQ entry free after two groups");
     lq_commit_bursts();
     release_loads(D + 8);
     run_until_idle(2000);
+
+    ready_groups_lq();
 
     say("both queues near full with the head in the middle");
     fill(D / 2, 0);
     run_until_idle(2000);
     core.dc_mode = DC_HOLD;
-    fill(D - 8, D - 8);
+    fill(D - 4, D - 4);
     keep_alive(60);
-    expect_ready(1'b1, "eight entries free in both queues");
-    fill(4, 0);
+    expect_ready(1'b1, "four entries left in both queues");
+    fill(0, 1);
     keep_alive(20);
-    expect_ready(1'b0, "four SQ entries free, eight LQ entries");
+    expect_ready(1'b0, "three LQ entries left, four SQ entries");
+    release_loads(1);
+    keep_alive(8);
+    expect_ready(1'b1, "four entries left in both queues after a retired load");
+    fill(1, 0);
+    keep_alive(20);
+    expect_ready(1'b0, "three SQ entries left, four LQ entries");
     core.dc_mode = DC_ALWAYS;
     release_loads(D + 8);
     run_until_idle(3000);
@@ -2618,6 +2825,9 @@ module tb_treehopper_sq;
 
     // A core that retires stores earlier, for the failing case of the retirement check alone
     void'($value$plusargs("retire_gap=%d", core.retire_gap));
+
+    // A core that sends whenever rn_ready is 1, for the failing case of the allocation check
+    void'($value$plusargs("rename_guard=%d", rename_guard));
     $display("[0] %s: clk %0.3f ns, rp_clk phase %0.2f ns, test_clk phase %0.2f ns, seed %0d, depth %0d", test_name,
              clk_period_ns, rp_phase_ns, test_phase_ns, seed, D);
 
