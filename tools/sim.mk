@@ -6,7 +6,7 @@ BENCH_FILES := tb/sq_ref_pkg.sv tb/sq_core_pkg.sv tb/tb_treehopper_sq.sv
 BENCH_RTL := rtl/sq_pkg.sv $(filter-out rtl/sq_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/macros/*.sv))
 BENCH_THREADS ?= 4
 SEEDS ?= 20
-DEPTHS ?= 32 72
+DEPTHS ?= 32 64 72
 DEPTH_RUNS ?= test=full test=workload test=random,seed=1 test=random,seed=2
 
 # Kit cells that the RTL instantiates, read where the flow scripts install them
