@@ -336,6 +336,12 @@ ci:
 bench-cases:
 	tests/retire_early.sh BENCH_DIR=build/bench_cases
 
+# The rn_ready check on copies whose threshold is one entry early and one
+# late. It builds two benches, so it runs in make signoff and not in ci.
+.PHONY: ready-threshold-cases
+ready-threshold-cases:
+	tests/ready_threshold.sh BENCH_DIR=build/bench_cases
+
 # Drain rate of the forwarding workload at depths 32 to 44. Depth 32 misses
 # it and is listed in signoff/pending, so this target stays out of ci.
 .PHONY: depth-capacity
@@ -410,7 +416,7 @@ equiv-broken-gate:
 SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset views check-lef check-lef-cases check-gds \
   check-gds-cases check-timing-model check-timing-model-broken check-mode-sdc check-mode-sdc-cases ir-report-cases check-slack scan-description-cases \
   scan-decode scan-decode-cases scan-sim scan-sim-bad-description scan-report floorplan-check cell-classes cell-classes-cases hold-cells \
-  hold-cells-cases sim-four-state equiv
+  hold-cells-cases sim-four-state sim-depths ready-threshold-cases equiv
 SIGNOFF_LOGS := build/signoff/steps
 SHIFT_CONFIG := signoff/treehopper_sq_shift.toml
 OFFSET_CONFIG := signoff/treehopper_sq_offset.toml

@@ -387,7 +387,7 @@ package sq_core_pkg;
 
     function void fail(string msg);
       errors++;
-      if (errors <= 30) $display("BENCH FAIL cycle %0d: %s", cycle, msg);
+      if (errors <= fail_limit) $display("BENCH FAIL cycle %0d: %s", cycle, msg);
     endfunction
 
     // Forget the program, as after rst_n

@@ -18,6 +18,9 @@ package sq_ref_pkg;
   localparam int NEVER = 32'h3fff_ffff;
   localparam int HISTORY = 32;
 
+  // Failures printed, and the count at which a run stops
+  int fail_limit = 30;
+
   // Lookups and merges this close to either end of a sweep may see it or not.
   localparam int SWEEP_MARGIN = 6;
 
@@ -507,7 +510,7 @@ package sq_ref_pkg;
 
     function void fail(string msg);
       errors++;
-      if (errors <= 30)
+      if (errors <= fail_limit)
         $display("BENCH FAIL cycle %0d: %s", cycle, msg);
     endfunction
 

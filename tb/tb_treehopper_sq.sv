@@ -165,7 +165,7 @@ module tb_treehopper_sq;
 
   function automatic void tb_fail(string msg);
     tb_errors++;
-    if (tb_errors <= 30) $display("BENCH FAIL cycle %0d: %s", cycle, msg);
+    if (tb_errors <= fail_limit) $display("BENCH FAIL cycle %0d: %s", cycle, msg);
   endfunction
 
   function automatic int total_errors();
@@ -474,7 +474,7 @@ module tb_treehopper_sq;
       tb_fail("run too long");
       finish_bench();
     end
-    if (total_errors() > 30) finish_bench();
+    if (total_errors() > fail_limit) finish_bench();
   endfunction
 
   // Run the cycle body in one engine process. Verilator inlines module tasks at every call,
@@ -2828,6 +2828,7 @@ module tb_treehopper_sq;
 
     // A core that sends whenever rn_ready is 1, for the failing case of the allocation check
     void'($value$plusargs("rename_guard=%d", rename_guard));
+    void'($value$plusargs("fail_limit=%d", fail_limit));
     $display("[0] %s: clk %0.3f ns, rp_clk phase %0.2f ns, test_clk phase %0.2f ns, seed %0d, depth %0d", test_name,
              clk_period_ns, rp_phase_ns, test_phase_ns, seed, D);
 
