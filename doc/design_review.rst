@@ -33,8 +33,11 @@ and rows V1 to V7 from the verification closure of release 1.2.
      - ``rn_ready`` is a register, high only with room for eight entries in
        both queues. ``dc_ready`` drives the load enable of the drain output
        register. Rename sends no group in a flush cycle or the cycle after.
-     - ``+test=full`` (exactly four and eight free entries with the drain
-       held), also at depths 32 and 72 by ``make sim-depths``.
+     - ``+test=full`` (four and three entries left in each queue with the
+       drain held, and groups in consecutive cycles on frees of the same
+       cycle), also at depths 32, 64 and 72 by ``make sim-depths``.
+       ``make ready-threshold-cases`` (copies that raise ``rn_ready`` one
+       entry early or late fail the reference model's check).
        ``+test=drain`` (back-to-back drains to one word while ``dc_ready``
        drops for single cycles).
    * - R2
