@@ -336,6 +336,12 @@ ci:
 bench-cases:
 	tests/retire_early.sh BENCH_DIR=build/bench_cases
 
+# The rn_ready check on copies whose threshold is one entry early and one
+# late. It builds two benches, so it runs in make signoff and not in ci.
+.PHONY: ready-threshold-cases
+ready-threshold-cases:
+	tests/ready_threshold.sh BENCH_DIR=build/bench_cases
+
 # Drain rate and mean free SQ count of every window of both workloads at
 # depths 32, 36, 44, 64 and 72. It builds five benches, so it stays out of ci.
 .PHONY: depth-capacity
@@ -419,7 +425,7 @@ equiv-broken-gate:
 SIGNOFF_STEPS := checkout rebuild signoff signoff-shift signoff-offset views check-lef check-lef-cases check-gds \
   check-gds-cases check-timing-model check-timing-model-broken check-mode-sdc check-mode-sdc-cases ir-report-cases check-slack scan-description-cases \
   scan-decode scan-decode-cases scan-sim scan-sim-bad-description scan-report floorplan-check cell-classes cell-classes-cases hold-cells \
-  hold-cells-cases sim-four-state reset-phase-cases idle-field-case equiv
+  hold-cells-cases sim-four-state sim-depths ready-threshold-cases reset-phase-cases idle-field-case depth-capacity equiv
 SIGNOFF_LOGS := build/signoff/steps
 SHIFT_CONFIG := signoff/treehopper_sq_shift.toml
 OFFSET_CONFIG := signoff/treehopper_sq_offset.toml

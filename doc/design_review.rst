@@ -36,8 +36,11 @@ N4 from the change of the rename rule and the drain timing in release 1.3.
        the cycle counted (rows N1 and N2). ``dc_ready`` drives the load
        enable of the drain output register. Rename sends no group in a flush
        cycle or the cycle after.
-     - ``+test=full`` (four and three entries left with the drain held),
-       also at depths 32, 64 and 72 by ``make sim-depths``. The reference
+     - ``+test=full`` (four and three entries left in each queue with the
+       drain held, and groups in consecutive cycles on frees of the same
+       cycle), also at depths 32, 64 and 72 by ``make sim-depths``.
+       ``make ready-threshold-cases`` (copies that raise ``rn_ready`` one
+       entry early or late fail the reference model's check). The reference
        model checks ``rn_ready`` in every cycle of every run.
        ``+test=drain`` (back-to-back drains to one word while ``dc_ready``
        drops for single cycles).

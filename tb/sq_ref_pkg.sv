@@ -18,6 +18,9 @@ package sq_ref_pkg;
   localparam int NEVER = 32'h3fff_ffff;
   localparam int HISTORY = 32;
 
+  // Failures printed, and the count at which a run stops
+  int fail_limit = 30;
+
   // Lookups and merges this close to either end of a sweep may see it or not.
   localparam int SWEEP_MARGIN = 6;
 
@@ -507,7 +510,7 @@ package sq_ref_pkg;
 
     function void fail(string msg);
       errors++;
-      if (errors <= 30)
+      if (errors <= fail_limit)
         $display("BENCH FAIL cycle %0d: %s", cycle, msg);
     endfunction
 
@@ -1272,6 +1275,11 @@ package sq_ref_pkg;
 
     function int lq_taken_after(int c);
       return lq_alloc_cum[hist(c)] - lq_retire_cum[hist(c - RETIRE_FREE_DELAY)] - lq_squash_cum[hist(c - SQUASH_FREE_DELAY)];
+    endfunction
+
+    function bit ready_due(int t);
+      if (in_reset) return 1'b1;
+      return (D - sq_taken_after(t - 1) >= READY_FREE) && (D - lq_taken_after(t - 1) >= READY_FREE);
     endfunction
 
     // rn_ready in cycle t is 1 exactly when both queues have four entries not taken after cycle t-1
