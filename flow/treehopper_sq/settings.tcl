@@ -130,11 +130,12 @@ set worst_bump_origin {57.9 35.5}
 # Placement
 set place_density 0.70
 
-# Cells padded by one site on each side in every placement and legalization.
+# Cells padded by one site on each side in placement and legalization.
 # Routed abutted, their M2 pin access broke end-of-line rules: on the first
 # 1.3 netlist 159 of the router's 391 violations lay on OA332x1 cells and
-# one OA222x2 in four had one.
-set padded_cells {OA332x1 OA331x1 OA22x2 OA222x2 AND5x1}
+# one OA222x2 in four had one. Padding OA331x1, OA22x2 and AND5x1 as well
+# (2 to 3% of them had one) lengthened the wires by 7%.
+set padded_cells {OA332x1 OA222x2}
 set cell_padding 1
 set thread_count 8
 
@@ -149,6 +150,14 @@ set clock_buffers {
 }
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
+
+# Leaf clusters of 14 sinks within 80 um, the mean of the release 1.2 tree.
+# Left to itself the tree builder gave the 1.3 placement 1,515 leaf buffers
+# for 13,829 sinks (9 each), with 0.9 mW more in the upper levels of the
+# tree; clustered so, it took 1,210 buffers with 21 hold cells in place of
+# 196, and setup at the slow corner improved from +20.5 to +27.1 ps.
+set clock_cluster_size 14
+set clock_cluster_diameter 80
 # Clock nets route on M4 to M7. The kit's clock wire value of 51 ohm/um lies
 # far above M5's 19, which made stock trees too deep.
 set clock_wire_layer M5
