@@ -4,10 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Arguments go to make, for example BENCH_DIR=build/bench
-bench_dir=build/bench
-for argument in "$@"; do
-  [[ $argument == BENCH_DIR=* ]] && bench_dir=${argument#BENCH_DIR=}
-done
+source tests/bench_case.sh
 
 # Depths to build, in the specification's range of 32 to 72, and the windows that each run reports
 depths=${DEPTHS:-32 36 44 64 72}

@@ -4,27 +4,15 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Arguments go to make, for example BENCH_DIR=build/bench
-bench_dir=build/bench
-for argument in "$@"; do
-  [[ $argument == BENCH_DIR=* ]] && bench_dir=${argument#BENCH_DIR=}
-done
+source tests/bench_case.sh
 log=$bench_dir/reset_phase/reset.log
 message="ps off its target"
 
 # Build the bench
-echo "reset_phase_cases: building the bench in $bench_dir"
-if ! make --no-print-directory sim-build "$@"; then
-  echo "reset_phase_cases: FAIL, the bench did not build"
-  exit 1
-fi
+build_bench reset_phase_cases "$@"
 
 # Aim every case an eighth of a clk period (119 ps) past its phase, midway to the next one
-mkdir -p "$(dirname "$log")"
-echo "reset_phase_cases: running +test=reset +reset_phase_skew=119, log in $log"
-timeout 300 "$bench_dir/verilator/obj/tb" +test=reset +reset_phase_skew=119 +period_ns=0.952 > "$log" 2>&1
-status=$?
-fired=$(grep -c "$message" "$log")
-others=$(grep "^BENCH FAIL cycle" "$log" | grep -vc "$message")
+run_case reset_phase_cases "$log" "$message" +test=reset +reset_phase_skew=119
 
 # Count the design's own assertions too; the bench's failure ends in one of finish_bench
 asserts=$(grep "Assertion failed in" "$log" | grep -vc "finish_bench")
