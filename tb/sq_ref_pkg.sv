@@ -1488,7 +1488,7 @@ package sq_ref_pkg;
         fail("dc_valid fell while dc_ready was 0");
       if (outs.dc_valid !== 1'b1) begin
         if (next != null)
-          if (next.committed && next.commit_cycle <= t - 10) fail($sformatf("the drain idles with a store committed in cycle %0d", next.commit_cycle));
+          if (next.committed && next.commit_cycle <= t - 3) fail($sformatf("the drain idles with a store committed in cycle %0d", next.commit_cycle));
         return;
       end
       if (next == null) begin
