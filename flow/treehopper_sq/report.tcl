@@ -39,3 +39,13 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 >> $paths
 report_clock_skew -scenes slow >> $paths
 report_clock_skew -hold -scenes fast >> $paths
+
+# Slack of the two inputs with logic ahead of their first flop
+if {$mode eq "func"} {
+  set inputs [file join $report_dir $stage.func.inputs.txt]
+  report_checks -from [get_ports {rn_valid[*] rn_store[*]}] -to [get_cells u_dispatch.rn_ready*] \
+    -path_delay max -scenes slow -format full_clock_expanded -digits 1 > $inputs
+  report_checks -from [get_ports dc_ready] -path_delay max -scenes slow -format full_clock_expanded -digits 1 >> $inputs
+  set rename [lindex [find_timing_paths -from [get_ports {rn_valid[*] rn_store[*]}] -to [get_cells u_dispatch.rn_ready*] -path_delay max -scenes slow] 0]
+  puts "flow: $stage func slow rn_valid and rn_store to rn_ready, slack [format %.1f [get_property $rename slack]] ps"
+}
