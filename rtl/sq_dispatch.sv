@@ -159,10 +159,33 @@ module sq_dispatch
     end
   end
 
+  // Take a slot's fields only with its valid, so that idle values on the
+  // pins do not toggle the rename logic
+  for (genvar k = 0; k < Slots; k++) begin : g_input
+    logic                slot_clk;
+    logic                store_q;
+    logic [PcWidth-1:0]  pc_q;
+    logic [RobWidth-1:0] rob_q;
+
+    sq_clock_gate u_input_gate (
+      .clk         (clk),
+      .enable      (rn_valid[k]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      store_q <= rn_store[k];
+      pc_q    <= rn_pc[k];
+      rob_q   <= rn_rob[k];
+    end
+
+    assign input_store[k] = store_q;
+    assign input_pc[k]    = pc_q;
+    assign input_rob[k]   = rob_q;
+  end
+
   always_ff @(posedge clk) begin
-    input_store    <= rn_store;
-    input_pc       <= rn_pc;
-    input_rob      <= rn_rob;
     squash_sq_tail <= fl_sq_tail;
     squash_lq_tail <= fl_lq_tail;
   end

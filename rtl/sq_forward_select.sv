@@ -93,6 +93,7 @@ module sq_forward_select
 
   logic                              data_enable;
   logic                              data_clk;
+  logic                              input_clk;
 
   // Register the load pins
   always_ff @(posedge clk) begin
@@ -103,7 +104,16 @@ module sq_forward_select
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Take the fields only with the valid, so that idle values on the pins do
+  // not toggle the broadcast to the search blocks
+  sq_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (ld_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     search_addr   <= ld_addr;
     search_mask   <= ld_mask;
     search_lq_pos <= ld_lq_pos;

@@ -137,10 +137,30 @@ module sq_store_array
     end
   end
 
-  always_ff @(posedge input_clk) begin
-    store_index <= sa_idx;
-    store_addr  <= sa_addr;
-    store_mask  <= sa_mask;
+  // Take a pipe's fields only with its valid, so that idle values on the
+  // pins do not toggle the broadcast to the check
+  for (genvar q = 0; q < StorePipes; q++) begin : g_input
+    logic                  pipe_clk;
+    logic [IndexWidth-1:0] index_q;
+    logic [AddrWidth-1:0]  addr_q;
+    logic [MaskWidth-1:0]  mask_q;
+
+    sq_clock_gate u_input_gate (
+      .clk         (input_clk),
+      .enable      (sa_valid[q]),
+      .test_enable (scan_en),
+      .gated_clk   (pipe_clk)
+    );
+
+    always_ff @(posedge pipe_clk) begin
+      index_q <= sa_idx[q];
+      addr_q  <= sa_addr[q];
+      mask_q  <= sa_mask[q];
+    end
+
+    assign store_index[q] = index_q;
+    assign store_addr[q]  = addr_q;
+    assign store_mask[q]  = mask_q;
   end
 
   // Sort the group's stores into lanes by the low index bits. A group takes

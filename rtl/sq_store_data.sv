@@ -46,9 +46,27 @@ module sq_store_data
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_word <= sd_word;
-    write_data <= sd_data;
+  // Take a pipe's fields only with its valid, so that idle values on the
+  // pins do not toggle the macro inputs
+  for (genvar q = 0; q < StorePipes; q++) begin : g_input
+    logic                 pipe_clk;
+    logic [WordWidth-1:0] word_q;
+    logic [DataWidth-1:0] data_q;
+
+    sq_clock_gate u_input_gate (
+      .clk         (clk),
+      .enable      (sd_valid[q]),
+      .test_enable (scan_en),
+      .gated_clk   (pipe_clk)
+    );
+
+    always_ff @(posedge pipe_clk) begin
+      word_q <= sd_word[q];
+      data_q <= sd_data[q];
+    end
+
+    assign write_word[q] = word_q;
+    assign write_data[q] = data_q;
   end
 
   // Macros, pair p read by load pipe p. Pipe 0 writes the even macro of

@@ -1,28 +1,38 @@
 #!/usr/bin/env bash
-# Random idle fields on a block that counts the rn_store of invalid slots
+# Random idle fields on a block that takes and counts the rn_store of invalid slots
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 case_dir=${CASE_DIR:-build/idle_field_case}
 run=${IDLE_RUN:-test=forward}
 copy=$case_dir/rtl/sq_dispatch.sv
-original="store_total      = store_total + SlotCountWidth'(input_valid[k] && input_store[k]);"
-mutated="store_total      = store_total + SlotCountWidth'(input_store[k]);"
+originals=("store_total      = store_total + SlotCountWidth'(input_valid[k] && input_store[k]);"
+           ".enable      (rn_valid[k]),")
+mutations=("store_total      = store_total + SlotCountWidth'(input_store[k]);"
+           ".enable      (1'b1),")
 
-# Copy the rename stage with the store count of a slot taken from rn_store alone, so that an
-# invalid slot with rn_store at 1 moves the SQ tail and the positions of the next groups
+# Copy the rename stage with the store count of a slot taken from rn_store alone and the slot's
+# input registers open in every cycle, so that an invalid slot with rn_store at 1 moves the SQ
+# tail and the positions of the next groups
 mkdir -p "$case_dir/rtl"
-if [[ $(grep -cF "$original" rtl/sq_dispatch.sv) -ne 1 ]]; then
-  echo "idle_field_case: FAIL, the store count of a slot is not in rtl/sq_dispatch.sv as expected"
-  exit 1
-fi
 source_text=$(< rtl/sq_dispatch.sv)
-printf '%s\n' "${source_text/"$original"/"$mutated"}" > "$copy"
-if grep -qF "$original" "$copy" || ! grep -qF "$mutated" "$copy"; then
-  echo "idle_field_case: FAIL, the store count in $copy was not changed"
-  exit 1
-fi
-echo "idle_field_case: rename stage copied to $copy with rn_store counted without rn_valid"
+for index in "${!originals[@]}"; do
+  original=${originals[$index]}
+  mutated=${mutations[$index]}
+  if [[ $(grep -cF "$original" rtl/sq_dispatch.sv) -ne 1 ]]; then
+    echo "idle_field_case: FAIL, '$original' is not in rtl/sq_dispatch.sv once"
+    exit 1
+  fi
+  source_text=${source_text/"$original"/"$mutated"}
+done
+printf '%s\n' "$source_text" > "$copy"
+for index in "${!originals[@]}"; do
+  if grep -qF "${originals[$index]}" "$copy" || ! grep -qF "${mutations[$index]}" "$copy"; then
+    echo "idle_field_case: FAIL, '${originals[$index]}' in $copy was not changed"
+    exit 1
+  fi
+done
+echo "idle_field_case: rename stage copied to $copy with rn_store counted without rn_valid and taken in every cycle"
 
 # Build the bench on the copy
 rtl_files="rtl/sq_pkg.sv"
