@@ -151,13 +151,6 @@ set clock_buffers {
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 
-# Leaf clusters of 14 sinks within 80 um, the mean of the release 1.2 tree.
-# Left to itself the tree builder gave the 1.3 placement 1,515 leaf buffers
-# for 13,829 sinks (9 each), with 0.9 mW more in the upper levels of the
-# tree; clustered so, it took 1,210 buffers with 21 hold cells in place of
-# 196, and setup at the slow corner improved from +20.5 to +27.1 ps.
-set clock_cluster_size 14
-set clock_cluster_diameter 80
 # Clock nets route on M4 to M7. The kit's clock wire value of 51 ohm/um lies
 # far above M5's 19, which made stock trees too deep.
 set clock_wire_layer M5
