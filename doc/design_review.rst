@@ -12,7 +12,8 @@ runs are the runs of ``make model`` by name. Where a named test or run does
 not exist yet, the row says so and that part is open. Rows H1 to H5 come
 from the area recovery of release 1.1, against the layout of release 1.0,
 rows V1 to V7 from the verification closure of release 1.2, and rows N1 to
-N4 from the change of the rename rule and the drain timing in release 1.3.
+N5 from the change of the rename rule, the drain timing and the input
+registers in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -444,6 +445,18 @@ N4 from the change of the rename rule and the drain timing in release 1.3.
        output register's enable.
      - ``+test=drain`` (offer in c + 3), and the reference model's bound on
        an early offer in every run.
+   * - N5
+     - medium
+     - Under the new rule rename sends a group in about every other cycle.
+       The input registers took every field in every cycle, so the zeros
+       that the workload's core drives on idle fields toggled the rename,
+       search and store pins two to three times as often as in release
+       1.2, and the workload's power rose over its goal.
+     - The fields of each rename slot and of each load, store-address and
+       store-data pipe are registered behind a clock gate on that slot's or
+       pipe's valid, so an idle value never enters the block.
+     - Sign-off's power check on the workload. ``make idle-field-case``
+       (its copy also opens the rename slot's gate in every cycle).
 
 Surviving mutants
 -----------------

@@ -445,10 +445,13 @@ the bumps to those pins adds to them and needs its own share of the
 supply.
 
 The workload's power is measured with zeros on every input field whose
-valid is low. The input registers take every field in every cycle, so
-random values on idle fields raised the workload's power from 96.9 to
-98.2 mW in a power run of the same layout. Hold idle fields
-steady to keep the block at its measured power.
+valid is low. The fields of the rename slots and of the load,
+store-address and store-data pipes enter their input registers only with
+their valid, so an idle value there reaches only the pin's buffer. The
+flush tails and ``cm_store`` are still registered in every cycle. In
+release 1.2, whose input registers took every field, random values on idle
+fields raised the workload's power from 96.9 to 98.2 mW. Release 1.3 was
+not measured with random idle values.
 
 The core's rules
 ----------------

@@ -83,7 +83,10 @@ register, so that the cache sees an ordinary same-cycle handshake. The
 ``rn_valid`` and ``rn_store`` bits of the group at the pins are counted in
 the same cycle and select one of five comparisons that come from registers,
 which sets the ``rn_ready`` register, so that the group that transfers in
-cycle t is in the ready of cycle t+1. Every output comes from a flop.
+cycle t is in the ready of cycle t+1. The fields of a rename slot and of a
+load, store-address or store-data pipe are registered behind a clock gate
+whose enable is the slot's or pipe's valid at the pins, so idle values never
+enter the block. Every output comes from a flop.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +402,11 @@ Budgets
    * - ``rn_valid`` and ``rn_store`` to the ``rn_ready`` register
      - 542 ps
      - 952 - 380 - 30, through a count of four bits and a five-way select
+   * - ``rn_valid``, ``ld_valid``, ``sa_valid``, ``sd_valid`` to the
+       enables of the input clock gates
+     - 542 ps or 447 ps, less the gate's earlier clock
+     - the port budgets above, to a gate that the clock reaches ahead of
+       the registers
    * - output path, ``ld_`` and ``fl_``
      - 492 ps
      - 952 - 430 - 30
