@@ -2022,6 +2022,77 @@ module tb_treehopper_sq;
     say("slot 1 cases done: 8 with slot 1 invalid, 4 with slot 1 killed");
   endtask
 
+  // A load must leave the LFST as it is in every slot. Had it set its own entry, that entry would hold
+  // its SQ position, which the untrained store of the next group then takes.
+  task automatic slot_set_cases(bit [44:0] a, int last_set);
+    int n;
+    n = 0;
+    say($sformatf("loads and stores of new sets in slots 1 to 3, from set %0d to set %0d", model.set_counter + 1,
+                  last_set));
+    while (model.set_counter < last_set) begin
+      bit [45:0] store_pc;
+      bit [45:0] load_pc;
+      int set;
+      int load_bank;
+      bit [44:0] b;
+      set = model.set_counter + 1;
+      load_bank = (n + 5) % 16;
+      store_pc = pc_bank(n % 16, 64 + n);
+      load_pc = pc_bank(load_bank, 64 + n);
+      b = a + 45'(64 * n);
+      train_pair(store_pc, load_pc, b, $sformatf("set %0d", set));
+      if (model.set_counter != set || model.counter_unsure) begin
+        tb_fail($sformatf("the pair of set %0d made no new set of a known number", set));
+        return;
+      end
+
+      // Load of the set in slot k, then an untrained store ahead of it in the next group
+      for (int k = 1; k < 4; k++) begin
+        core_op first[4];
+        core_op second[4];
+        for (int j = 0; j < k; j++) begin
+          first[j] = load_op(pc_bank(load_bank + 1 + j, 62), b + 45'(8 * k + j), 8'h01, "untrained load");
+          if (j == 0)
+            second[j] = store_op(pc_bank(load_bank + 1, 63), b + 45'(8 * k + 4), 8'hff, "untrained store");
+          else
+            second[j] = load_op(pc_bank(load_bank + 1 + j, 62), b + 45'(8 * k + 4 + j), 8'h01, "untrained load");
+        end
+        first[k] = load_op(load_pc, b + 45'(8 * k + 3), 8'h01, $sformatf("set %0d load in slot %0d", set, k));
+        second[k] = load_op(load_pc, b + 45'(8 * k + 7), 8'h01,
+                            $sformatf("set %0d load in slot %0d behind an untrained store", set, k));
+        first[0].group_start = 1'b1;
+        second[0].group_start = 1'b1;
+        for (int j = 0; j <= k; j++) begin
+          first[j].ld_delay = 2;
+          second[j].ld_delay = 2;
+          first[j].expect_dep_given = 1'b1;
+          second[j].expect_dep_given = 1'b1;
+        end
+        for (int j = 0; j <= k; j++) core.push(first[j]);
+        for (int j = 0; j <= k; j++) core.push(second[j]);
+      end
+
+      // Store of the set last in slot k, then its load first in the next group
+      for (int k = 1; k < 4; k++) begin
+        core_op group[4];
+        core_op reader;
+        for (int j = 0; j < k; j++)
+          group[j] = load_op(pc_bank(load_bank + 1 + j, 62), b + 45'(32 + 8 * k + j), 8'h01, "untrained load");
+        group[k] = store_op(store_pc, b + 45'(32 + 8 * k + 3), 8'hff, $sformatf("set %0d store in slot %0d", set, k));
+        reader = load_op(load_pc, b + 45'(32 + 8 * k + 4), 8'h01, $sformatf("set %0d load after slot %0d", set, k));
+        group[0].group_start = 1'b1;
+        reader.group_start = 1'b1;
+        reader.ld_delay = 2;
+        reader.expect_dep_given = 1'b1;
+        reader.expect_dep = group[k];
+        for (int j = 0; j <= k; j++) core.push(group[j]);
+        core.push(reader);
+      end
+      run_until_idle(800);
+      n++;
+    end
+  endtask
+
   task automatic test_ssit();
     bit [45:0] s0;
     bit [45:0] s1;
@@ -2113,6 +2184,8 @@ module tb_treehopper_sq;
     core.push(ops[1]);
     core.push(ops[2]);
     run_until_idle(400);
+
+    slot_set_cases(a + 45'h1000, 40);
 
     say("set a short clear period through the register port");
     r = rp_post(1'b1, REG_CLEAR_PERIOD, 700, 0);
