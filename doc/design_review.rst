@@ -461,7 +461,7 @@ registers in release 1.3.
 Surviving mutants
 -----------------
 
-The mutant at ``sq_load_array.sv:144`` keeps LQ entry 36 live when it is
+The mutant at ``sq_load_array.sv:145`` (line 144 before release 1.3) keeps LQ entry 36 live when it is
 the head and exactly one load retires. The head still advances, so the
 stale entry holds a position older than the head, with its old wrap bit,
 address and executed bit. The store check selects an entry only when it is
@@ -477,7 +477,7 @@ again, and that allocation sets the entry live, clears its executed bit and
 writes a new wrap bit, as it would for a freed entry. ``fl_viol_valid``,
 ``fl_viol_rob``, the merges and ``rn_ready`` therefore cannot differ.
 
-The mutant at ``sq_store_array.sv:165`` writes the SQ prediction lane of
+The mutant at ``sq_store_array.sv:186`` (line 165 before release 1.3) writes the SQ prediction lane of
 rename slot 1 whenever stage 3 holds a store bit in slot 1 with its
 prediction valid low. This happens in three cases:
 
@@ -501,3 +501,14 @@ merges, ``dc_*`` and ``rn_resp_dep*`` therefore cannot differ.
 Both reasons were worked from the RTL and were not proved by a tool.
 The directed sections drive the cases that they name, and neither mutant
 makes a run fail.
+
+Sign-off's mutants run of release 1.3 left a third control mutant,
+``sq_lfst.sv:177``, which inverts ``slot_last_update[1]`` where rename slot 1
+selects the update of LFST entry 31. No run looked up set 31 in slot 1
+while the reference model knew every set number, and the one output that
+changed, a store's ``rn_resp_dep`` in ``+test=violation``, fell where the
+model accepts any prediction. A section of ``+test=ssit`` trains every set
+from the fourth to the fortieth and puts each set's load and store in slots
+1 to 3. It fails on the mutant in a bench built from sign-off's mutated
+netlist, and all twelve runs pass on the RTL. No sign-off run has judged
+the new bench yet.

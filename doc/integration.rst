@@ -410,7 +410,10 @@ Power and IR drop
 -----------------
 
 These figures are from the release 1.2 sign-off runs (release-1.2, commit
-2df6b7b). The limit is 3% of the supply at 1.25 times the measured power,
+2df6b7b), the signed-off block. The release 1.3 candidate (commit dd5abfa,
+not signed off) measured 98.5 mW on the sustained workload, over its goal
+of 97.5 mW, with drops of 1.60% on both rails at the offset, and 53.5 mW
+with 0.88% and 0.97% in shift. The limit is 3% of the supply at 1.25 times the measured power,
 which is 2.4% at the power itself. Sign-off counts each register file at
 its stated power (2.0 mW for a 128 x 64 and 1.5 mW for a 64 x 64) on top
 of its own Liberty power, so the drops are upper bounds at that macro

@@ -215,6 +215,78 @@ Records of the runs that decided something follow the table.
      - 81,013 (87,419 with the taps)
      - 12,249
      - `release 1.2`_
+   * - 1.3-first
+     - 9664439
+     - 44
+     - detailed route stopped, 391 router violations
+     - not read
+     - not read
+     - not read
+     - 247 edges over the reserve, none over capacity
+     - 391
+     - not read
+     - not read
+     - `release 1.3`_
+   * - 1.3-padded
+     - b280846
+     - 44
+     - final, sign-off's slack and power checks alone
+     - +38.3 (func, SS)
+     - 0
+     - +0.3 (FF)
+     - none
+     - 0
+     - not read
+     - 12,282
+     - `release 1.3`_
+   * - 1.3-padded-drain
+     - 12a5310
+     - 44
+     - final, sign-off's slack and power checks alone (99.54 mW)
+     - +33.1 (func, SS)
+     - 0
+     - +1.9 (FF)
+     - none
+     - 0
+     - not read
+     - 12,461
+     - `release 1.3`_
+   * - 1.3-clustered
+     - 458c1b5
+     - 44
+     - final, sign-off's slack and power checks alone (98.63 mW)
+     - +38.0 (func, SS)
+     - 0
+     - +1.9 (FF)
+     - none
+     - 0
+     - not read
+     - 12,227
+     - `release 1.3`_
+   * - 1.3-gated
+     - 2db98f9
+     - 44
+     - final, the flow's own timing
+     - +11.9 (func, SS)
+     - 0
+     - +1.4 (FF)
+     - none
+     - 0
+     - not read
+     - not read
+     - `release 1.3`_
+   * - candidate-1.3
+     - dd5abfa
+     - 44
+     - make signoff: main run SIGNOFF FAIL on the power goal alone (98.48 mW), shift run SIGNOFF PASS; make release not run
+     - +37.1 (func, SS)
+     - 0
+     - +1.3 (FF, every mode)
+     - none
+     - 0
+     - 81,201 (87,607 with the taps)
+     - 12,272
+     - `release 1.3`_
 
 The check of the hand-off timing models against flat timing has a record of
 its own, `timing models against flat timing`_, and so do the hold buffers of
@@ -233,3 +305,4 @@ release 1.0, `hold cells of release 1.0`_.
 .. _hold cells of release 1.0: hold_cells_1_0.rst
 .. _release 1.1: release_1_1.rst
 .. _release 1.2: release_1_2.rst
+.. _release 1.3: release_1_3.rst

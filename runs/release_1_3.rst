@@ -1,0 +1,516 @@
+Release 1.3
+===========
+
+Release 1.3 is at commit dd5abfa, and it is not signed off. It changes the
+RTL for the first time since release 1.0, because a test failed: in release
+1.2 (2df6b7b) the third window of ``+test=workload_forward`` drained 778
+stores in 800 cycles at depth 32, the low end of the interface's range,
+and ``make depth-capacity`` failed. The release counts the frees of a cycle
+in ``rn_ready``, offers a retired store two cycles earlier, registers the
+input fields only with their valid, and rebuilds the block at depth 44 with
+the floorplan and the constraints of release 1.2.
+
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt it from a clean checkout
+(synthesis to GDS in 758 s), and the final DEF and netlist are identical,
+byte for byte, to those of the build that the last layout run made. The
+main sign-off run failed on the power goal alone::
+
+   SIGNOFF FAIL treehopper_sq (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, levels, faults, record
+   FAIL  goals        9 of 10 items passed: power_mw 98.479 (at most 97.5)
+
+The shift configuration's whole run passed (SIGNOFF PASS
+treehopper_sq-shift: 29 passed), and the worst-offset run gave its IR items
+(3.94% VDD and 3.25% VSS), a miss by design of that case. ``make release`` was not run, since its bars include the goals.
+The lines that the runs printed are in ``excerpts/release_1_3.txt``.
+
+.. list-table:: Steps of ``make signoff``
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - checkout
+     - pass
+     - 0
+   * - rebuild
+     - pass
+     - 758
+   * - signoff
+     - FAIL
+     - 4138
+   * - signoff-shift
+     - pass
+     - 3514
+   * - signoff-offset
+     - pass
+     - 1958
+   * - views
+     - pass
+     - 45
+   * - check-lef
+     - pass
+     - 2
+   * - check-lef-cases
+     - pass
+     - 6
+   * - check-gds
+     - pass
+     - 27
+   * - check-gds-cases
+     - pass
+     - 55
+   * - check-timing-model
+     - pass
+     - 13
+   * - check-timing-model-broken
+     - pass
+     - 12
+   * - check-mode-sdc
+     - pass
+     - 8
+   * - check-mode-sdc-cases
+     - pass
+     - 24
+   * - ir-report-cases
+     - pass
+     - 5
+   * - check-slack
+     - pass
+     - 2
+   * - scan-description-cases
+     - pass
+     - 23
+   * - scan-decode
+     - pass
+     - 9
+   * - scan-decode-cases
+     - pass
+     - 43
+   * - scan-sim
+     - pass
+     - 148
+   * - scan-sim-bad-description
+     - pass
+     - 135
+   * - scan-report
+     - pass
+     - 5
+   * - floorplan-check
+     - pass
+     - 10
+   * - cell-classes
+     - pass
+     - 6
+   * - cell-classes-cases
+     - pass
+     - 0
+   * - hold-cells
+     - pass
+     - 38
+   * - hold-cells-cases
+     - pass
+     - 74
+   * - sim-four-state
+     - pass
+     - 380
+   * - sim-depths
+     - pass
+     - 1030
+   * - ready-threshold-cases
+     - pass
+     - 671
+   * - reset-phase-cases
+     - pass
+     - 285
+   * - idle-field-case
+     - pass
+     - 277
+
+The worst-offset step passes when its run gives the IR items, and its
+drop misses the limit by design of that case.
+
+The rename rule
+---------------
+
+Release 1.2 raised ``rn_ready`` with eight free entries in both queues,
+counted from the registered head and the tail after the group in the input
+flop. The group at the pins was not counted, and a free at the end of the
+cycle showed only in the next one, so rename waited with 7.5 entries free
+on average.
+
+``rn_ready`` is now 1 in cycle t+1 exactly when both queues keep four
+entries after cycle t. The dispatch stage adds the frees that take effect
+at the end of cycle t (``sq_free_now`` from the store array, the SQ entry
+whose handshake was in t-4, and ``lq_free_now`` from the load array, the
+loads retired from the commit input flop) to the free count from the
+registered head and the tail after the input flop. From these registers it
+forms the five comparisons for 4 to 8 free entries, and only the count of
+the group that transfers at the pins (``rn_valid`` and ``rn_store`` while
+``rn_ready`` is 1) and the five-way select sit behind the pins. The
+interface states the rule in its section Rename.
+
+Under the new rule a drained SQ entry can go to a group at the pins in
+c + 5 and is written on the edge that ends its search (c + 6). The RTL's own
+allocation and forward checks stopped four runs there. Loads that compared
+the entry in c + 6 use flops of that cycle and read the old data from the
+macro, which the new store overwrites only after its rename response, and
+the reference model found no wrong output in those runs. Both checks now
+admit that case exactly (review row N3).
+
+The drain
+---------
+
+A store retired in cycle c was offered in c + 5 at the earliest. Two changes
+were kept, and one was tried and dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Earliest offer
+     - Kept
+     - Reason
+   * - an empty buffer slot passes the macro data straight to the output
+       register
+     - c + 4
+     - yes
+     - the select comes from flops, one multiplexer more on the macro data
+   * - the first reads start from the commit input flops, a cycle before
+       ``commit_pos`` passes the store
+     - c + 3
+     - yes
+     - the read address gains a short path from ``commit_valid``; every
+       touched path kept 48 ps or more after the tree in a trial placement
+   * - a second copy of the ``cm_`` input flops inside the drain
+     - c + 3
+     - no
+     - the same cycles as the kept design and no gain in timing for eight
+       more flops
+
+``dc_ready`` still drives only the output register's load enable. The
+reference model now holds the drain to an offer in c + 3: it fails an offer
+before c + 3 and a drain that idles with a store retired two cycles before.
+
+Power and the input registers
+-----------------------------
+
+The first layouts of the new RTL missed the workload power goal of 97.5 mW.
+Sign-off's power check alone gave 99.54 mW, then 98.63 mW after the clock
+tree and padding changes of the layout section below. The power report's
+cells by class, against release 1.2, showed the rise in flops (+0.5 mW),
+logic (+0.6 mW) and buffers (+0.7 mW), and the switching of flops up by
+26%, with the clock tree already below release 1.2's. Sign-off's activity of
+the workload run gave the cause: rename now sends a group in about every
+other cycle, and the core drives zeros on idle fields, so the input pins
+toggled far more often.
+
+.. list-table:: Mean toggle rate of the input pins in the workload run (10^8 per second)
+   :header-rows: 1
+
+   * - Pins
+     - Release 1.2
+     - 1.3 before the input gates
+   * - ``rn_valid``
+     - 3.15
+     - 9.41
+   * - ``rn_pc``
+     - 3.19
+     - 4.77
+   * - ``rn_store``
+     - 1.57
+     - 4.70
+   * - ``cm_valid``
+     - 3.17
+     - 9.39
+   * - ``ld_addr``, ``ld_mask``
+     - 0.81, 2.83
+     - 1.11, 3.85
+   * - ``sa_addr``, ``sa_mask``
+     - 0.29, 3.11
+     - 0.44, 4.57
+
+The input registers took every field in every cycle, so each idle cycle
+sent the zeros through the rename logic and the search and check
+broadcasts. The fields of each rename slot and of each load, store-address
+and store-data pipe are now registered behind a clock gate on that slot's
+or pipe's valid (eleven gates), so idle values never enter the block. The
+workload's power with the gates is 98.48 mW (review row N5), 0.15 mW
+below the layout without them, and the goal stays missed by 0.98 mW.
+
+.. list-table:: Workload power by class of cell (mW), sign-off's power check
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - 1.3, before the input gates
+     - 1.3, dd5abfa
+   * - register files
+     - 35.87
+     - 36.00
+     - 36.00
+   * - flops
+     - 7.72
+     - 8.23
+     - 7.88
+   * - clock-tree buffers
+     - 6.00
+     - 5.74
+     - 5.95
+   * - clock gates
+     - 1.28
+     - 1.30
+     - 1.41
+   * - logic
+     - 2.38
+     - 3.00
+     - 3.04
+   * - buffers and inverters
+     - 2.45
+     - 3.16
+     - 2.97
+   * - hold cells
+     - 0.16
+     - 0.20
+     - 0.24
+
+The classes are counted from the power report's cells by name and cell
+type, and sum to the cells' own power; the sign-off total adds the
+register files' stated power. What remains is in the flat logic and the
+buffers that follow the valids and the commit, whose pins alternate almost
+every cycle under the new rule (``cm_valid`` also toggles three times as
+often). No change was found in this release that takes off the last
+0.98 mW, and the goal was left as it stands.
+
+Models
+------
+
+The pipeline model follows the new rule at its scaled sizes (groups of one
+operation, so four entries become one) and checks ``rn_ready`` against the
+interface in every cycle. Its search cut has an LQ of two, so that stores
+meet live loads under the rule. Four protection-removed runs were added:
+``pipe_ready_input`` (comparisons from the tail register, allocation over a
+live SQ entry), ``pipe_ready_frees`` (the same-cycle frees left out,
+``rn_ready`` a cycle late), ``pipe_ready_early`` and ``pipe_ready_late``
+(the threshold one entry off), and one margin run, ``pipe_margin_frees``,
+which passes and shows that leaving out the frees costs throughput only.
+All 33 runs of ``make model`` gave their expected result at commit
+520bb21, in 1,142 s of model runs (about 27 minutes with compiling, with
+other runs on the machine). ``doc/models.rst`` gives each run and its time.
+No run found a counterexample against the new rule. The model offers a
+store from r + 3 already, so the new drain timing needed no change there.
+
+The testbench
+-------------
+
+The reference model checks ``rn_ready`` in every cycle against the count of
+taken entries that it keeps from the pins, with no slack, and fails a group
+that would take more entries than a queue has left. The bench keeps its
+twelve runs:
+
+- ``+test=full`` fills each queue, and both with the head in the middle, to
+  four entries left (``rn_ready`` 1) and to three (0) with the drain held,
+  at every depth, and adds two directed sections: three groups of four
+  stores in consecutive cycles on handshakes four cycles earlier
+  (``rn_ready`` 1110), and three groups of four loads with four loads
+  retired in each cycle before (1111).
+- ``make sim-depths`` runs it at depths 32, 64 and 72.
+- ``make ready-threshold-cases`` builds copies that raise ``rn_ready`` at
+  three and at five free entries. The model's check fails both, and nothing
+  else does.
+- A reset transfer case fails when its measured ``rp_clk`` phase lies more
+  than 4 ps off its target. All 52 cases hit their targets to the ps.
+  ``make reset-phase-cases`` aims every case 119 ps off, and the phase check
+  alone fails.
+- ``make idle-field-case`` builds a copy whose rename slot takes its fields
+  in every cycle and counts ``rn_store`` without ``rn_valid``.
+  ``+test=workload`` (zeros on idle fields) passes on it and
+  ``+test=forward`` (random idle fields) fails on ``rn_resp_sq_pos``.
+
+Sign-off's figure for the twelve RTL runs of the main run is 26.8 s
+(``rtl_simulation_s``). Timed by ``make sim-verilator`` on a machine shared
+with layout and sign-off runs, they took 36 to 44 s together, of which the
+reset run took 14 to 21 s. The CI dry run below ran them as part of the
+function checks.
+
+Depth range
+-----------
+
+``make depth-capacity`` builds the bench at each depth and runs both
+workloads. Release 1.2's figures come from its own run at depths 32 to 44
+(``+test=workload_forward`` only).
+
+.. list-table:: Stores drained in each window (mean free SQ entries)
+   :header-rows: 1
+
+   * - Depth
+     - Random parity
+     - Even entries
+     - One parity in three
+     - Sustained workload
+   * - 32, release 1.2
+     - 800 of 800
+     - 800 of 800
+     - 778 of 800
+     - not run
+   * - 36, release 1.2
+     - 800 of 800
+     - 800 of 800
+     - 800 of 800
+     - not run
+   * - 32, 36, 44, 64 and 72, release 1.3
+     - 800 of 800 (3.50)
+     - 800 of 800 (3.50)
+     - 800 of 800 (3.50)
+     - 1,200 of 1,200 (3.50)
+
+The free count sits at the threshold whenever rename waits on the SQ, so the
+mean is the same at every depth. The specification's section Queue depth
+derives D >= R + 10.5 from it, which depth 32 meets by 3.5 entries for the
+slowest stores of the third window. The pending row ``depth_capacity_32``
+was removed.
+
+Layout
+------
+
+.. list-table:: Layouts of release 1.3, all at depth 44
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Result
+   * - first (9664439)
+     - the new ``rn_ready`` alone, on the 1.2 flow
+     - the router stopped with 391 violations, 159 of them M2 end-of-line
+       rules at the pins of abutted OA332x1 cells (global routing's tightest
+       area 111%)
+   * - padded (b280846)
+     - OA332x1, OA331x1, OA22x2, OA222x2 and AND5x1 padded by a site on each
+       side
+     - routed clean; setup +38.3 ps, hold +0.3 ps (sign-off's slack check
+       alone)
+   * - padded, with the drain (12a5310)
+     - the drain changes
+     - 99.54 mW, wires 7% longer at global route (1,010,601 um against
+       942,553 um in release 1.2), a tree of 1,768 buffers, setup +33.1 ps,
+       hold +1.9 ps
+   * - two padded types, clustered tree (458c1b5)
+     - padding on OA332x1 and OA222x2 only, tree leaves of 14 sinks in 80 um
+     - routed clean; 98.63 mW, 934,883 um, 1,197 clock buffers, setup
+       +38.0 ps, hold +1.9 ps (sign-off's slack check alone)
+   * - input gates, clustered tree (2db98f9)
+     - the eleven input clock gates
+     - the clustered tree took 1,574 leaf buffers and a clk latency of 371 to
+       392 ps, and the crossing bound from ``scan_in[5]`` kept +11.9 ps in
+       the flow's timing
+   * - release
+     - the input gates, the tree builder's own clusters
+     - 1,034 leaf buffers, 340 to 356 ps; setup +37.1 ps, hold +1.3 ps and 98.48 mW in the main sign-off run
+
+The crossing bound from a scan input in function mode counts from the mean
+clock arrival, so the clock latency comes straight off its slack, and on
+the input-gated placement the tree builder's own clusters gave the shorter
+tree. Its slack in the flow's final timing is +42.0 ps in function mode at
+the slow corner.
+
+The path from ``rn_valid`` and ``rn_store`` to the ``rn_ready`` register has
++116.8 ps in the flow's final timing (``reports/final.func.inputs.txt`` of
+the build) at the slow corner in function mode, and the path from
+``dc_ready`` +42.0 ps, to the drain counter of the registers. Sign-off's own
+slack check does not name these paths; its worst setup path in function mode
+at the slow corner is the crossing bound from ``scan_in[5]`` (+37.1 ps).
+
+Figures against release 1.2
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - dd5abfa
+   * - placed cells without taps
+     - 81,013
+     - 81,201
+   * - cell area
+     - 12,249 um2
+     - 12,272 um2
+   * - synthesized cells
+     - 71,357
+     - 71,068
+   * - setup, func at SS
+     - +53.6 ps
+     - +37.1 ps
+   * - hold at FF, every mode
+     - +1.3 ps
+     - +1.3 ps
+   * - workload power
+     - 96.9 mW
+     - 98.5 mW (goal at most 97.5 mW)
+   * - IR drop, workload, VDD and VSS
+     - 1.51%, 1.43%
+     - 1.60%, 1.60%
+   * - shift power, IR drop VDD and VSS
+     - 53.5 mW, 0.89%, 0.98%
+     - 53.5 mW, 0.88%, 0.97%
+   * - IR drop at the worst offset, VDD and VSS
+     - 4.03%, 2.98%
+     - 3.94%, 3.25%
+   * - mutants caught, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 17 of 20
+   * - lines and branches covered
+     - 98.5%, 97.8%
+     - 98.5%, 97.8%
+
+.. list-table:: Cells by class (``make cell-classes``)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - dd5abfa
+   * - clock-tree buffers and inverters
+     - 1,074
+     - 1,123
+   * - clock gates and clock muxes
+     - 500
+     - 511
+   * - hold buffers
+     - 817
+     - 1,217
+   * - port buffers
+     - 1,267
+     - 1,269
+   * - other cells
+     - 77,355
+     - 77,081
+
+The hold cells at the register files' inputs rose from 134 to 396
+(``make hold-cells``), and the worst hold path of the run runs from a
+store-data input register, now behind its own gate, to a macro's write
+address (+1.3 ps). Why the gates cost that many hold cells was not traced. The new control survivor is mutant 105 (``sq_lfst.sv:177``,
+``slot_last_update[1]`` inverted where the LFST picks the update of a set);
+the mutant bars pass with it, and a directed test for it is open.
+
+What was not run or stays open
+------------------------------
+
+- The workload power goal (98.48 mW against at most 97.5 mW). Candidates
+  for the next round, read from the power report and not yet tried: the
+  per-pipe hit registers of the store array's search blocks (1,056 flops,
+  1.23 mW, clocked in every search cycle) and the control logic that the
+  alternating valids and commits drive.
+- ``make release`` was not run.
+- The section of ``+test=ssit`` for mutant 105 (commit fbd3129) came after
+  the sign-off run and was judged on a bench built from sign-off's mutated
+  netlist only. The cycle count of ``+test=ssit`` rose from 5,131 to 7,841.
+- ``make signoff`` ran every step to ``ready-threshold-cases`` (see
+  the steps table) and its last two steps, ``depth-capacity`` and ``equiv``, were still
+  running when this record was written. Both passed when run on their own
+  on the same commit: ``make depth-capacity`` (1,538 s) and ``make equiv
+  EQUIV_STAGE=final`` (equivalent after 33 s).
+- The CI dry run of dd5abfa passed in 1,877 s while the sign-off runs shared
+  the machine; the CI dry run of fbd3129, with the section for mutant 105,
+  passed in 1,690 s beside the last steps of ``make signoff``. Neither was timed alone, so the 30-minute bound of
+  CI was not measured on a quiet machine.
+- ``runs/signoff.csv`` keeps the figures of release 1.2, since the recorded
+  run of dd5abfa did not pass.

@@ -15,42 +15,66 @@ The picture shows the routed block at depth 44 (200.718 x 143.370 um): the
 16 SSIT macros along the north edge in back-to-back pairs, the six
 store-data macros in the west, and the keep-out in the southeast corner.
 
-## Release 1.2
+## Release 1.3, not signed off
 
-Release 1.2 is commit 2df6b7b, the verification closure of the block. It adds
-directed sections for the two surviving control mutants, random values on
-every input field whose valid is low, reset transfer cases at set `rp_clk`
-phases, a run of capture mode at the ports, a trace of the scan phase
-decode in the netlist and the cause of the depth-32 miss. The RTL, the
-layout scripts and the constraints are those of release 1.1, and no new
-test failed on them, so the release has no functional ECO. The rebuilt
-final DEF and netlist are identical, byte for byte, to release 1.1's.
-`make signoff SIGNOFF_FLAGS=--record` rebuilt it from a clean checkout, and
-all 29 steps passed, with these verdicts of the sign-off command on the
-two configurations and, from `make release` on the same build, on the
-release bars:
+Release 1.2 (commit 2df6b7b, [record](runs/release_1_2.rst)) stays the
+signed-off block. Commit dd5abfa holds the changes of release 1.3, which
+hold one drain a cycle over the interface's whole range of queue depths, 32
+to 72, where release 1.2 missed depth 32. It is built at depth 44 with the
+floorplan and the constraints of release 1.2:
 
-    SIGNOFF PASS treehopper_sq: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS treehopper_sq-shift: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS treehopper_sq: 30 passed; not applicable: frozen, antenna, levels, faults
+- `rn_ready` is 1 in cycle t+1 exactly when both queues keep four entries
+  after cycle t, counting the group that transfers at the pins and the
+  frees at the end of the cycle (the interface, Rename). Rename now waits
+  with 3.5 free SQ entries on average, against 7.5.
+- A retired store is offered to the cache three cycles after its
+  retirement, against five (the interface, Drain).
+- The fields of each rename slot and of each load, store-address and
+  store-data pipe enter the block only with their valid, behind clock gates.
 
-The worst-offset step passes when its run gives the IR items, and at that
-offset the drop misses the limit by design of the case, as the table below
-shows. The run record [Release 1.2](runs/release_1_2.rst) lists every step
-and what the new sections found. Releases 1.1 (commit 2e3c6a5, the area
-recovery, [record](runs/release_1_1.rst)) and 1.0 (commit 7853977) rebuild
-from their commits with `make signoff`. Every figure below comes from the
-runs of 2df6b7b: `release-1.2` in the Run column means its main sign-off run,
-and `treehopper_sq-shift` and `treehopper_sq-offset` its runs of the shift
-and worst-offset configurations. The block is one level, so sign-off's own
-timing is flat timing.
+dd5abfa is not signed off. `make signoff SIGNOFF_FLAGS=--record` rebuilt
+it from a clean checkout, byte for byte the layout of the runs below, and
+its main sign-off run failed on one goal of the project's own
+configuration, the workload's power:
 
-Closed on 1.2: every sign-off check of both configurations, the release
-bars, the goals of the area recovery and the project's own checks but the
-listed misses. `signoff/pending` holds no sign-off item, only the project's
-own rows on the sweep-counter mutant and the depth-32 capacity, which
-sign-off does not read. Open: the items and weaknesses at the end of this
-section.
+    SIGNOFF FAIL treehopper_sq (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, levels, faults, record
+    FAIL  goals        9 of 10 items passed: power_mw 98.479 (at most 97.5)
+
+The shift configuration's whole run passed (SIGNOFF PASS
+treehopper_sq-shift: 29 passed), and the worst-offset run gave its IR items,
+which miss the limit by design of that case. `make release` was not run,
+since its bars include the goals. The run record [Release 1.3](runs/release_1_3.rst) gives the failing
+test that opened the RTL, the new rule and drain timing, the model runs,
+the depth table before and after, the layout runs, the power analysis and
+the figures against release 1.2. Releases 1.2, 1.1 (commit 2e3c6a5,
+[record](runs/release_1_1.rst)) and 1.0 (commit 7853977) rebuild from their
+commits with `make signoff`. The commits after dd5abfa change the
+testbench (a section for a new surviving mutant, below) and documents
+only.
+
+**Power.** The workload took 96.9 mW on release 1.2, 0.6 mW under the
+goal. With the new rule rename sends a group in about every other cycle, and
+the bench's core drives zeros on idle fields, so the input pins toggle two
+to three times as often (`rn_valid` 9.4 against 3.2 x 10^8 per second in
+sign-off's activity of the workload). Changes to the clock tree, padding on
+two cell types in place of five, and the input clock gates took the power
+from 99.5 mW on the first measured 1.3 layout to 98.5 mW. The rest lies in the flat logic and
+buffers (+0.66 and +0.52 mW against release 1.2) that follow the valids and
+the commit, whose pins now alternate almost every cycle. It is open, with
+the goal unchanged.
+
+Every figure below comes from the runs of dd5abfa: `candidate-1.3` in the
+Run column means its main sign-off run, and `treehopper_sq-shift` and
+`treehopper_sq-offset` its runs of the shift and worst-offset
+configurations. The block is one level, so sign-off's own timing is flat
+timing.
+
+Closed on dd5abfa: every check of the main sign-off run but the power goal,
+the whole run of the shift configuration, the worst-offset run and
+every project step of `make signoff` that ran (listed in the run record).
+`signoff/pending` holds no sign-off item, only the project's own row on the
+sweep-counter mutant, which sign-off does not read. Open: the
+power goal, and the items and weaknesses at the end of this section.
 
 **Placement rule.** Place the block unrotated at its fixed offset to the
 chip's 50 um bump grid, with a bump site at (25.4, 21.7) um from its lower
@@ -66,35 +90,37 @@ no layout in the kit, so their timing and power are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Synthesized cells | at most 160,000 | 71,357 (71,228 without buffers and ties) | release-1.2 |
-| Placed cells, without taps | about 80,000 (goal: at most 82,000) | 81,013, and 87,419 with the taps (87,417 and 93,823 in release 1.0) | release-1.2 |
-| Cell area | goal: below release 1.0's 12,749 um2 | 12,249 um2 | release-1.2 |
-| Die area (frozen outline) | at most 28,777 um2 | 200.718 x 143.370 um (28,777 um2), 61.89% at the floorplan | release-1.2 |
-| Setup, every mode, SS, FF and TT | >= 0 | met (54 of 54 slack items) | release-1.2 |
-| Setup, func at SS | goal: at least +20 ps | +53.6 ps (+26.5 ps in release 1.0) | release-1.2 |
-| Hold, func, capture and shift, FF | >= 0 | +1.3 ps in each mode (+10.8 ps in release 1.0) | release-1.2 |
-| Clock-pin slew at TT | 60 ps | 35.8 ps | release-1.2 |
-| Slew, capacitance, fanout | the kit's limits | 19 of 19 items | release-1.2 |
-| Clock trees, port skew | the limits | 18 of 18 items, port registers within 24.0 ps of the mean | release-1.2 |
-| Router violations, DRC, LVS | 0, no new class, clean | pass (drc 3 of 3, lvs 7 of 7) | release-1.2 |
-| Equivalence with the RTL | equal | equal (sign-off), and the final netlist in 32 s (`make equiv`, the last step) | release-1.2, `make equiv` |
-| Searches, store addresses, store data, drains a cycle | 3, 2, 2, 1 | 3.0, 2.0, 2.0, 1.0 | release-1.2, `+test=workload` |
-| Load result | 6 cycles | 6 cycles | release-1.2 |
-| Power, sustained workload | goal: at most 97.5 mW | 96.9 mW (97.5 mW in release 1.0) | release-1.2 |
-| Static IR drop, sustained workload, at the offset | 2.4% | 1.51% VDD, 1.43% VSS | release-1.2 |
-| Static IR drop, sustained workload, at the worst offset (six pads) | 2.4% | 4.03% VDD, 2.98% VSS (4.10% VDD, 2.99% VSS in release 1.0), which shows what breaking the placement rule costs | `treehopper_sq-offset` |
+| Synthesized cells | at most 160,000 | 71,068 (70,992 without buffers and ties) | candidate-1.3 |
+| Placed cells, without taps | about 80,000 (goal: at most 82,000) | 81,201, and 87,607 with the taps (81,013 in release 1.2) | candidate-1.3 |
+| Cell area | goal: below release 1.0's 12,749 um2 | 12,272 um2 (12,249 in release 1.2) | candidate-1.3 |
+| Die area (frozen outline) | at most 28,777 um2 | 200.718 x 143.370 um (28,777 um2) | candidate-1.3 |
+| Setup, every mode, SS, FF and TT | >= 0 | met (54 of 54 slack items) | candidate-1.3 |
+| Setup, func at SS | goal: at least +20 ps | +37.1 ps (+53.6 ps in release 1.2) | candidate-1.3 |
+| Hold, func, capture and shift, FF | >= 0 | +1.3 ps in each mode | candidate-1.3 |
+| Clock-pin slew at TT | 60 ps | 32.7 ps | candidate-1.3 |
+| Slew, capacitance, fanout | the kit's limits | 19 of 19 items | candidate-1.3 |
+| Port skew | the limits | port registers within 27.1 ps of the mean at SS | candidate-1.3 |
+| Router violations, DRC, LVS | 0, no new class, clean | pass (drc 3 of 3, lvs 7 of 7) | candidate-1.3 |
+| Equivalence with the RTL | equal | equal (sign-off's equiv and rtl checks) | candidate-1.3 |
+| Searches, store addresses, store data, drains a cycle | 3, 2, 2, 1 | 3.0, 2.0, 2.0, 1.0 | candidate-1.3, `+test=workload` |
+| Load result | 6 cycles | 6 cycles | candidate-1.3 |
+| Power, sustained workload | goal: at most 97.5 mW | **98.5 mW, missed** (96.9 mW in release 1.2) | candidate-1.3 |
+| Static IR drop, sustained workload, at the offset | 2.4% | 1.60% VDD, 1.60% VSS | candidate-1.3 |
+| Static IR drop, sustained workload, at the worst offset (six pads) | 2.4% | 3.94% VDD, 3.25% VSS (4.03% and 2.98% in release 1.2), which shows what breaking the placement rule costs | `treehopper_sq-offset` |
 | Power, shift at 50% scan-data toggle, chains full | | 53.5 mW | `treehopper_sq-shift` |
-| Static IR drop, shift, at the offset | 2.4% | 0.89% VDD, 0.98% VSS | `treehopper_sq-shift` |
-| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 90.0% (18 of 20) | release-1.2 |
-| Bench, twelve runs together | under 40 s | 19.3 s (24.8 s for release 1.1's bench) | sign-off's bench build of release-1.2, each run timed alone |
-| Lines and branches covered | 90% | 98.5%, 97.8% | release-1.2 |
-| Scan flops on one shift edge | 27% (26% planned) | 25.13%, 25.04%, 24.77%, 25.06% | release-1.2, `make scan-report` |
-| Chain balance | 2% | 866 to 867 flops in each of 16 chains | release-1.2, `make scan-report` |
-| SLVT share of cells | 32% | 2.37% | release-1.2, `make scan-report` |
-| Shift simulation through every chain, final netlist | every bit | 13,858 flops compared eight times during the flush and 41,630 scan_out bits after load, capture and unload, no mismatch | release-1.2, `make scan-sim` |
-| Shift phase of each group clock gate, final netlist | as the scan-chain description | five gates on their stated edges (group0 to group3 on 0 to 3, rp on 3), 13,862 flops and latches behind their gates | release-1.2, `make scan-decode` |
-| Four-state runs, and the reset run from three random starts | pass | pass (462 s) | release-1.2, `make sim-four-state` |
-
+| Static IR drop, shift, at the offset | 2.4% | 0.88% VDD, 0.97% VSS | `treehopper_sq-shift` |
+| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 85.0% (17 of 20) | candidate-1.3 |
+| Lines and branches covered | 90% | 98.5%, 97.8% | candidate-1.3 |
+| Bench, twelve runs together | under 40 s | 26.8 s (sign-off's figure of the RTL runs) | candidate-1.3 |
+| Scan flops on one shift edge | 27% (26% planned) | 25.13%, 25.04%, 24.77%, 25.06% | `make scan-report` on the build of dd5abfa |
+| Chain balance | 2% | 866 to 867 flops in each of 16 chains | `make scan-report` |
+| SLVT share of cells | 32% | 2.75% | `make scan-report` |
+| Drain rate at depths 32 to 72 | one store a cycle in every window | 800 of 800 in each forwarding window and 1,200 of 1,200 in the sustained workload at depths 32, 36, 44, 64 and 72, mean free SQ count 3.50 | `make depth-capacity` |
+| Shift simulation through every chain, final netlist | every bit | 13,858 flops compared eight times during the flush and 41,630 scan_out bits after load, capture and unload, no mismatch | candidate-1.3, `make scan-sim` |
+| Shift phase of each group clock gate, final netlist | as the scan-chain description | five gates on their stated edges (group0 to group3 on 0 to 3, rp on 3), 13,862 flops and latches behind their gates | candidate-1.3, `make scan-decode` |
+| Four-state runs, and the reset run from three random starts | pass | pass (380 s) | candidate-1.3, `make sim-four-state` |
+| Bench at depths 32, 64 and 72 | pass | 12 of 12 runs pass | `make sim-depths` on dd5abfa |
+| Failing cases of the new checks | each fails as it should | `make ready-threshold-cases`, `reset-phase-cases` and `idle-field-case` pass | dd5abfa |
 The goals of the area recovery stand in the project's own sign-off
 configuration, and sign-off's `goals` check judges them.
 
@@ -103,17 +129,22 @@ configuration, and sign-off's `goals` check judges them.
 `make cell-classes` counts the final DEF by the cells' names and by the
 nets that the DEF marks as clock nets. Placed cells leave out the taps, the
 fill and decap cells and the 22 register-file macros, as sign-off counts
-them. Release 1.2 has the layout of release 1.1, so its column holds for both.
+them. Release 1.2 had the layout of release 1.1.
 
-| Class | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Taps | 6,406 | 6,406 |
-| Clock-tree buffers and inverters | 1,074 | 1,074 |
-| Clock gates and clock muxes | 500 | 500 |
-| Hold buffers | 7,002 | 817 |
-| Port buffers | 1,266 | 1,267, of them 640 hold cells |
-| Other cells | 77,575 | 77,355 |
-| Placed cells without taps | 87,417 | 81,013 |
+| Class | Release 1.0 | Releases 1.1 and 1.2 | Release 1.3 |
+|---|---|---|---|
+| Taps | 6,406 | 6,406 | 6,406 |
+| Clock-tree buffers and inverters | 1,074 | 1,074 | 1,123 |
+| Clock gates and clock muxes | 500 | 500 | 511 |
+| Hold buffers | 7,002 | 817 | 1,217 |
+| Port buffers | 1,266 | 1,267, of them 640 hold cells | 1,269, of them 645 hold cells |
+| Other cells | 77,575 | 77,355 | 77,081 |
+| Placed cells without taps | 87,417 | 81,013 | 81,201 |
+
+The eleven new clock gates are the input gates of release 1.3. `make
+hold-cells` puts 396 of the 1,217 hold cells at the register files' inputs
+(134 in release 1.2), 161 between flops and the scan inputs of their
+successors (43) and 637 behind the ports (554); 19 came from the ECO.
 
 ### Hand-off views
 
@@ -132,10 +163,10 @@ way an integrator uses it, and each check was seen to fail on a bad copy.
 | Scan-chain description | `treehopper_sq_scan.txt` | traced in the final netlist and compared with the stitched chains, then read by the shift simulation (`make scan-sim`) | pass: 16 chains, 13,858 flops, 4 lockup latches, agreeing with the stitched chains; failing cases: flops swapped, a parity flipped, an unread line, an open SI pin |
 | IR reports, both workloads | `ir/treehopper_sq_ir.txt`, `ir/*.png` | drawn from sign-off's power and IR runs; the supply and the worst node are held to sign-off's item | written for both workloads; failing cases: a missing rail item, a node below the reported worst, a cut file |
 
-The voltage maps of release-1.1 are committed as `doc/images/ir_*.png`,
-written by `scripts/ir_report.py` in `make views` and reduced to 64 colours
-by `make doc-ir-maps`. Release 1.2 has the same layout, power and drops, so
-they were not drawn again.
+The voltage maps of dd5abfa are committed as `doc/images/ir_*.png`,
+written by `scripts/ir_report.py` in the views step of its `make signoff`
+and reduced to 64 colours as `make doc-ir-maps` does. The picture at the
+top is the routed layout of the same build, drawn by `make doc-picture`.
 
 The failing cases are `make check-gds-cases`, `check-lef-cases`,
 `check-timing-model-broken`, `check-mode-sdc-cases`,
@@ -148,48 +179,50 @@ The failing cases are `make check-gds-cases`, `check-lef-cases`,
   16,384 sweeps of 129 cycles each, about 2.1 million cycles or 420 to 530 s
   of the bench, against 40 s for the whole bench. `signoff/pending` lists it
   as a project row.
-- Two control mutants survive: `sq_load_array.sv:144` (LQ entry 36 kept
-  live when it is the head and one load retires) and `sq_store_array.sv:165`
-  (`pred_valid[1]` stuck at 1). Sections of `+test=full` and `+test=ssit`
-  drive their cases, and no run fails on them. The review document gives,
-  under Surviving mutants, why no legal input shows either at an output.
-  These reasons were worked from the RTL and not proved by a tool.
+- Two control mutants of earlier releases survive: `sq_load_array.sv:145`
+  (LQ entry 36 kept live when it is the head and one load retires) and
+  `sq_store_array.sv:186` (`pred_valid[1]` stuck at 1). The review document
+  gives, under Surviving mutants, why no legal input shows either at an
+  output, worked from the RTL and not proved by a tool. Sign-off's run of
+  dd5abfa left a third, mutant 105 (`sq_lfst.sv:177`, `slot_last_update[1]`
+  inverted for set 31). Commit fbd3129 adds a section to `+test=ssit` that
+  fails on it, shown on a bench built from sign-off's mutated netlist of
+  dd5abfa (13 failures, and all twelve runs pass without the mutant); no
+  sign-off run has judged that bench yet.
 - The equivalence check's first-AND case (`make equiv-broken-gate`) ends
   undecided, a listed miss. CI runs the output-buffer case, which the check
   finds different.
-- Depth 32, the low end of the specification's range, misses one drain a
-  cycle in the third forwarding window of `+test=workload_forward` (778
-  stores in 800 cycles). The cause is capacity, as the specification
-  derives under Queue depth, and 36 is the least depth that holds the rate.
-  `make depth-capacity` fails while a depth misses, and `signoff/pending`
-  lists it as the project row `depth_capacity_32`. The block is built at
-  depth 44.
-- Every run but the workload and shift runs drives random values on the
-  fields whose valid is low. The two power runs keep zeros there. With
-  random values the workload's power rises from 96.9 to 98.2 mW (power run
-  `so-power-idle` on release 1.1's layout), because the input registers
-  take every field in every cycle. No copy of the RTL that uses an idle
-  field was run to see the random values make a run fail.
-- The reset run sets each reset transfer case to one of four `rp_clk`
-  phases and prints the phase that it measured, but no check fails on a
-  phase off its target. The reset run starts from a random state only at
-  power-up.
+- Hold at the fast corner is +1.3 ps in sign-off, at a store-data input
+  register to a macro's write address. The flow repairs to a 3 ps margin in
+  the ECO, and sign-off reads about 1.5 to 1.9 ps less than the flow. The
+  write clocks of the register files were not scheduled ahead
+  of their registers, which would save some of the 396 hold cells at their
+  inputs.
+- The reference model holds the drain to an offer in cycle c + 3 after
+  retirement in both directions, but only the drain of release 1.2 (c + 5)
+  was seen to fail the new idle bound, on an uncommitted copy of the bench;
+  no failing case of it is kept.
+- The check in the directed sections of `+test=full` that no entry is given
+  twice has not been seen to fail on a bad input, and the threshold copies
+  of `make ready-threshold-cases` stop after 30 failures in the SQ fill, so
+  the LQ side of a shifted threshold is not failed on its own. The bench's
+  core sends no group while the reference model expects `rn_ready` 0, so
+  the allocation check fires only with `+rename_guard=0`.
+- The reset phase check was seen to fail on one skew only (119 ps); a miss
+  of 5 to 8 ps was not run.
+- `make idle-field-case` shows one idle field (`rn_store`) reaching an
+  output on a copy; the flush tails and `cm_store` are still registered in
+  every cycle, and no power run of release 1.3 with random idle fields was
+  made.
+- The pipeline model's margin runs `pipe_margin_macro` and
+  `pipe_margin_late` keep the release 1.2 core (LQ 1, renaming past
+  `rn_ready`), and three of its runs end within 45 s of their 300 s limit.
 - The capture section of `+test=regport` does not check the outputs while
   the resets are applied on `test_clk`, where they may take any value, and
   the check that a store retires six cycles after its address runs on `clk`
   only. The model allows 75 cycles for the register port to see the core
   leave reset, so the time of `rp_err` in capture, about three cycles on
   one clock, is checked loosely.
-- Hold at the fast corner is +1.3 ps in sign-off, where the flow's own
-  extracted timing reads +3.2 ps. The flow repairs to a 3 ps margin in the
-  ECO, and sign-off reads about 1.5 to 1.9 ps less than the flow.
-- Of the 817 hold buffers and 640 port buffers that are hold cells, most
-  pad the inputs: an input budget counts from the reference register's
-  early clock arrival and its capture from the port register's late
-  arrival, with no common-path credit, so every port register needs about
-  a cell's delay. The write clocks of the register files were not scheduled
-  ahead of their registers, which would save some of the 134 hold buffers
-  at the macros' write inputs.
 - The setup arc of `scan_in[2]` to `rp_clk` reads better in the timing model
   than flat, because a crossing bound without clock latency cannot be held
   by a Liberty arc. The check lists it and does not judge it.
@@ -199,8 +232,10 @@ The failing cases are `make check-gds-cases`, `check-lef-cases`,
 - The GDS holds no layout of the register files, since the kit ships none.
 - The DRC deck ran on 63 of the die's 315 windows, as sign-off chooses them.
 - `duplicates` lists repeated runs, mostly in the bench and the models, the
-  load and store arrays' port lists, the two register-file wrappers, and a
-  few short ones among the check scripts.
+  load and store arrays' port lists, the two register-file wrappers, the
+  new input-gate blocks of four modules (same shape), the two directed
+  `rn_ready` sections of `+test=full`, and a few short ones among the check
+  scripts.
 
 ## Using the repository
 
@@ -219,8 +254,9 @@ The ASAP7 kit is read from its installed place and never copied.
 | `make cell-classes`, `make hold-cells` | the final design's cells by class, and its hold cells by class, inserting stage and the check that needs them, each with a `-cases` target |
 | `make scan-description`, `make scan-sim` | the scan-chain description traced in the final netlist, and the shift simulation through every chain that reads it |
 | `make scan-decode`, `make scan-decode-cases` | the shift phase of each group clock gate traced in the final netlist against the scan-chain description, and its failing cases |
-| `make depth-capacity` | the drains and mean free SQ count of every window of both workloads at depths 32, 36, 44, 64 and 72, and the least depth that holds one drain a cycle |
-| `make reset-phase-cases`, `make idle-field-case` | the reset phase check on cases aimed off their phases, and the random idle fields on a block that counts the `rn_store` of invalid slots; both run in `make signoff` |
+| `make depth-capacity` | the drains and mean free SQ count of every window of both workloads at depths 32, 36, 44, 64 and 72, and the least depth that holds one drain a cycle; it runs in `make signoff` |
+| `make reset-phase-cases`, `make idle-field-case`, `make ready-threshold-cases` | the reset phase check on cases aimed off their phases, the random idle fields on a block that takes and counts the `rn_store` of invalid slots, and the `rn_ready` check on blocks whose threshold is one entry early or late; all run in `make signoff` |
+| `make sim-depths` | the bench's fill, workload and random runs at depths 32, 64 and 72 |
 | `make place`, `make cts`, `make route`, `make final` | the flow from synthesis to the stage named, into `build/treehopper_sq/` |
 | `make function`, `make early` | the sign-off checks lock, design, bench, coverage and mutants, and the early sign-off run on the placed design |
 | `make floorplan-check`, `make scan-report` | the floorplan and scan targets, each with its failing case |
