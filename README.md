@@ -71,7 +71,7 @@ timing.
 
 Closed on dd5abfa: every check of the main sign-off run but the power goal,
 the whole run of the shift configuration, the worst-offset run and
-every project step of `make signoff` that ran (listed in the run record).
+every other step of `make signoff`, 33 of its 34 (listed in the run record).
 `signoff/pending` holds no sign-off item, only the project's own row on the
 sweep-counter mutant, which sign-off does not read. Open: the
 power goal, and the items and weaknesses at the end of this section.
