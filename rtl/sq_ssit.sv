@@ -61,6 +61,7 @@ module sq_ssit
   logic [6:0]                sweep_row;
   logic                      sweep_start;
   logic                      sweeping;
+  logic                      sweep_write;
 
   merge_t [StorePipes-1:0]   merge_in;
   merge_t [QueueDepth-1:0]   queue;
@@ -338,7 +339,11 @@ module sq_ssit
   end
 
   // Drive the write ports, the sweep taking every bank. The mask is decoded
-  // once per lane and spread over the byte's eight bits.
+  // once per lane and spread over the byte's eight bits. The sweep holds row
+  // 0 while rst_n is low and writes it again in the first cycle out of
+  // reset, so no bank is written during reset: each of those writes clocked
+  // all sixteen write ports.
+  assign sweep_write     = sweep_active & rst_n;
   assign bank_write_data = sweep_active ? 64'd0 : {8{1'b1, write_set}};
   assign load_lane_mask  = 8'b1 << write_load_index[13:11];
   assign store_lane_mask = 8'b1 << write_store_index[13:11];
@@ -346,7 +351,7 @@ module sq_ssit
   always_comb begin
     for (int b = 0; b < Banks; b++) begin
       load_hit[b]          = write_load_valid && (write_load_index[3:0] == 4'(b));
-      bank_write_enable[b] = sweep_active || load_hit[b] ||
+      bank_write_enable[b] = sweep_write || load_hit[b] ||
                              (write_store_valid && (write_store_index[3:0] == 4'(b)));
       bank_write_row[b]    = load_hit[b] ? write_load_index[10:4] : write_store_index[10:4];
       bank_lane_mask[b]    = load_hit[b] ? load_lane_mask : store_lane_mask;
@@ -366,5 +371,9 @@ module sq_ssit
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(sweep_active && (write_load_valid || write_store_valid)));
+
+  // Check that no bank is written during reset after its first cycle, which
+  // may still finish a merge
+  assert property (@(posedge clk) (!rst_n && !$past(rst_n)) |-> !(|bank_write_enable));
 
 endmodule
