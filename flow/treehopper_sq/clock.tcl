@@ -21,7 +21,8 @@ estimate_parasitics -placement
 # Build the trees of clk, rp_clk and test_clk. The four group gates and the
 # functional gates below them are balanced with every register, and the
 # macro clock pins are sinks of the subtree that their group gate drives.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -max_slew $clock_tree_slew
 file mkdir [file join $out_dir reports]
 report_cts -out_file [file join $out_dir reports cts.tree.txt]
 

@@ -26,6 +26,16 @@ proc slow_clock_drivers {} {
 set clock_slow [slow_clock_drivers]
 puts "flow: eco_before [dict size $clock_slow] clock nets over $clock_slew_limit ps at the slow corner"
 
+# Repair the macros' inputs to hold with a further margin, as hold
+# uncertainty on their clock pins for this session's checks only. The
+# reports and the saved stage keep the constraints' uncertainty.
+set macro_clock_pins [get_pins -hierarchical {*/rclk */wclk}]
+if {[llength $macro_clock_pins] != 44} {
+  error "flow: found [llength $macro_clock_pins] macro clock pins, not 44"
+}
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+puts "flow: eco_before hold WNS [format %.1f [worst_slack_in fast min]] ps at the fast corner with $macro_hold_uncertainty ps of hold uncertainty at the macros"
+
 # Keep the routed design as it is if it meets timing and the slew limits
 set misses [dict size $clock_slow]
 foreach corner {slow fast} {
@@ -74,6 +84,7 @@ dict for {name slew} $clock_slow {
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold [dict get $hold_margins eco]
+unset_clock_uncertainty -hold $macro_clock_pins
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

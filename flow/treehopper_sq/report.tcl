@@ -40,7 +40,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 report_clock_skew -scenes slow >> $paths
 report_clock_skew -hold -scenes fast >> $paths
 
-# Slack of the two inputs with logic ahead of their first flop
+# Slack of the inputs with logic ahead of their first flop or clock gate
 if {$mode eq "func"} {
   set inputs [file join $report_dir $stage.func.inputs.txt]
   report_checks -from [get_ports {rn_valid[*] rn_store[*]}] -to [get_cells u_dispatch.rn_ready*] \
@@ -48,4 +48,17 @@ if {$mode eq "func"} {
   report_checks -from [get_ports dc_ready] -path_delay max -scenes slow -format full_clock_expanded -digits 1 >> $inputs
   set rename [lindex [find_timing_paths -from [get_ports {rn_valid[*] rn_store[*]}] -to [get_cells u_dispatch.rn_ready*] -path_delay max -scenes slow] 0]
   puts "flow: $stage func slow rn_valid and rn_store to rn_ready, slack [format %.1f [get_property $rename slack]] ps"
+
+  # rst_n also reaches the enables of the SSIT banks' write-clock gates
+  set sweep_gates [get_cells -quiet u_ssit.g_bank*.u_bank.u_write_gate.u_icg]
+  if {[llength $sweep_gates] != 16} {
+    error "flow: found [llength $sweep_gates] SSIT write-clock gates, not 16"
+  }
+  report_checks -from [get_ports rst_n] -to $sweep_gates -path_delay max -scenes slow \
+    -format full_clock_expanded -digits 1 >> $inputs
+  set reset [lindex [find_timing_paths -from [get_ports rst_n] -to $sweep_gates -path_delay max -scenes slow] 0]
+  if {$reset eq ""} {
+    error "flow: no timed path from rst_n to the SSIT write-clock gates"
+  }
+  puts "flow: $stage func slow rst_n to the SSIT write-clock gates, slack [format %.1f [get_property $reset slack]] ps"
 }

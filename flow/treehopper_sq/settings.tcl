@@ -151,6 +151,14 @@ set clock_buffers {
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 
+# Slew that the clock tree aims at on register clock pins, in ps. Where rows
+# have room the tree builder aims at 33 ps and sizes its leaves to that; on
+# the netlist with the SSIT's reset-gated writes it then built 1,638 leaf
+# buffers, against 1,034 on the netlist before, from placements that differ
+# only by chance. At 48 ps it built 877 leaves with a clk latency of 344 to
+# 362 ps on the same placement, within the clock-pin slew limits.
+set clock_tree_slew 48
+
 # Clock nets route on M4 to M7. The kit's clock wire value of 51 ohm/um lies
 # far above M5's 19, which made stock trees too deep.
 set clock_wire_layer M5
@@ -163,6 +171,13 @@ set clock_wire_layer M5
 # their views.
 set setup_margin 0
 set hold_margins {cts 2.0 route 2.0 eco 3.0}
+
+# Hold uncertainty at the macros' clock pins while the ECO repairs hold, in
+# ps: the specification's 10 ps and 5 more. Sign-off's extraction gives about
+# 13% less wire capacitance than the flow's, and on the long wires to the
+# macros' pins it read hold 4.5 ps below the flow (the store-data address
+# pins of one layout: +4.0 ps in the flow, -0.5 ps at sign-off).
+set macro_hold_uncertainty 15.0
 
 # The kit's hold buffers give twice the delay of a plain buffer of the same
 # area. The dont_use list bars them with the small drives, and hold repair
