@@ -101,6 +101,10 @@ def read_voltages(path):
         if header != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
             fail("unread header of %s: %s" % (path, ",".join(header)))
         for number, line in enumerate(handle, start=2):
+            # A file cut inside its last field still splits into six
+            # fields, so a line without its end is not read either
+            if not line.endswith("\n"):
+                fail("unread line %d of %s: it has no end of line" % (number, path))
             fields = line.rstrip("\n").split(",")
             if len(fields) != 6:
                 fail("unread line %d of %s" % (number, path))

@@ -72,15 +72,31 @@ expect_fault shifted $status "^FAIL max arc clk to clk at $port at 4 fF differs 
 # that only the highest load reaches, by enough to move its lookup 30 ps.
 # The tables' load is the pin's own capacitance plus the port's load. A
 # table in which the two highest loads share their pair of indices is left
-# as it is.
-python3 tests/edit_timing_model.py high-load "$built" "$work/high_load.lib" "$port" --shift "$shift_ps" --loads $loads
-session VIEW=model MODEL="$work/high_load.lib"
-mv "$folder/model.slow.arcs" "$work/high_load.slow.arcs"
-compare high_load "$work/high_load.lib" "$work/high_load.slow.arcs"
-status=$?
-lower=$(sed 's/ *[^ ]*$//; s/ /|/g' <<< "$loads")
-expect_fault high_load $status "^FAIL max arc clk to clk at $port at ${loads##* } fF differs by -(2[5-9]|3[0-5])\." \
-  " at ($lower) fF "
+# as it is, and a port with no other table can't take the edit: the case
+# then takes the first output of the model, in its order, that can.
+high_port=""
+for candidate in "$port" $(awk '/pin\("/ { name = $1; sub(/^pin\("/, "", name); sub(/"\).*/, "", name) }
+                               /direction : output/ { print name }' "$built"); do
+  if python3 tests/edit_timing_model.py high-load "$built" "$work/high_load.lib" "$candidate" \
+       --shift "$shift_ps" --loads $loads > "$work/high_load.edit" 2>&1; then
+    high_port=$candidate
+    break
+  fi
+done
+cat "$work/high_load.edit"
+if [[ -z $high_port ]]; then
+  echo "check_timing_model_cases: high_load: no output of the model has a table that separates the two highest loads"
+  failed=1
+else
+  echo "check_timing_model_cases: high_load edits $high_port"
+  session VIEW=model MODEL="$work/high_load.lib"
+  mv "$folder/model.slow.arcs" "$work/high_load.slow.arcs"
+  compare high_load "$work/high_load.lib" "$work/high_load.slow.arcs"
+  status=$?
+  lower=$(sed 's/ *[^ ]*$//; s/ /|/g' <<< "$loads")
+  expect_fault high_load $status "^FAIL max arc clk to clk at $high_port at ${loads##* } fF differs by -(2[5-9]|3[0-5])\." \
+    " at ($lower) fF "
+fi
 
 # Leave one port out of the model
 python3 tests/edit_timing_model.py remove "$built" "$work/missing.lib" "$port"
