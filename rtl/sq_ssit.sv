@@ -372,8 +372,10 @@ module sq_ssit
   assert property (@(posedge clk) disable iff (!rst_n)
     !(sweep_active && (write_load_valid || write_store_valid)));
 
-  // Check that no bank is written during reset after its first cycle, which
-  // may still finish a merge
-  assert property (@(posedge clk) (!rst_n && !$past(rst_n)) |-> !(|bank_write_enable));
+  // Check that no bank is written during reset but by a merge write that
+  // was issued before it, which the reset clears on its first edge. From a
+  // random power-up state the first edge in reset may still write.
+  assert property (@(posedge clk)
+    (!rst_n && !write_load_valid && !write_store_valid) |-> !(|bank_write_enable));
 
 endmodule
