@@ -12,8 +12,8 @@ runs are the runs of ``make model`` by name. Where a named test or run does
 not exist yet, the row says so and that part is open. Rows H1 to H5 come
 from the area recovery of release 1.1, against the layout of release 1.0,
 rows V1 to V7 from the verification closure of release 1.2, and rows N1 to
-N5 from the change of the rename rule, the drain timing and the input
-registers in release 1.3.
+N6 from the change of the rename rule, the drain timing, the input
+registers and the SSIT's writes during reset in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -457,6 +457,27 @@ registers in release 1.3.
        pipe's valid, so an idle value never enters the block.
      - Sign-off's power check on the workload. ``make idle-field-case``
        (its copy also opens the rename slot's gate in every cycle).
+   * - N6
+     - medium
+     - The SSIT's clear sweep holds row 0 while ``rst_n`` is low, and its
+       write enable took all sixteen banks in every reset cycle. The
+       workload's power run starts with 100 cycles of reset, and sign-off's
+       activity showed each bank's write clock on 227 cycles of the run,
+       against 128 for the sweep, so the power of release 1.3's first
+       candidate stayed over its goal.
+     - The sweep's write enable is ANDed with ``rst_n``. Row 0 is still
+       written in the first cycle out of reset, and the sweep, the merges
+       and the lookups keep their cycles. An RTL assertion in the SSIT
+       checks that no bank is written during reset but by a merge write
+       issued before it.
+     - Sign-off's power check on the workload; the bench's twelve runs,
+       whose reference model follows the sweep after each reset and checks
+       the predictions that it knows the sets of. The assertion stopped
+       ``+test=workload`` on a bench built from a copy with the old enable
+       (a run made once, not kept as a case). Its first form, no write in a
+       reset cycle after the first, failed the reset run from two of the
+       three random power-up states of ``make sim-four-state``, where a
+       random merge write was still pending at the first edge.
 
 Surviving mutants
 -----------------
@@ -510,5 +531,6 @@ changed, a store's ``rn_resp_dep`` in ``+test=violation``, fell where the
 model accepts any prediction. A section of ``+test=ssit`` trains every set
 from the fourth to the fortieth and puts each set's load and store in slots
 1 to 3. It fails on the mutant in a bench built from sign-off's mutated
-netlist, and all twelve runs pass on the RTL. No sign-off run has judged
-the new bench yet.
+netlist, and all twelve runs pass on the RTL. Sign-off's mutants check of
+commit 72df442 (in the CI dry run of that commit) drew the same mutant and
+caught it in ``+test=ssit``, which leaves the two survivors above.

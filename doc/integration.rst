@@ -219,8 +219,10 @@ Two inputs have logic ahead of their first flop, so their 380 ps leave
 less inside the block than the other inputs. ``dc_ready`` drives the load
 enable of the drain's output register. ``rn_valid`` and ``rn_store`` are
 counted in the cycle of the transfer and select the next value of
-``rn_ready``. The run record of release 1.3 gives the slack of both paths
-at the slow corner.
+``rn_ready``. ``rst_n``, a synchronous reset like ``rp_rst_n``, also
+enables the SSIT sweep's writes through one gate ahead of the banks'
+write-clock gates, so that no bank is written during reset. The run record
+of release 1.3 gives the slack of these paths at the slow corner.
 
 Test
 ----
@@ -409,16 +411,14 @@ The start of the file, and chain 8 with most of its flops left out:
 Power and IR drop
 -----------------
 
-These figures are from the release 1.2 sign-off runs (release-1.2, commit
-2df6b7b), the signed-off block. The release 1.3 candidate (commit dd5abfa,
-not signed off) measured 98.5 mW on the sustained workload, over its goal
-of 97.5 mW, with drops of 1.60% on both rails at the offset, and 53.5 mW
-with 0.88% and 0.97% in shift. The limit is 3% of the supply at 1.25 times the measured power,
+These figures are from the release 1.3 sign-off runs (release-1.3, commit
+72df442). The limit is 3% of the supply at 1.25 times the measured power,
 which is 2.4% at the power itself. Sign-off counts each register file at
 its stated power (2.0 mW for a 128 x 64 and 1.5 mW for a 64 x 64) on top
 of its own Liberty power, so the drops are upper bounds at that macro
 power. The IR reports among the hand-off views give the ten worst cell pins
-and a voltage map of each rail.
+and a voltage map of each rail. The workload's run starts with 100 cycles
+of reset, which the power figure includes.
 
 .. list-table::
    :header-rows: 1
@@ -428,17 +428,17 @@ and a voltage map of each rail.
      - Drop on VDD
      - Drop on VSS
    * - sustained workload, at the offset
-     - 96.9 mW
-     - 1.51%
-     - 1.43%
+     - 95.5 mW
+     - 1.27%
+     - 1.55%
    * - shift at 50% scan-data toggle, chains full, at the offset
      - 53.5 mW
-     - 0.89%
+     - 0.88%
      - 0.98%
    * - sustained workload, at the worst offset
      - the same workload
-     - 4.03%
-     - 2.98%
+     - 3.75%
+     - 3.11%
 
 The worst offset has a bump site at (57.9, 35.5) um from the lower left
 corner, where only six whole pads, three of each rail, lie on the die. It

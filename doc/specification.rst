@@ -86,7 +86,9 @@ which sets the ``rn_ready`` register, so that the group that transfers in
 cycle t is in the ready of cycle t+1. The fields of a rename slot and of a
 load, store-address or store-data pipe are registered behind a clock gate
 whose enable is the slot's or pipe's valid at the pins, so idle values never
-enter the block. Every output comes from a flop.
+enter the block. ``rst_n`` is a synchronous reset, ahead of the flops' reset
+terms, and it also gates the SSIT sweep's write enable ahead of the banks'
+write-clock gates (see Clocks). Every output comes from a flop.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +189,14 @@ through its own clock gate, and ``scan_en`` holds both gates open in shift.
 The register-file model draws its clock-pin energy on every edge, whatever
 the enables, so without the gates the first sign-off power run counted
 168 mW of the block's 189 mW in the 22 macros.
+
+The SSIT's clear sweep writes every bank in each of its 128 cycles. It holds
+row 0 while ``rst_n`` is low, and its write enable is ANDed with ``rst_n``,
+so no bank is written during reset and row 0 is written in the first cycle
+out of it. Without that term the sixteen write clocks ran in every reset
+cycle: the workload's power run starts with 100 cycles of reset, and those
+writes took 2.80 mW of its power (the SSIT banks' 13.25 mW in sign-off's
+power check of release 1.3's first candidate, 10.45 mW in the release).
 
 The macros' clock pins, each behind its gate, are sinks of the subtree of
 their region and are balanced with its flops.
@@ -407,6 +417,9 @@ Budgets
      - 542 ps or 447 ps, less the gate's earlier clock
      - the port budgets above, to a gate that the clock reaches ahead of
        the registers
+   * - ``rst_n`` to the enables of the SSIT banks' write-clock gates
+     - 542 ps, less the gate's earlier clock
+     - 952 - 380 - 30, through one AND and the bank's write-enable OR
    * - output path, ``ld_`` and ``fl_``
      - 492 ps
      - 952 - 430 - 30

@@ -1,27 +1,61 @@
 Release 1.3
 ===========
 
-Release 1.3 is at commit dd5abfa, and it is not signed off. It changes the
-RTL for the first time since release 1.0, because a test failed: in release
-1.2 (2df6b7b) the third window of ``+test=workload_forward`` drained 778
-stores in 800 cycles at depth 32, the low end of the interface's range,
-and ``make depth-capacity`` failed. The release counts the frees of a cycle
-in ``rn_ready``, offers a retired store two cycles earlier, registers the
-input fields only with their valid, and rebuilds the block at depth 44 with
-the floorplan and the constraints of release 1.2.
+Release 1.3 is at commit 72df442. It changes the RTL for the first time
+since release 1.0, because a test failed: in release 1.2 (2df6b7b) the
+third window of ``+test=workload_forward`` drained 778 stores in 800 cycles
+at depth 32, the low end of the interface's range, and ``make
+depth-capacity`` failed. The release counts the frees of a cycle in
+``rn_ready``, offers a retired store two cycles earlier, registers the input
+fields only with their valid, writes no SSIT bank during reset, and
+rebuilds the block at depth 44 with the floorplan and the constraints of
+release 1.2. Commit 1387382 corrects one RTL assertion of the SSIT, with a
+synthesized netlist byte-identical to the release's, and is the commit to
+take.
 
-``make signoff SIGNOFF_FLAGS=--record`` rebuilt it from a clean checkout
-(synthesis to GDS in 758 s), and the final DEF and netlist are identical,
-byte for byte, to those of the build that the last layout run made. The
-main sign-off run failed on the power goal alone::
+Its first candidate, commit dd5abfa, failed its main sign-off run on the
+workload's power goal alone (98.48 mW against at most 97.5 mW); the power
+sections below give the cause and the fix, and the layout section the two
+flow settings that the new netlist needed.
 
-   SIGNOFF FAIL treehopper_sq (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, levels, faults, record
-   FAIL  goals        9 of 10 items passed: power_mw 98.479 (at most 97.5)
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt 72df442 from a clean
+checkout (synthesis to GDS in 752 s), and its final DEF and netlist are
+identical, byte for byte, to those of the build that the last layout run
+made. The main sign-off run passed::
+
+   SIGNOFF PASS treehopper_sq: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The shift configuration's whole run passed (SIGNOFF PASS
 treehopper_sq-shift: 29 passed), and the worst-offset run gave its IR items
-(3.94% VDD and 3.25% VSS), a miss by design of that case. ``make release`` was not run, since its bars include the goals.
+(3.75% VDD and 3.11% VSS), a miss by design of that case. ``make
+release`` on the same build passed (SIGNOFF PASS treehopper_sq: 30 passed,
+the record check comparing the 25 figures that the main run recorded).
 The lines that the runs printed are in ``excerpts/release_1_3.txt``.
+
+Three of the 34 steps of ``make signoff`` failed, none of them a sign-off
+run, and each was mended in a later commit and run again on the same build:
+
+- ``ir-report-cases``: its case that cuts the VSS voltages at byte 100,000
+  cut the release's file inside the last field of a line, which still split
+  into six fields and was read, so the report failed on the supply and not
+  on the cut. The IR report now reads no line without its end (commit
+  5812fc7), and the case fails on line 2,084 as it should.
+- ``check-timing-model-broken``: in the release's slow model the tables of
+  ``rn_ready`` put 8 and 20 fF between the same load indices, so the
+  high-load copy could not be made. The case now takes the first output of
+  the model whose tables separate the two highest loads (commit 5812fc7):
+  ``dc_valid``, with one new fault, as it should.
+- ``sim-four-state``: the SSIT's new reset assertion failed the reset run
+  from two of the three random power-up states, where the first edge in
+  reset finished a random merge write. Commit 1387382 admits a merge write
+  issued before reset; its synthesized netlist is byte-identical to the
+  release's, and the fifteen four-state runs pass.
+
+The three steps were run again on the release build, at commit 1387382:
+``check-timing-model-broken`` passed in 11 s, ``ir-report-cases`` in 4 s
+and ``sim-four-state`` in 314 s. The table gives the steps as ``make
+signoff`` printed them on 72df442.
+
 
 .. list-table:: Steps of ``make signoff``
    :header-rows: 1
@@ -34,208 +68,104 @@ The lines that the runs printed are in ``excerpts/release_1_3.txt``.
      - 0
    * - rebuild
      - pass
-     - 758
+     - 752
    * - signoff
-     - FAIL
-     - 4138
+     - pass
+     - 3266
    * - signoff-shift
      - pass
-     - 3514
+     - 3057
    * - signoff-offset
      - pass
-     - 1958
+     - 1685
    * - views
      - pass
-     - 45
+     - 42
    * - check-lef
      - pass
-     - 2
+     - 1
    * - check-lef-cases
      - pass
-     - 6
+     - 7
    * - check-gds
      - pass
-     - 27
+     - 21
    * - check-gds-cases
      - pass
-     - 55
+     - 57
    * - check-timing-model
      - pass
-     - 13
-   * - check-timing-model-broken
-     - pass
      - 12
+   * - check-timing-model-broken
+     - FAIL
+     - 11
    * - check-mode-sdc
      - pass
      - 8
    * - check-mode-sdc-cases
      - pass
-     - 24
+     - 22
    * - ir-report-cases
-     - pass
-     - 5
+     - FAIL
+     - 4
    * - check-slack
      - pass
      - 2
    * - scan-description-cases
      - pass
-     - 23
+     - 18
    * - scan-decode
      - pass
      - 9
    * - scan-decode-cases
      - pass
-     - 43
+     - 37
    * - scan-sim
      - pass
-     - 148
+     - 207
    * - scan-sim-bad-description
      - pass
-     - 135
+     - 213
    * - scan-report
      - pass
-     - 5
+     - 9
    * - floorplan-check
      - pass
-     - 10
+     - 11
    * - cell-classes
-     - pass
-     - 6
-   * - cell-classes-cases
-     - pass
-     - 0
-   * - hold-cells
-     - pass
-     - 38
-   * - hold-cells-cases
-     - pass
-     - 74
-   * - sim-four-state
-     - pass
-     - 380
-   * - sim-depths
-     - pass
-     - 1030
-   * - ready-threshold-cases
-     - pass
-     - 671
-   * - reset-phase-cases
-     - pass
-     - 285
-   * - idle-field-case
-     - pass
-     - 277
-   * - depth-capacity
-     - pass
-     - 602
-   * - equiv
-     - pass
-     - 33
-   * - checkout
-     - pass
-     - 0
-   * - rebuild
-     - pass
-     - 758
-   * - signoff
-     - FAIL
-     - 4138
-   * - signoff-shift
-     - pass
-     - 3514
-   * - signoff-offset
-     - pass
-     - 1958
-   * - views
-     - pass
-     - 45
-   * - check-lef
-     - pass
-     - 2
-   * - check-lef-cases
-     - pass
-     - 6
-   * - check-gds
-     - pass
-     - 27
-   * - check-gds-cases
-     - pass
-     - 55
-   * - check-timing-model
-     - pass
-     - 13
-   * - check-timing-model-broken
-     - pass
-     - 12
-   * - check-mode-sdc
      - pass
      - 8
-   * - check-mode-sdc-cases
-     - pass
-     - 24
-   * - ir-report-cases
-     - pass
-     - 5
-   * - check-slack
-     - pass
-     - 2
-   * - scan-description-cases
-     - pass
-     - 23
-   * - scan-decode
-     - pass
-     - 9
-   * - scan-decode-cases
-     - pass
-     - 43
-   * - scan-sim
-     - pass
-     - 148
-   * - scan-sim-bad-description
-     - pass
-     - 135
-   * - scan-report
-     - pass
-     - 5
-   * - floorplan-check
-     - pass
-     - 10
-   * - cell-classes
-     - pass
-     - 6
    * - cell-classes-cases
      - pass
-     - 0
+     - 1
    * - hold-cells
      - pass
-     - 38
+     - 70
    * - hold-cells-cases
      - pass
-     - 74
+     - 99
    * - sim-four-state
-     - pass
-     - 380
+     - FAIL
+     - 438
    * - sim-depths
      - pass
-     - 1030
+     - 1046
    * - ready-threshold-cases
      - pass
-     - 671
+     - 624
    * - reset-phase-cases
      - pass
-     - 285
+     - 301
    * - idle-field-case
      - pass
-     - 277
+     - 314
    * - depth-capacity
      - pass
-     - 602
+     - 598
    * - equiv
      - pass
-     - 33
+     - 26
 
-One of the 34 steps failed, the main sign-off run, on the power goal. The worst-offset step passes when its run gives the IR items, and its
-drop misses the limit by design of that case.
 
 The rename rule
 ---------------
@@ -386,8 +316,64 @@ type, and sum to the cells' own power; the sign-off total adds the
 register files' stated power. What remains is in the flat logic and the
 buffers that follow the valids and the commit, whose pins alternate almost
 every cycle under the new rule (``cm_valid`` also toggles three times as
-often). No change was found in this release that takes off the last
-0.98 mW, and the goal was left as it stands.
+often). The input gates left the first candidate, dd5abfa, 0.98 mW over the
+goal, and its main sign-off run failed on it.
+
+Power: the SSIT's writes during reset
+-------------------------------------
+
+Sign-off's activity of dd5abfa's workload run showed each SSIT bank's write
+clock at 2.98 x 10^8 edges a second, the same in all sixteen banks: 227
+write cycles in the run of 1,522 ns, where the clear sweep after reset
+writes each bank in 128. The other 99 came from reset. The sweep's state is
+set by ``rst_n`` and holds row 0, and its write enable took every bank in
+each cycle of reset, so the sixteen write clocks ran through the 100 cycles
+of reset at the start of the run (``rst_n`` is low for 6.25% of it). Each
+edge of a register file's clock pin draws 1.345 pJ in its Liberty view,
+which makes 16 x 99 x 2.69 pJ over 1,522 ns, about 2.8 mW.
+
+Commit 919f1f4 ANDs the sweep's write enable with ``rst_n``. Row 0 is
+written in the first cycle out of reset as before, and the sweep, the
+merges and the lookups keep their cycles (review row N6). An RTL assertion
+checks that no bank is written in a reset cycle after the first; on a
+bench built from a copy with the old enable it stopped ``+test=workload``
+at 1 ns, and the bench's twelve runs pass on the RTL.
+
+.. list-table:: Workload power, dd5abfa against the release (mW), sign-off's power check
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2
+     - dd5abfa
+     - 72df442
+   * - SSIT register files (16)
+     - 13.26
+     - 13.25
+     - 10.45
+   * - store-data register files (6)
+     - 22.61
+     - 22.74
+     - 22.75
+   * - every other cell
+     - 19.99
+     - 21.48
+     - 21.30
+   * - register files' stated power
+     - 41.00
+     - 41.00
+     - 41.00
+   * - total
+     - 96.86
+     - 98.48
+     - 95.51
+
+Each SSIT bank's write clock now runs on the sweep's 128 cycles of the run
+alone (1.68 x 10^8 edges a second). The saving lies in the reset cycles of
+the power window: the cells other than the register files still take
+1.3 mW more than in release 1.2, for the causes above, and release 1.2
+wrote the same rows during reset. The goal of 97.5 mW is met with 2.0 mW to
+spare on the workload run as sign-off measures it, reset included; the
+sustained part of the run is not cheaper than dd5abfa's.
 
 Models
 ------
@@ -510,22 +496,64 @@ Layout
      - the clustered tree took 1,574 leaf buffers and a clk latency of 371 to
        392 ps, and the crossing bound from ``scan_in[5]`` kept +11.9 ps in
        the flow's timing
-   * - release
+   * - first candidate (dd5abfa)
      - the input gates, the tree builder's own clusters
-     - 1,034 leaf buffers, 340 to 356 ps; setup +37.1 ps, hold +1.3 ps and 98.48 mW in the main sign-off run
+     - 1,034 leaf buffers, 340 to 356 ps; setup +37.1 ps, hold +1.3 ps and
+       98.48 mW in the main sign-off run
+   * - reset-gated SSIT writes (919f1f4)
+     - the SSIT writes no bank during reset, on dd5abfa's flow
+     - the tree builder aimed at 33 ps of clock-pin slew and built 1,978
+       buffers (1,638 leaves), 82,740 placed cells against the goal of
+       82,000; 96.84 mW; sign-off's slack check: setup +26.1 ps, hold
+       -0.5 ps at FF in every mode, at a store-data macro's address pin
+   * - release (72df442)
+     - the tree aims at 48 ps of clock-pin slew; the ECO repairs hold at
+       the macros' inputs with 15 ps of hold uncertainty
+     - 930 clock buffers (877 leaves), clk latency 344 to 362 ps at the
+       clock stage; 81,221 placed cells; setup +47.1 ps, hold +1.9 ps,
+       95.51 mW in the main sign-off run
 
 The crossing bound from a scan input in function mode counts from the mean
 clock arrival, so the clock latency comes straight off its slack, and on
 the input-gated placement the tree builder's own clusters gave the shorter
-tree. Its slack in the flow's final timing is +42.0 ps in function mode at
+tree. Its slack in dd5abfa's final timing is +42.0 ps in function mode at
 the slow corner.
 
-The path from ``rn_valid`` and ``rn_store`` to the ``rn_ready`` register has
-+116.8 ps in the flow's final timing (``reports/final.func.inputs.txt`` of
-the build) at the slow corner in function mode, and the path from
-``dc_ready`` +42.0 ps, to the drain counter of the registers. Sign-off's own
-slack check does not name these paths; its worst setup path in function mode
-at the slow corner is the crossing bound from ``scan_in[5]`` (+37.1 ps).
+The netlist of 919f1f4 differs from dd5abfa's by a gate in the SSIT, and
+its placement differs by chance. The tree builder sizes its leaves to a
+slew of 33 ps where rows have room, and on that placement it built 1,638
+leaves of 5 to 8 sinks where dd5abfa's had 1,034; its own cluster limits
+(24 sinks in 40 um: 1,148 leaves; 32 in 50 um: 1,637; 20 in 35 um: 1,715)
+did not settle it, and a slew aim of 42 ps gave 1,493 leaves. At 48 ps it
+built 877 leaves with the same latency and a largest clock-pin slew of
+47.5 ps at the slow corner on estimated wires, and the release takes that
+aim. Each of these was one clock-tree step on the same placement.
+
+The hold miss of 919f1f4's layout was at the write address of a store-data
+macro, +4.0 ps in the flow's extracted timing and -0.5 ps at sign-off.
+Sign-off's extraction of that layout gives 13% less capacitance per net
+than the flow's (the median of the ratio over all 84,933 nets), and the
+flow's own timing read with sign-off's fast-corner parasitics gave 0.0 ps
+on the same path. The long wires to the macros' pins on the west and north
+edges lose the most. The ECO therefore repairs hold with 15 ps of hold
+uncertainty at the 44 macro clock pins, the specification's 10 ps and 5
+more, in its own session only; the release's worst hold at a macro input is
++8.4 ps in the flow's final timing, and sign-off's worst hold path is
+between two drain-buffer flops (+1.9 ps).
+
+In the release's final timing in the flow (``reports/final.func.inputs.txt``
+of the build), at the slow corner in function mode, the path from
+``rn_valid`` and ``rn_store`` to the ``rn_ready`` register has +83.4 ps
+(+116.8 ps in dd5abfa), the path from ``dc_ready`` +69.8 ps, to the drain's
+offer position, and the path from ``rst_n`` to the SSIT banks' write-clock
+gates +51.9 ps. Sign-off's own slack check does not name these paths; its
+worst setup path in function mode at the slow corner is the carry of the
+clear-period counter (``period_remaining[0]`` to ``period_remaining[27]``,
++47.1 ps), and the crossing bound from ``scan_in[1]`` to the register
+port's write data follows at +52.4 ps (dd5abfa's worst was the bound from
+``scan_in[5]``, +37.1 ps). The message of commit 72df442 gives +52.4 ps as
+the setup slack: that is the first path of sign-off's setup report of the
+layout, which lists the crossing bounds' group first, and not its worst.
 
 Figures against release 1.2
 ---------------------------
@@ -536,37 +564,53 @@ Figures against release 1.2
    * - Figure
      - Release 1.2
      - dd5abfa
+     - 72df442
    * - placed cells without taps
      - 81,013
      - 81,201
+     - 81,221
    * - cell area
      - 12,249 um2
      - 12,272 um2
+     - 12,295 um2
    * - synthesized cells
      - 71,357
      - 71,068
+     - 71,326
    * - setup, func at SS
      - +53.6 ps
      - +37.1 ps
+     - +47.1 ps
    * - hold at FF, every mode
      - +1.3 ps
      - +1.3 ps
+     - +1.9 ps
+   * - clock-pin slew at TT
+     - not read
+     - 32.7 ps
+     - 36.8 ps
    * - workload power
      - 96.9 mW
      - 98.5 mW (goal at most 97.5 mW)
+     - 95.5 mW
    * - IR drop, workload, VDD and VSS
      - 1.51%, 1.43%
      - 1.60%, 1.60%
+     - 1.27%, 1.55%
    * - shift power, IR drop VDD and VSS
      - 53.5 mW, 0.89%, 0.98%
      - 53.5 mW, 0.88%, 0.97%
+     - 53.5 mW, 0.88%, 0.98%
    * - IR drop at the worst offset, VDD and VSS
      - 4.03%, 2.98%
      - 3.94%, 3.25%
+     - 3.75%, 3.11%
    * - mutants caught, all and control
      - 29 of 30, 18 of 20
      - 29 of 30, 17 of 20
+     - 29 of 30, 18 of 20
    * - lines and branches covered
+     - 98.5%, 97.8%
      - 98.5%, 97.8%
      - 98.5%, 97.8%
 
@@ -576,44 +620,58 @@ Figures against release 1.2
    * - Class
      - Release 1.2
      - dd5abfa
+     - 72df442
    * - clock-tree buffers and inverters
      - 1,074
      - 1,123
+     - 958
    * - clock gates and clock muxes
      - 500
+     - 511
      - 511
    * - hold buffers
      - 817
      - 1,217
+     - 1,062
    * - port buffers
      - 1,267
+     - 1,269
      - 1,269
    * - other cells
      - 77,355
      - 77,081
+     - 77,421
 
-The hold cells at the register files' inputs rose from 134 to 396
-(``make hold-cells``), and the worst hold path of the run runs from a
-store-data input register, now behind its own gate, to a macro's write
-address (+1.3 ps). Why the gates cost that many hold cells was not traced. The new control survivor is mutant 105 (``sq_lfst.sv:177``,
-``slot_last_update[1]`` inverted where the LFST picks the update of a set);
-the mutant bars pass with it, and a directed test for it is open.
+The hold cells at the register files' inputs were 134 in release 1.2, 396 in
+dd5abfa and 332 in the release (``make hold-cells``); 40 of the release's
+came from the ECO, which repairs those inputs with 5 ps more hold
+uncertainty. Why the input gates cost that many hold cells was not traced.
+Mutant 105 (``sq_lfst.sv:177``, ``slot_last_update[1]`` inverted where the
+LFST picks the update of a set), which survived sign-off's run of dd5abfa,
+is caught by ``+test=ssit`` in the main run of the release, and the two
+control survivors of earlier releases remain.
 
 What was not run or stays open
 ------------------------------
 
-- The workload power goal (98.48 mW against at most 97.5 mW). Candidates
-  for the next round, read from the power report and not yet tried: the
-  per-pipe hit registers of the store array's search blocks (1,056 flops,
-  1.23 mW, clocked in every search cycle) and the control logic that the
-  alternating valids and commits drive.
-- ``make release`` was not run.
-- The section of ``+test=ssit`` for mutant 105 (commit fbd3129) came after
-  the sign-off run and was judged on a bench built from sign-off's mutated
-  netlist only. The cycle count of ``+test=ssit`` rose from 5,131 to 7,841.
-- The CI dry run of dd5abfa passed in 1,877 s while the sign-off runs shared
-  the machine; the CI dry run of fbd3129, with the section for mutant 105,
-  passed in 1,690 s beside the last steps of ``make signoff``. Neither was timed alone, so the 30-minute bound of
-  CI was not measured on a quiet machine.
-- ``runs/signoff.csv`` keeps the figures of release 1.2, since the recorded
-  run of dd5abfa did not pass.
+- The goal of 97.5 mW is met by the SSIT's writes during reset, which lie
+  in the first 100 cycles of the workload's window. The sustained part of
+  the run is not cheaper than dd5abfa's: the cells other than the register
+  files take 21.30 mW, against 19.99 mW in release 1.2. Candidates read from
+  the power report and not tried: the per-pipe hit registers of the store
+  array's search blocks (1,056 flops, 1.23 mW, clocked in every search
+  cycle) and the control logic that the alternating valids and commits
+  drive.
+- The SSIT's new assertion was seen to fail once, on a bench built from a
+  copy with the old write enable, and that case is not kept as a target.
+  The guards that the flow scripts gained (16 SSIT write-clock gates in the
+  mode reports, 44 macro clock pins in the ECO) were not run on a bad
+  input.
+- The clock-tree slew aim of 48 ps was chosen from single clock-tree steps
+  on one placement (the layout section); the tree builder's choice between
+  its two leaf sizes on other placements was not studied.
+- A first ``make signoff`` of 72df442 stopped in its main run when the
+  machine's disk filled (the runs' scratch folders of this and earlier
+  work); it was run again from the start on an emptied build folder, and
+  the figures here come from that second run.
+- CI_LINE

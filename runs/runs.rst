@@ -287,6 +287,30 @@ Records of the runs that decided something follow the table.
      - 81,201 (87,607 with the taps)
      - 12,272
      - `release 1.3`_
+   * - 1.3-reset-writes
+     - 919f1f4
+     - 44
+     - final, sign-off's slack and power checks alone (96.84 mW); placed cells over the goal
+     - +26.1 (func, SS)
+     - 0
+     - -0.5 (FF, every mode)
+     - none
+     - 0
+     - 82,718 (from the final DEF)
+     - not read
+     - `release 1.3`_
+   * - release-1.3
+     - 72df442
+     - 44
+     - make signoff: SIGNOFF PASS for both configurations, 31 of 34 steps (the other three passed when run again at 5812fc7 and 1387382), and make release
+     - +47.1 (func, SS)
+     - 0
+     - +1.9 (FF, every mode)
+     - none
+     - 0
+     - 81,221
+     - 12,295
+     - `release 1.3`_
 
 The check of the hand-off timing models against flat timing has a record of
 its own, `timing models against flat timing`_, and so do the hold buffers of
