@@ -674,4 +674,8 @@ What was not run or stays open
   machine's disk filled (the runs' scratch folders of this and earlier
   work); it was run again from the start on an emptied build folder, and
   the figures here come from that second run.
-- CI_LINE
+- CI dry runs (clean checkout, empty HOME): 72df442 passed in 1,712 s
+  beside the main sign-off run, 5812fc7 in 1,976 s beside ``make release``
+  and the last steps of ``make signoff``, and 1387382 in 1,264 s with the
+  machine otherwise idle but for its first minutes. The commits after
+  1387382 change documents only.

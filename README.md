@@ -257,6 +257,9 @@ The failing cases are `make check-gds-cases`, `check-lef-cases`,
   enables is left to sign-off's shift mode.
 - The GDS holds no layout of the register files, since the kit ships none.
 - The DRC deck ran on 63 of the die's 315 windows, as sign-off chooses them.
+- CI took 1,264 s in a dry run of commit 1387382 on a clean checkout with
+  an empty HOME and the machine otherwise idle, and 1,976 s beside a whole
+  sign-off run; the 30-minute bound holds on a quiet machine only.
 - `duplicates` lists repeated runs, mostly in the bench and the models, the
   load and store arrays' port lists, the two register-file wrappers, the
   new input-gate blocks of four modules (same shape), the two directed
