@@ -51,8 +51,10 @@ load, store-address and store-data pipes: they accept one request per pipe in
 every cycle.
 
 An input field is ignored in every cycle where the valid that qualifies it is
-0, so the sender can leave any value on it. A valid of a slot or pipe
-qualifies only the fields of the same slot or pipe.
+0, so the sender can leave any value on it. An output field has no meaning
+in a cycle where the valid that qualifies it (``rn_resp_valid``,
+``fl_viol_valid``, ``ld_resp_valid``, ``dc_valid``, ``rp_ack``) is 0. A valid
+of a slot or pipe qualifies only the fields of the same slot or pipe.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +100,8 @@ Clocks, resets and test
    * - ``rp_clk``
      - in
      - 1
-     - register-port clock, 20 ns, asynchronous to ``clk``
+     - register-port clock, 20 ns, asynchronous to ``clk``; may stop low
+       between accesses while ``rst_n`` is 1
    * - ``rp_rst_n``
      - in
      - 1
@@ -473,7 +476,8 @@ index iL and predicted entry eL and a store with iS and eS writes the SSIT:
      - SSIT writes
    * - no
      - no
-     - iL and iS get a new set, the next value of a 7-bit counter
+     - iL and iS get a new set, the value of a 7-bit set counter, which
+       ``rst_n`` sets to 0 and each new set advances by one
    * - yes
      - no
      - iS gets eL's set
@@ -486,10 +490,13 @@ index iL and predicted entry eL and a store with iS and eS writes the SSIT:
 
 The predicted entries are the ones read at rename, kept in the LQ and SQ
 entries, not the SSIT's current contents. Merges wait in a queue of four and
-are written in order, at most one merge a cycle; a merge that finds the queue
-full is dropped and counted. A merge that finds the queue empty is visible to
-lookups from rename groups at the pins eight or more cycles after its
-violation flush.
+are written in order. A merge enters the queue at the end of the cycle
+before its violation is at ``fl_viol_valid``, unless the queue holds four
+merges in that cycle (for pipe 1, counting pipe 0's merge of the same
+cycle), and it is then dropped and counted. The oldest merge leaves the
+queue at the end of its first cycle at the head, or of its second when its
+load and store entries are both written and lie in one bank. Rename groups
+at the pins from the next cycle on see it.
 
 The SSIT is cleared by a sweep of 128 cycles, which starts when ``rst_n``
 ends and when the clear-period counter expires. Merges are dropped while a
@@ -536,8 +543,10 @@ forward gives that store's data word in ``ld_resp_data``. Bytes of the load
 that no store has come from the data cache.
 
 A load in pipe 2 that would forward may instead replay, when the drain takes
-the port of pair 2 that the load needs (see Drain). Pipes 0 and 1 never
-replay for that reason.
+the port of pair 2 that the load needs. Pipes 0 and 1 never replay for that
+reason. This happens only when the loads of pipes 0 and 1 at the pins in the
+same cycle forward from stores of the same index parity as the pipe-2 load's
+store, and at most once for each store that the drain hands to the cache.
 
 The search also writes the load's address and mask into its LQ entry and
 marks it executed, at the end of cycle 1. It does so only when the entry is
@@ -575,7 +584,8 @@ as executed.
 
 The block takes no action itself on a violation. The core flushes through
 ``fl_valid``. A violation found for a store or load that a flush at cycle f
-squashed is not reported from cycle f+2 on, and queues no merge.
+squashed is not reported from cycle f + 2 on and then queues no merge. One
+reported in cycle f or f + 1 queues its merge.
 
 Store data
 ----------
@@ -611,7 +621,9 @@ Flush
 and every LQ entry at or after ``fl_lq_tail``, and the next allocation starts
 at those positions. The restored SQ tail lies between the oldest store that
 is not yet retired and the current SQ tail, both included, and the restored
-LQ tail between the LQ head and the current LQ tail.
+LQ tail between the LQ head and the current LQ tail. After a flush in the
+cycle before, the current tail of each queue is the one restored by that
+flush.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +633,7 @@ LQ tail between the LQ head and the current LQ tail.
    * - f and f + 1
      - Requests of squashed operations may still arrive on ``ld_``, ``sa_``
        and ``sd_``. They change no queue entry, and their load results are
-       still delivered.
+       still delivered, with any content.
    * - f + 1
      - The last cycle in which a rename response or a violation of a
        squashed operation can be at the pins.
@@ -636,11 +648,12 @@ LQ tail between the LQ head and the current LQ tail.
    * - end of f + 3
      - The earliest reallocation of a squashed entry.
 
-A killed operation gets no rename response and does not write the LFST. No
-killed store writes the LFST on the edge that clears it, so from cycle f + 2
-on no LFST entry and no response names a squashed store. Responses of groups
-sent up to cycle f - 4 are delivered, also for squashed operations, and the
-core drops those.
+A killed operation gets no rename response. A killed store of a group at
+f - 2 or f - 1 does not write the LFST. One of the group at f - 3 has already
+written it, and the flush clears that entry, so the set's LFST entry is then
+invalid. From cycle f + 2 on, no LFST entry and no response names a squashed
+store. Responses of groups sent up to cycle f - 4 are delivered, also for
+squashed operations, and the core drops those.
 
 ``fl_valid`` may be 1 in consecutive cycles. Each flush acts as above on its
 own cycles, so rename may send a group only from the second cycle after the
@@ -671,8 +684,8 @@ rename response can still name a store that the cache has taken. A group at
 ``rn_`` in cycle c + 4 or later is never predicted dependent on it.
 
 The data macros are read for the drain through ports that no load needs in
-that cycle. When the drain falls behind, it takes the port of load pipe 2's
-macro pair, and the load in pipe 2 that needed it replays.
+that cycle. When no such port is free, the drain can take the port of load
+pipe 2's macro pair, and the load in pipe 2 replays (see Load search).
 
 Registers
 ---------
@@ -728,23 +741,29 @@ Registers are 32 bits wide.
      - 0
      - SSIT clear sweeps started
 
-Counters count in ``clk`` and wrap at 2^32. The clear-period counter
-restarts when ``CLEAR_PERIOD`` is written and when a sweep starts. With a
-nonzero period p, a sweep starts p + 2 cycles after each restart, unless a
-sweep is still running then. The counter also restarts each time it
-expires, and a request that meets a running sweep is dropped. Periodic
-sweeps therefore start every k x p + 2 cycles, where k is the smallest whole
-number for which k x p is at least 127 (every p + 2 cycles for p of 127 or
-more). ``SWEEP_COUNT`` also counts the sweep that starts when ``rst_n``
-ends. A write to a read-only register has no effect and ends with
-``rp_err``.
+Counters count in ``clk`` and wrap at 2^32. A counter takes a search at the
+end of its cycle 1, a load result, a violation or a dropped merge on the edge
+that puts the result or violation on the pins, a drain at the end of its
+handshake cycle, and a sweep at the end of its first cycle.
+
+The clear-period counter restarts when ``CLEAR_PERIOD`` is written and when
+a sweep starts. With a nonzero period p, a sweep starts p + 2 cycles after
+each restart, unless a sweep is still running then. The counter also
+restarts each time it expires, and a request that meets a running sweep is
+dropped. Periodic sweeps therefore start every k x p + 2 cycles, where k is
+the smallest whole number for which k x p is at least 127 (every p + 2
+cycles for p of 127 or more). ``SWEEP_COUNT`` also counts the sweep that
+starts when ``rst_n`` ends. A write to a read-only register has no effect
+and ends with ``rp_err``.
 
 An access is a four-phase handshake on ``rp_clk``. You raise ``rp_req`` with
 ``rp_write``, ``rp_addr`` and ``rp_wdata`` while ``rp_ack`` is 0, and hold
-them until ``rp_ack`` is 1. You then lower ``rp_req``, and the block lowers
-``rp_ack`` after it. ``rp_rdata`` and ``rp_err`` are valid while ``rp_ack``
-is 1. A read returns the register's value at some moment between the rise of
-``rp_req`` and the rise of ``rp_ack``.
+them until ``rp_ack`` is 1. You then lower ``rp_req``. Without a reset,
+``rp_ack`` rises within five ``rp_clk`` cycles of ``rp_req`` (ten
+``test_clk`` cycles in capture) and falls on the second edge after
+``rp_req`` falls. ``rp_rdata`` and ``rp_err`` are valid while ``rp_ack``
+is 1. A read returns the register's value, and a write takes effect, at
+some moment between the rise of ``rp_req`` and the rise of ``rp_ack``.
 
 Resets
 ------
@@ -760,9 +779,9 @@ that domain only.
      - Clears
    * - ``rst_n``
      - 89 ``clk`` cycles
-     - both queues, the LFST, every pipeline, the merge queue, the set
-       counter, the registers and counters; starts an SSIT sweep when it
-       ends
+     - both queues (which then allocate from position ``{0, 0}``), the
+       LFST, every pipeline, the merge queue, the registers and counters;
+       starts an SSIT sweep when it ends
    * - ``rp_rst_n``
      - 2 ``rp_clk`` cycles
      - the register port's own side
@@ -773,9 +792,11 @@ register access then ends with ``rp_err`` once the register port sees the
 core's reset, and the block starts no register access until the core is out
 of reset and the port has seen that.
 The core side never starts an access again that ended with an error. An
-access that starts before the register port has seen the core leave reset,
-which takes up to three ``rp_clk`` cycles after ``rst_n`` rises, also ends
-with ``rp_err``.
+access whose ``rp_req`` rises after an ``rp_clk`` edge at which the core was
+still in reset also ends with ``rp_err``, and one raised after a later edge
+is performed. The core leaves reset on the first ``clk`` edge that samples
+``rst_n`` at 1, and an ``rp_clk`` edge within one ``clk`` cycle of it can
+count either way.
 
 The minimum length of ``rst_n`` covers the round trip of the in-reset flag:
 up to one ``clk`` cycle to set it, three ``rp_clk`` periods for the
@@ -901,7 +922,8 @@ Outcomes of meeting requests
    * - load and store data of one entry in the same cycle
      - the load sees the data as arrived
    * - two store addresses for one SQ index in one cycle
-     - pipe 1's address is kept
+     - pipe 1's address is kept and loads find that one; each pipe checks
+       its own address against the LQ
    * - two searches of one word in one cycle
      - independent; each gets its own result
    * - violations in both store pipes in one cycle
@@ -909,8 +931,7 @@ Outcomes of meeting requests
    * - flush and requests of squashed operations
      - see Flush
    * - flush and operations in rename
-     - killed by position at the end of cycle f + 1, with their LFST
-       updates and responses (see Flush)
+     - killed by position at the end of cycle f + 1 (see Flush)
    * - flush in consecutive cycles
      - each acts on its own cycles (see Flush)
    * - drain handshake in cycle c and a load of the same word

@@ -667,7 +667,7 @@ testbench follow it.
 In the message model a store retires only after the block has taken its
 address and data. This stands for the cycle rules of the Commit section.
 
-The design differs from the pipeline model in three timings, all checked by
+The design differs from the pipeline model in two timings, both checked by
 the testbench and not by the model:
 
 * The RTL keeps a drained store searchable for loads at the pins through
@@ -677,13 +677,6 @@ the testbench and not by the model:
   cycle after the model does, so a prediction can name a store that the
   cache has taken. The interface allows that for groups sent before cycle
   c + 4.
-* A store retired at the pins in cycle r is committed at the end of cycle
-  r + 1 and offered at ``dc_`` from cycle r + 3 in the model, where the
-  interface gives r + 5 at the earliest. ``dc_ready`` is a free choice in
-  the model, so its handshakes include every handshake cycle of the longer
-  latency. The design's latency, five cycles or four, would go into the
-  drain's offer step of ``sq_pipeline.m`` as a delay from the commit to the
-  offer register.
 
 What the models leave out
 -------------------------
