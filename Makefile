@@ -357,14 +357,15 @@ reset-phase-cases:
 idle-field-case:
 	tests/idle_field_case.sh
 
-# The slack is judged after the ECO, whose hold margin is the one set for
-# sign-off; the routed stage may still lie under it.
+# The slack and the equivalence with the RTL are judged on the ECO's
+# database, the last netlist that this run builds. The ECO's hold margin is
+# the one set for sign-off, and the routed stage may still lie under it.
 .PHONY: layout-ci
 layout-ci:
 	$(MAKE) eco
 	$(MAKE) check-slack SLACK_STAGE=eco
-	$(MAKE) equiv
-	$(MAKE) equiv-broken
+	$(MAKE) equiv EQUIV_STAGE=eco
+	$(MAKE) equiv-broken EQUIV_STAGE=eco
 	$(MAKE) floorplan-check
 	$(MAKE) scan-report
 	$(MAKE) early

@@ -275,7 +275,7 @@ The ASAP7 kit is read from its installed place and never copied.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off checks lock, design, bench, coverage and mutants, the flow through the ECO, the slack check of the ECO, the equivalence check of the routed netlist with its failing case, the floorplan and scan checks, the early sign-off run, and the retirement check's failing case |
+| `make ci` | the test command: the sign-off checks lock, design, bench, coverage and mutants, the flow through the ECO, the slack check of the ECO, the equivalence check of the ECO's netlist (the last that it builds) with the RTL and its failing case, the floorplan and scan checks, the early sign-off run, and the retirement check's failing case |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off runs of both configurations, the power and IR run at the worst bump offset, the hand-off views and their checks, and the project's own checks, with a summary line for each step; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make release` | the sign-off command's release bars on the build as it stands |
 | `make views` | the hand-off views in `build/treehopper_sq/views/`, with the power and IR runs that the IR reports need |
@@ -289,7 +289,7 @@ The ASAP7 kit is read from its installed place and never copied.
 | `make place`, `make cts`, `make route`, `make final` | the flow from synthesis to the stage named, into `build/treehopper_sq/` |
 | `make function`, `make early` | the sign-off checks lock, design, bench, coverage and mutants, and the early sign-off run on the placed design |
 | `make floorplan-check`, `make scan-report` | the floorplan and scan targets, each with its failing case |
-| `make equiv`, `make check-slack` | the equivalence of the routed netlist with the RTL, and the slack of the routed stage in every mode against `signoff/pending` |
+| `make equiv`, `make check-slack` | the equivalence of a stage's netlist with the RTL and the slack of a stage in every mode against `signoff/pending`, the routed stage unless `EQUIV_STAGE` or `SLACK_STAGE` names another |
 | `make sim-verilator`, `make sim-four-state` | the bench's twelve runs in Verilator, and in four states with the reset run from random starts |
 | `make model` | the Murphi models of the ordering protocol and the pipelines |
 | `make doc-picture`, `make doc-ir-maps` | the picture above, from the final DEF, and the IR maps, from the hand-off views |
