@@ -3,6 +3,7 @@
   "files": [
     "rtl/sq_pkg.sv",
     "rtl/sq_sync.sv",
+    "rtl/sq_scan_loaded.sv",
     "rtl/sq_clock_gate.sv",
     "rtl/sq_clock_mux.sv",
     "rtl/sq_rf_128x64.sv",

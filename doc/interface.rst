@@ -909,6 +909,11 @@ edges of its group, the functional inputs and resets are not ignored, and
 only on the edges of its group, holds for the RTL and for the netlists
 alike.
 
+The RTL's assertions check the units' invariants in operation, and in
+capture once both resets have been applied on ``test_clk``. Shift leaves
+the registers in states that operation never reaches, so the assertions are
+off from the first moment of ``scan_en`` at 1 until a ``rst_n`` cycle.
+
 Outcomes of meeting requests
 ----------------------------
 

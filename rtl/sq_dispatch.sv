@@ -384,14 +384,24 @@ module sq_dispatch
     end
   end
 
+  // Keep the checks off in scan-loaded state
+  logic scan_loaded;
+
+  sq_scan_loaded u_scan_loaded (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .scan_loaded (scan_loaded)
+  );
+
   // Check that rename keeps to rn_ready and to the flush rule
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_loaded)
     !squash_valid || (input_valid == '0));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_loaded)
     CountWidth'(store_total) <= free_entries(sq_head_pos, sq_tail));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_loaded)
     CountWidth'(load_total) <= free_entries(lq_head_pos, lq_tail));
 
 endmodule

@@ -310,11 +310,21 @@ module sq_drain
 
   assign drain_valid = offer_valid & dc_ready;
 
+  // Keep the checks off in scan-loaded state
+  logic scan_loaded;
+
+  sq_scan_loaded u_scan_loaded (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .scan_loaded (scan_loaded)
+  );
+
   // Check that only committed stores leave
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_loaded)
     !drain_valid || older(drain_pos, commit_pos));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_loaded)
     !issue_first || older(read_pos, commit_pos) || ((read_pos == commit_pos) && retiring_one));
 
 endmodule

@@ -196,6 +196,16 @@ module sq_lfst
     end
   end
 
+  // Keep the checks off in scan-loaded state
+  logic scan_loaded;
+
+  sq_scan_loaded u_scan_loaded (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .scan_loaded (scan_loaded)
+  );
+
   // Entries, each behind its own gate. The gate opens only for an update, a
   // clear or reset, so the valid bit takes the update.
   for (genvar s = 0; s < Sets; s++) begin : g_entry
@@ -229,13 +239,13 @@ module sq_lfst
     end
 
     // Check that the entry names a live store
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || scan_loaded)
       !entry_valid[s] || live(entry_pos[s], sq_head_pos, sq_tail));
   end
 
   // Check that no squashed store updates the table
   for (genvar k = 0; k < Slots; k++) begin : g_slot_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || scan_loaded)
       !(squash_valid && slot_update[k] && !older(slot_sq_pos[k], squash_sq_tail)));
   end
 

@@ -94,6 +94,16 @@ module sq_load_array
 
   assign pointer_clk = group_clk[LoadArrayGroup];
 
+  // Keep the checks off in scan-loaded state
+  logic scan_loaded;
+
+  sq_scan_loaded u_scan_loaded (
+    .clk         (pointer_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .scan_loaded (scan_loaded)
+  );
+
   // Sort the group's loads into lanes by the low index bits, as in the SQ
   always_comb begin
     for (int r = 0; r < Lanes; r++) begin
@@ -273,10 +283,10 @@ module sq_load_array
 
     // Check that allocation lands only on a free entry and retire only on a
     // live one
-    assert property (@(posedge entry_clk) disable iff (!rst_n)
+    assert property (@(posedge entry_clk) disable iff (!rst_n || scan_loaded)
       !alloc_hit || !live_q);
 
-    assert property (@(posedge entry_clk) disable iff (!rst_n)
+    assert property (@(posedge entry_clk) disable iff (!rst_n || scan_loaded)
       !free_now[e] || live_q);
   end
 

@@ -365,11 +365,21 @@ module sq_ssit
     end
   end
 
+  // Keep the checks off in scan-loaded state
+  logic scan_loaded;
+
+  sq_scan_loaded u_scan_loaded (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .scan_loaded (scan_loaded)
+  );
+
   // Check the merge queue and the write port sharing
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_loaded)
     queue_count <= 3'(QueueDepth));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_loaded)
     !(sweep_active && (write_load_valid || write_store_valid)));
 
   // Check that no bank is written during reset but by a merge write that

@@ -128,6 +128,16 @@ module sq_store_array
   assign input_clk   = group_clk[StoreInputGroup];
   assign pointer_clk = group_clk[StoreArrayGroup];
 
+  // Keep the checks off in scan-loaded state
+  logic scan_loaded;
+
+  sq_scan_loaded u_scan_loaded (
+    .clk         (pointer_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .scan_loaded (scan_loaded)
+  );
+
   // Register the store-address pins
   always_ff @(posedge input_clk) begin
     if (!rst_n) begin
@@ -417,7 +427,7 @@ module sq_store_array
     // Check that allocation lands only on a free entry out of the search.
     // rn_ready counts a free in its own cycle, so the earliest allocation
     // of a drained entry comes on the edge that ends its search.
-    assert property (@(posedge entry_clk) disable iff (!rst_n)
+    assert property (@(posedge entry_clk) disable iff (!rst_n || scan_loaded)
       !alloc_hit || (!live_q && (!addr_valid_q || expire_now)));
   end
 
@@ -494,10 +504,10 @@ module sq_store_array
   end
 
   // Check the pointers
-  assert property (@(posedge pointer_clk) disable iff (!rst_n)
+  assert property (@(posedge pointer_clk) disable iff (!rst_n || scan_loaded)
     !free_event || (entry_live[head[IndexWidth-1:0]] && older(head, commit_pos)));
 
-  assert property (@(posedge pointer_clk) disable iff (!rst_n)
+  assert property (@(posedge pointer_clk) disable iff (!rst_n || scan_loaded)
     !older(sq_tail, commit_pos) || (sq_tail[IndexWidth-1:0] == commit_pos[IndexWidth-1:0]));
 
   // Check that the lanes line up across the wrap

@@ -594,6 +594,16 @@ module treehopper_sq
     .reg_in_reset (reg_in_reset)
   );
 
+  // Keep the checks off in scan-loaded state
+  logic scan_loaded;
+
+  sq_scan_loaded u_scan_loaded (
+    .clk         (group_clk[LoadPipeGroup]),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .scan_loaded (scan_loaded)
+  );
+
   // Check that a forward reads a store whose data has arrived. An entry
   // freed or squashed since the compare is left out, and so is one given to
   // a new store since then, which has no address yet. The old data stays in
@@ -603,7 +613,7 @@ module treehopper_sq
 
     assign read_index = {read_word[p], read_parity[p]};
 
-    assert property (@(posedge group_clk[LoadPipeGroup]) disable iff (!rst_n)
+    assert property (@(posedge group_clk[LoadPipeGroup]) disable iff (!rst_n || scan_loaded)
       !read_request[p] || u_store_array.entry_data_valid[read_index] ||
       !u_store_array.entry_live[read_index] || !u_store_array.entry_addr_valid[read_index]);
   end

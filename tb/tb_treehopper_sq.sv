@@ -2346,14 +2346,7 @@ module tb_treehopper_sq;
     test_mode = 1'b0;
     bench_on_test_clk = 1'b0;
     hold_clocks = 1'b0;
-    rp_reset_request = 2;
-    garbage = 1'b1;
-    reset_core(89);
-    garbage = 1'b0;
-    while (rp_reset_request > 0 || rp_rst_n !== 1'b1) begin
-      core.progress_cycle = cycle;
-      step();
-    end
+    reset_both_clocks();
     checking = 1'b1;
     rp_enable = 1'b1;
 
@@ -2903,6 +2896,112 @@ module tb_treehopper_sq;
     test_mode = 1'b0;
     say($sformatf("outputs sampled after 3,999 shift edges: %0d changes, %0d outside the edge of their group",
                   shift_changes, shift_errors));
+
+    // Give the end of the power window, the time at which scan_en falls
+    $display("FIGURE shift_end_ns %0.3f", real'(now_ps()) / 1000.0);
+  endtask
+
+  // Apply both resets at their minimum lengths in their own clocks, with clk and rp_clk running
+  task automatic reset_both_clocks();
+    rp_reset_request = 2;
+    garbage = 1'b1;
+    reset_core(89);
+    garbage = 1'b0;
+    while (rp_reset_request > 0 || rp_rst_n !== 1'b1) begin
+      core.progress_cycle = cycle;
+      step();
+    end
+  endtask
+
+  // Shift with rst_n at 1 from a state of ordinary traffic, in which a violation is due. In shift the
+  // groups take their functional next values on different edges, so the block reaches states that
+  // operation never does, and only the resets after it make it usable again.
+  task automatic test_shift_after_traffic();
+    core_op s;
+    core_op l;
+    int start;
+    int limit;
+    int due;
+
+    say("operation after shift: both resets in their own clocks, then the reset sweep");
+    checking = 1'b0;
+    rp_enable = 1'b0;
+    reset_both_clocks();
+    checking = 1'b1;
+    rp_enable = 1'b1;
+    keep_alive(150);
+
+    // Keep the workload going up to the store address, so that drains are in flight when the clocks stop
+    say("traffic with forwarding loads and drains, then a store address that finds a violation");
+    start = cycle;
+    core.gen_mode = GEN_WORKLOAD;
+    core.reissue_ld = 1'b1;
+    core.dc_mode = DC_ALWAYS;
+    run(250);
+    s = store_op(pc_bank(1, 120), 45'h0780_0000, 8'hff, "store before shift");
+    l = load_op(pc_bank(2, 120), 45'h0780_0000, 8'h0f, "load before the store address");
+    s.group_start = 1'b1;
+    s.sa_delay = 6;
+    l.ld_delay = 0;
+    core.push(s);
+    core.push(l);
+    limit = cycle + 100;
+    while (s.sa_count == 0) begin
+      if (cycle > limit) begin
+        tb_fail("the store before shift sent no address");
+        finish_bench();
+      end
+      step();
+    end
+    core.gen_mode = GEN_OFF;
+    core.reissue_ld = 1'b0;
+
+    // Check that the model expects the store's violation after the last cycle that runs
+    due = -1;
+    foreach (model.findings[j]) if (model.findings[j].store.serial == s.sq_serial) due = model.findings[j].found + 5;
+    if (due <= cycle) tb_fail("the store address before shift leaves no violation due");
+    say($sformatf("%0d cycles of traffic, %0d commits, %0d drains, %0d value checks; fl_viol_valid due in cycle %0d",
+                  cycle - start, core.commits_total, core.drains_total, core.value_checks, due));
+
+    // Leave dc_ready at 1, so that the committed stores keep draining on the edges of the drain's group
+    say("shift after traffic: stop clk and rp_clk low, every valid input at 0, dc_ready, rst_n and rp_rst_n at 1");
+    checking = 1'b0;
+    rp_enable = 1'b0;
+    hold_clocks = 1'b1;
+    pins.clear();
+    pins.rst_n = 1'b1;
+    pins.dc_ready = 1'b1;
+    drive(pins);
+    wait (rp_clk === 1'b0);
+    @(negedge test_clk);
+
+    say("shift after traffic: raise test_mode with test_clk low, one test_clk edge with scan_en at 0");
+    test_mode = 1'b1;
+    @(negedge test_clk);
+
+    // Sample once before the first shift edge, so that every edge is checked
+    say("shift after traffic: 160 shift edges");
+    scan_en = 1'b1;
+    shift_changes = 0;
+    shift_errors = 0;
+    foreach (scan_out_phase[k]) scan_out_phase[k] = -1;
+    shift_check(0, 0);
+    for (int n = 0; n < 160; n++) begin
+      @(negedge test_clk);
+      shift_check(n + 1, n);
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    say($sformatf("outputs sampled after 160 shift edges: %0d changes, %0d outside the edge of their group",
+                  shift_changes, shift_errors));
+
+    say("operation after the second shift: lower test_mode with test_clk low, restart clk and rp_clk, both resets");
+    hold_clocks = 1'b0;
+    reset_both_clocks();
+    checking = 1'b1;
+    rp_enable = 1'b1;
+    keep_alive(150);
+    checked_traffic(200, 1'b0);
   endtask
 
   //--------------------------------------------------------------------
@@ -2975,7 +3074,10 @@ module tb_treehopper_sq;
       "regport": test_regport();
       "reset": test_reset();
       "drain": test_drain();
-      "shift": test_shift();
+      "shift": begin
+        test_shift();
+        test_shift_after_traffic();
+      end
       default: tb_fail({"unknown test ", test_name});
     endcase
     if (test_name != "shift") begin
