@@ -11,9 +11,11 @@ that covers it. Bench runs are named by their plusargs (for example
 runs are the runs of ``make model`` by name. Where a named test or run does
 not exist yet, the row says so and that part is open. Rows H1 to H5 come
 from the area recovery of release 1.1, against the layout of release 1.0,
-rows V1 to V7 from the verification closure of release 1.2, and rows N1 to
+rows V1 to V7 from the verification closure of release 1.2, rows N1 to
 N6 from the change of the rename rule, the drain timing, the input
-registers and the SSIT's writes during reset in release 1.3.
+registers and the SSIT's writes during reset in release 1.3, and rows N7
+and N8 from the RTL's assertions in shift and CI's equivalence check in
+release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -478,11 +480,37 @@ registers and the SSIT's writes during reset in release 1.3.
        reset cycle after the first, failed the reset run from two of the
        three random power-up states of ``make sim-four-state``, where a
        random merge write was still pending at the first edge.
+   * - N7
+     - low
+     - Every RTL assertion was disabled by ``rst_n`` alone. In shift each
+       group takes its next functional value on its own edges, and capture
+       after shift starts from scan-loaded state, so the assertions were
+       judged on states that operation never reaches. After traffic with a
+       violation due, shift stopped the RTL simulation at the store array's
+       first pointer check.
+     - Each unit that holds assertions has a flag that is set while
+       ``scan_en`` is 1 and cleared on a clock edge in reset, and every
+       disable condition reads it. Only assertions read the flag, and
+       synthesis removes it. The SSIT's reset assertion holds from any
+       state and keeps ``rst_n`` alone.
+     - ``+test=shift``: after its power shift, traffic with a violation in
+       flight, 160 shift edges with the assertions on, both resets and a
+       checked run. It failed on the RTL before the flag, in Verilator and
+       in Poppy.
+   * - N8
+     - low
+     - CI judged the slack of the ECO's database but proved the routed
+       netlist equal to the RTL. The ECO resizes, buffers and repairs, so a
+       change of function made there passed CI.
+     - ``make ci`` runs the equivalence check and its failing case on the
+       ECO's netlist, the last netlist of its flow.
+     - The check's output-buffer case on the ECO's netlist, found different
+       at ``rn_ready``.
 
 Surviving mutants
 -----------------
 
-The mutant at ``sq_load_array.sv:145`` (line 144 before release 1.3) keeps LQ entry 36 live when it is
+The mutant at ``sq_load_array.sv:155`` (line 145 in release 1.3, 144 before it) keeps LQ entry 36 live when it is
 the head and exactly one load retires. The head still advances, so the
 stale entry holds a position older than the head, with its old wrap bit,
 address and executed bit. The store check selects an entry only when it is
@@ -498,7 +526,7 @@ again, and that allocation sets the entry live, clears its executed bit and
 writes a new wrap bit, as it would for a freed entry. ``fl_viol_valid``,
 ``fl_viol_rob``, the merges and ``rn_ready`` therefore cannot differ.
 
-The mutant at ``sq_store_array.sv:186`` (line 165 before release 1.3) writes the SQ prediction lane of
+The mutant at ``sq_store_array.sv:196`` (line 186 in release 1.3, 165 before it) writes the SQ prediction lane of
 rename slot 1 whenever stage 3 holds a store bit in slot 1 with its
 prediction valid low. This happens in three cases:
 

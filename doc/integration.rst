@@ -411,8 +411,8 @@ The start of the file, and chain 8 with most of its flops left out:
 Power and IR drop
 -----------------
 
-These figures are from the release 1.3 sign-off runs (release-1.3, commit
-72df442). The limit is 3% of the supply at 1.25 times the measured power,
+These figures are from the release 1.4 sign-off runs (release-1.4, commit
+2e52912). The limit is 3% of the supply at 1.25 times the measured power,
 which is 2.4% at the power itself. Sign-off counts each register file at
 its stated power (2.0 mW for a 128 x 64 and 1.5 mW for a 64 x 64) on top
 of its own Liberty power, so the drops are upper bounds at that macro
@@ -453,8 +453,8 @@ store-address and store-data pipes enter their input registers only with
 their valid, so an idle value there reaches only the pin's buffer. The
 flush tails and ``cm_store`` are still registered in every cycle. In
 release 1.2, whose input registers took every field, random values on idle
-fields raised the workload's power from 96.9 to 98.2 mW. Release 1.3 was
-not measured with random idle values.
+fields raised the workload's power from 96.9 to 98.2 mW. The design of
+releases 1.3 and 1.4 was not measured with random idle values.
 
 The core's rules
 ----------------

@@ -604,7 +604,7 @@ Decisions and findings
 ----------------------
 
 These rules were decided where the interface specification was silent, or
-found to need a change in it. Each now stands in the interface specification
+found to need a change in it. Each stands in the interface specification
 (Treehopper-SQ interface), in the section given, and the RTL and the
 testbench follow it.
 
@@ -633,7 +633,7 @@ testbench follow it.
    * - The drain's search window is stated for a load at the pins.
      - The models read the earlier "through cycle c + w + 2" as a compare
        cycle, which is c + w at the pins. The RTL and the testbench keep
-       c + w + 2 at the pins, as the interface now states (see below).
+       c + w + 2 at the pins, as the interface states (see below).
      - Load search, Drain
    * - A request at ``ld_``, ``sa_`` or ``sd_`` writes its entry at the end
        of cycle 1 only if the entry was live in cycle 1 and is not squashed

@@ -311,6 +311,18 @@ Records of the runs that decided something follow the table.
      - 81,221
      - 12,295
      - `release 1.3`_
+   * - release-1.4
+     - 2e52912
+     - 44
+     - make signoff: SIGNOFF PASS for both configurations, 34 of 34 steps, and make release; layout byte-identical to release 1.3
+     - +47.1 (func, SS)
+     - 0
+     - +1.9 (FF, every mode)
+     - none
+     - 0
+     - 81,221
+     - 12,295
+     - `release 1.4`_
 
 The check of the hand-off timing models against flat timing has a record of
 its own, `timing models against flat timing`_, and so do the hold buffers of
@@ -330,3 +342,4 @@ release 1.0, `hold cells of release 1.0`_.
 .. _release 1.1: release_1_1.rst
 .. _release 1.2: release_1_2.rst
 .. _release 1.3: release_1_3.rst
+.. _release 1.4: release_1_4.rst

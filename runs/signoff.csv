@@ -2,6 +2,7 @@ name,figure,value
 treehopper_sq,bench_drains,1200
 treehopper_sq,bench_load_result_cycles,6
 treehopper_sq,bench_searches,3600
+treehopper_sq,bench_shift_end_ns,20096.9
 treehopper_sq,bench_store_addresses,2400
 treehopper_sq,bench_store_data,2400
 treehopper_sq,bench_window_cycles,1200
@@ -25,6 +26,7 @@ treehopper_sq,wire_length_um,736987
 treehopper_sq-shift,bench_drains,1200
 treehopper_sq-shift,bench_load_result_cycles,6
 treehopper_sq-shift,bench_searches,3600
+treehopper_sq-shift,bench_shift_end_ns,20096.9
 treehopper_sq-shift,bench_store_addresses,2400
 treehopper_sq-shift,bench_store_data,2400
 treehopper_sq-shift,bench_window_cycles,1200
@@ -37,7 +39,7 @@ treehopper_sq-shift,exceptions,12
 treehopper_sq-shift,hold_slack_ns,0.001919
 treehopper_sq-shift,max_delays_ns,0.952
 treehopper_sq-shift,period_ns,0.952
-treehopper_sq-shift,power_mw,53.4508
+treehopper_sq-shift,power_mw,53.451
 treehopper_sq-shift,search_rate,3
 treehopper_sq-shift,setup_slack_ns,0.047108
 treehopper_sq-shift,store_address_rate,2

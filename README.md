@@ -15,74 +15,52 @@ The picture shows the routed block at depth 44 (200.718 x 143.370 um): the
 16 SSIT macros along the north edge in back-to-back pairs, the six
 store-data macros in the west, and the keep-out in the southeast corner.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 72df442 ([record](runs/release_1_3.rst)). It holds
-one drain a cycle over the interface's whole range of queue depths, 32 to
-72, where release 1.2 (commit 2df6b7b, [record](runs/release_1_2.rst))
-missed depth 32, and it is built at depth 44 with the floorplan and the
-constraints of release 1.2:
+Release 1.4 is commit 2e52912 ([record](runs/release_1_4.rst)). It keeps
+the design and the layout of release 1.3 (commit 72df442,
+[record](runs/release_1_3.rst)) and changes these:
 
-- `rn_ready` is 1 in cycle t+1 exactly when both queues keep four entries
-  after cycle t, counting the group that transfers at the pins and the
-  frees at the end of the cycle (the interface, Rename). Rename now waits
-  with 3.5 free SQ entries on average, against 7.5.
-- A retired store is offered to the cache three cycles after its
-  retirement, against five (the interface, Drain).
-- The fields of each rename slot and of each load, store-address and
-  store-data pipe enter the block only with their valid, behind clock gates.
-- The SSIT's clear sweep writes no bank while `rst_n` is low (the
-  specification, Clocks).
+- The RTL's assertions are off in shift and from shift until `rst_n` is
+  next applied (the interface, Test mode, RTL simulation). `+test=shift`
+  now goes on after its power shift with traffic that leaves a violation
+  in flight, 160 shift edges, both resets and a checked run; on the RTL of
+  release 1.3 it stops at the store array's first pointer check.
+- CI proves the ECO's netlist, the last netlist that its flow builds, equal
+  to the RTL.
+- The interface states the register port's first access after `rst_n` and
+  a killed store's LFST write as the design does them, and gives the merge
+  queue's timing, the counters' timing, the register access time and the
+  other points that a testbench written from it had to guess.
 
-`make signoff SIGNOFF_FLAGS=--record` rebuilt 72df442 from a clean
-checkout, byte for byte the layout of the runs below, and signed it off:
+Assertions are not synthesized, so the synthesized netlist is the one of
+release 1.3, and the clean rebuild gave a final DEF and netlist
+byte-identical to those of the development build of 7758c45.
+`make signoff SIGNOFF_FLAGS=--record` rebuilt 2e52912 from a clean
+checkout and signed it off:
 
     SIGNOFF PASS treehopper_sq: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS treehopper_sq-shift: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The worst-offset run gave its IR items, which miss the limit by design of
-that case. `make release` on the same build passed its bars: SIGNOFF PASS treehopper_sq: 30 passed. Of the 34 steps of `make signoff`, 31 passed; the other three failed on
-72df442 and pass, run again on the same build, at the commits that mend them:
-two failing cases of the project's own checks (`ir-report-cases`,
-`check-timing-model-broken`, commit 5812fc7), whose bad copies of the new
-views did not come out as the cases meant, and `sim-four-state`, where the
-SSIT's new reset assertion fired from two random power-up states (commit
-1387382, whose synthesized netlist is byte-identical to the release's).
-Commit 1387382 is the one to take. The run record
-[Release 1.3](runs/release_1_3.rst) gives the failing test that opened the
-RTL, the new rule and drain timing, the model runs, the depth table before
-and after, the layout runs, the power analysis and the figures against
-release 1.2. Releases 1.2, 1.1 (commit 2e3c6a5,
-[record](runs/release_1_1.rst)) and 1.0 (commit 7853977) rebuild from their
-commits with `make signoff`. The commits after 72df442 change two failing
-cases of the project's own checks, one RTL assertion and documents only.
+All 34 steps of `make signoff` passed, the worst-offset run among them,
+which gave its IR items (they miss the limit by design of that case).
+`make release` on the same build passed its bars: SIGNOFF PASS
+treehopper_sq: 30 passed.
+Releases 1.3, 1.2 (commit 2df6b7b, [record](runs/release_1_2.rst)), 1.1
+(commit 2e3c6a5, [record](runs/release_1_1.rst)) and 1.0 (commit 7853977)
+rebuild from their commits with `make signoff`. The commits after
+2e52912 change documents and the recorded figures only.
 
-**Power.** The first candidate of release 1.3, commit dd5abfa, failed its
-main sign-off run on the workload's power alone: 98.48 mW against the goal
-of 97.5 mW. With the new rule rename sends a group in about every other
-cycle, and the bench's core drives zeros on idle fields, so the input pins
-toggle two to three times as often as in release 1.2 (`rn_valid` 9.4
-against 3.2 x 10^8 per second in sign-off's activity of the workload); the
-input clock gates took back part of it. Sign-off's activity also showed
-every SSIT bank's write clock running on 227 cycles of the 1,522 ns run,
-where the clear sweep needs 128: the sweep held row 0 and wrote it into all
-sixteen banks in each of the 100 cycles of reset at the start of the run.
-The sweep's write enable now waits for `rst_n`, and the SSIT banks fell
-from 13.25 to 10.45 mW, which brings the workload to 95.51 mW. That saving
-lies in the reset part of the window: the cells other than the register
-files still take 21.30 mW against 19.99 mW in release 1.2, and release 1.2
-wrote the same rows during reset.
-
-Every figure below comes from the runs of 72df442: `release-1.3` in the
+Every figure below comes from the runs of 2e52912: `release-1.4` in the
 Run column means its main sign-off run, and `treehopper_sq-shift` and
 `treehopper_sq-offset` its runs of the shift and worst-offset
 configurations. The block is one level, so sign-off's own timing is flat
-timing.
+timing. The figures of the main run equal those of release 1.3, whose
+record gives the power analysis of the SSIT's writes during reset.
 
-Closed on 72df442: every check of the main sign-off run and of the shift
+Closed on 2e52912: every check of the main sign-off run and of the shift
 configuration, the goals, `make release`, the worst-offset run and every
-step of `make signoff`, three of them after the re-run above (listed in the
-run record).
+step of `make signoff`.
 `signoff/pending` holds no sign-off item, only the project's own row on the
 sweep-counter mutant, which sign-off does not read. Open: the items and
 weaknesses at the end of this section.
@@ -101,37 +79,37 @@ no layout in the kit, so their timing and power are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Synthesized cells | at most 160,000 | 71,326 (71,249 without buffers and ties) | release-1.3 |
-| Placed cells, without taps | about 80,000 (goal: at most 82,000) | 81,221, and 87,627 with the taps (81,013 in release 1.2) | release-1.3 |
-| Cell area | goal: below release 1.0's 12,749 um2 | 12,295 um2 (12,249 in release 1.2) | release-1.3 |
-| Die area (frozen outline) | at most 28,777 um2 | 200.718 x 143.370 um (28,777 um2) | release-1.3 |
-| Setup, every mode, SS, FF and TT | >= 0 | met (54 of 54 slack items) | release-1.3 |
-| Setup, func at SS | goal: at least +20 ps | +47.1 ps (+53.6 ps in release 1.2) | release-1.3 |
-| Hold, func, capture and shift, FF | >= 0 | +1.9 ps in each mode | release-1.3 |
-| Clock-pin slew at TT | 60 ps | 36.8 ps | release-1.3 |
-| Slew, capacitance, fanout | the kit's limits | 19 of 19 items | release-1.3 |
-| Port skew | the limits | port registers within 26.2 ps of the mean at SS | release-1.3 |
-| Router violations, DRC, LVS | 0, no new class, clean | pass (drc 3 of 3, lvs 7 of 7) | release-1.3 |
-| Equivalence with the RTL | equal | equal (sign-off's equiv and rtl checks) | release-1.3 |
-| Searches, store addresses, store data, drains a cycle | 3, 2, 2, 1 | 3.0, 2.0, 2.0, 1.0 | release-1.3, `+test=workload` |
-| Load result | 6 cycles | 6 cycles | release-1.3 |
-| Power, sustained workload | goal: at most 97.5 mW | 95.5 mW (96.9 mW in release 1.2, 98.5 mW in dd5abfa) | release-1.3 |
-| Static IR drop, sustained workload, at the offset | 2.4% | 1.27% VDD, 1.55% VSS | release-1.3 |
-| Static IR drop, sustained workload, at the worst offset (six pads) | 2.4% | 3.75% VDD, 3.11% VSS (4.03% and 2.98% in release 1.2), which shows what breaking the placement rule costs | `treehopper_sq-offset` |
-| Power, shift at 50% scan-data toggle, chains full | | 53.5 mW (53.5 mW in release 1.2) | `treehopper_sq-shift` |
+| Synthesized cells | at most 160,000 | 71,326 (71,249 without buffers and ties) | release-1.4 |
+| Placed cells, without taps | about 80,000 (goal: at most 82,000) | 81,221, and 87,627 with the taps (the same in release 1.3) | release-1.4 |
+| Cell area | goal: below release 1.0's 12,749 um2 | 12,295 um2 (the same in release 1.3) | release-1.4 |
+| Die area (frozen outline) | at most 28,777 um2 | 200.718 x 143.370 um (28,777 um2) | release-1.4 |
+| Setup, every mode, SS, FF and TT | >= 0 | met (54 of 54 slack items) | release-1.4 |
+| Setup, func at SS | goal: at least +20 ps | +47.1 ps (the same in release 1.3) | release-1.4 |
+| Hold, func, capture and shift, FF | >= 0 | +1.9 ps in each mode | release-1.4 |
+| Clock-pin slew at TT | 60 ps | 36.8 ps | release-1.4 |
+| Slew, capacitance, fanout | the kit's limits | 19 of 19 items | release-1.4 |
+| Port skew | the limits | port registers within 26.2 ps of the mean at SS | release-1.4 |
+| Router violations, DRC, LVS | 0, no new class, clean | pass (drc 3 of 3, lvs 7 of 7) | release-1.4 |
+| Equivalence with the RTL | equal | equal (sign-off's equiv and rtl checks) | release-1.4 |
+| Searches, store addresses, store data, drains a cycle | 3, 2, 2, 1 | 3.0, 2.0, 2.0, 1.0 | release-1.4, `+test=workload` |
+| Load result | 6 cycles | 6 cycles | release-1.4 |
+| Power, sustained workload | goal: at most 97.5 mW | 95.5 mW (the same in release 1.3) | release-1.4 |
+| Static IR drop, sustained workload, at the offset | 2.4% | 1.27% VDD, 1.55% VSS | release-1.4 |
+| Static IR drop, sustained workload, at the worst offset (six pads) | 2.4% | 3.75% VDD, 3.11% VSS (the same in release 1.3), which shows what breaking the placement rule costs | `treehopper_sq-offset` |
+| Power, shift at 50% scan-data toggle, chains full | | 53.5 mW (the same in release 1.3), counted over the power shift alone | `treehopper_sq-shift` |
 | Static IR drop, shift, at the offset | 2.4% | 0.88% VDD, 0.98% VSS | `treehopper_sq-shift` |
-| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 90.0% (18 of 20) | release-1.3 |
-| Lines and branches covered | 90% | 98.5%, 97.8% | release-1.3 |
-| Bench, twelve runs together | under 40 s | 24.4 s (sign-off's figure of the RTL runs) | release-1.3 |
-| Scan flops on one shift edge | 27% (26% planned) | 25.13%, 25.04%, 24.77%, 25.06% | release-1.3, `make scan-report` |
-| Chain balance | 2% | 866 to 867 flops in each of 16 chains | release-1.3, `make scan-report` |
-| SLVT share of cells | 32% | 2.39% | release-1.3, `make scan-report` |
-| Drain rate at depths 32 to 72 | one store a cycle in every window | 800 of 800 in each forwarding window and 1,200 of 1,200 in the sustained workload at depths 32, 36, 44, 64 and 72, mean free SQ count 3.50 | release-1.3, `make depth-capacity` |
-| Shift simulation through every chain, final netlist | every bit | 13,858 flops compared eight times during the flush and 41,630 scan_out bits after load, capture and unload, no mismatch | release-1.3, `make scan-sim` |
-| Shift phase of each group clock gate, final netlist | as the scan-chain description | five gates on their stated edges (group0 to group3 on 0 to 3, rp on 3), 13,862 flops and latches behind their gates | release-1.3, `make scan-decode` |
-| Four-state runs, and the reset run from three random starts | pass | the twelve runs and the reset run from three random starts pass on commit 1387382 (the step failed on 72df442, whose first SSIT reset assertion fired from two of the random starts) | release-1.3, `make sim-four-state` |
-| Bench at depths 32, 64 and 72 | pass | 12 of 12 runs pass at each depth | release-1.3, `make sim-depths` |
-| Failing cases of the new checks | each fails as it should | `make ready-threshold-cases`, `reset-phase-cases` and `idle-field-case` pass | release-1.3 |
+| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 90.0% (18 of 20) | release-1.4 |
+| Lines and branches covered | 90% | 98.5%, 97.8% | release-1.4 |
+| Bench, twelve runs together | under 40 s | 15.2 s (sign-off's figure of the RTL runs; 24.4 s in release 1.3's run) | release-1.4 |
+| Scan flops on one shift edge | 27% (26% planned) | 25.13%, 25.04%, 24.77%, 25.06% | release-1.4, `make scan-report` |
+| Chain balance | 2% | 866 to 867 flops in each of 16 chains | release-1.4, `make scan-report` |
+| SLVT share of cells | 32% | 2.39% | release-1.4, `make scan-report` |
+| Drain rate at depths 32 to 72 | one store a cycle in every window | 800 of 800 in each forwarding window and 1,200 of 1,200 in the sustained workload at depths 32, 36, 44, 64 and 72, mean free SQ count 3.50 | release-1.4, `make depth-capacity` |
+| Shift simulation through every chain, final netlist | every bit | 13,858 flops compared eight times during the flush and 41,630 scan_out bits after load, capture and unload, no mismatch | release-1.4, `make scan-sim` |
+| Shift phase of each group clock gate, final netlist | as the scan-chain description | five gates on their stated edges (group0 to group3 on 0 to 3, rp on 3), 13,862 flops and latches behind their gates | release-1.4, `make scan-decode` |
+| Four-state runs, and the reset run from three random starts | pass | the twelve runs, the shift from traffic among them, and the reset run from three random starts pass | release-1.4, `make sim-four-state` |
+| Bench at depths 32, 64 and 72 | pass | 12 of 12 runs pass at each depth | release-1.4, `make sim-depths` |
+| Failing cases of the new checks | each fails as it should | `make ready-threshold-cases`, `reset-phase-cases` and `idle-field-case` pass | release-1.4 |
 The goals of the area recovery stand in the project's own sign-off
 configuration, and sign-off's `goals` check judges them.
 
@@ -142,7 +120,7 @@ nets that the DEF marks as clock nets. Placed cells leave out the taps, the
 fill and decap cells and the 22 register-file macros, as sign-off counts
 them. Release 1.2 had the layout of release 1.1.
 
-| Class | Release 1.0 | Releases 1.1 and 1.2 | dd5abfa | Release 1.3 |
+| Class | Release 1.0 | Releases 1.1 and 1.2 | dd5abfa | Releases 1.3 and 1.4 |
 |---|---|---|---|---|
 | Taps | 6,406 | 6,406 | 6,406 | 6,406 |
 | Clock-tree buffers and inverters | 1,074 | 1,074 | 1,123 | 958 |
@@ -177,11 +155,13 @@ way an integrator uses it, and each check was seen to fail on a bad copy.
 | Scan-chain description | `treehopper_sq_scan.txt` | traced in the final netlist and compared with the stitched chains, then read by the shift simulation (`make scan-sim`) | pass: 16 chains, 13,858 flops, 4 lockup latches, agreeing with the stitched chains; failing cases: flops swapped, a parity flipped, an unread line, an open SI pin |
 | IR reports, both workloads | `ir/treehopper_sq_ir.txt`, `ir/*.png` | drawn from sign-off's power and IR runs; the supply and the worst node are held to sign-off's item | written for both workloads; failing cases: a missing rail item, a node below the reported worst, a cut file |
 
-The voltage maps of 72df442 are committed as `doc/images/ir_*.png`,
+The voltage maps of 2e52912 are committed as `doc/images/ir_*.png`,
 written by `scripts/ir_report.py` in the views step of its `make signoff`
-and reduced to 64 colours as `make doc-ir-maps` does. The picture at the
-top is the routed layout, drawn by `make doc-picture` from a build whose
-final DEF is byte-identical to the release's.
+and reduced to 64 colours as `make doc-ir-maps` does. The workload's maps
+are pixel for pixel those of release 1.3, and the shift maps differ in 61
+and 5 pixels. The picture at the top is the routed layout, drawn by `make
+doc-picture` from a build whose final DEF is byte-identical to the
+release's.
 
 The failing cases are `make check-gds-cases`, `check-lef-cases`,
 `check-timing-model-broken`, `check-mode-sdc-cases`,
@@ -194,16 +174,14 @@ The failing cases are `make check-gds-cases`, `check-lef-cases`,
   16,384 sweeps of 129 cycles each, about 2.1 million cycles or 420 to 530 s
   of the bench, against 40 s for the whole bench. `signoff/pending` lists it
   as a project row.
-- Two control mutants of earlier releases survive: `sq_load_array.sv:145`
+- Two control mutants of earlier releases survive: `sq_load_array.sv:155`
   (LQ entry 36 kept live when it is the head and one load retires) and
-  `sq_store_array.sv:186` (`pred_valid[1]` stuck at 1). The review document
+  `sq_store_array.sv:196` (`pred_valid[1]` stuck at 1). The review document
   gives, under Surviving mutants, why no legal input shows either at an
-  output, worked from the RTL and not proved by a tool. Mutant 105
-  (`sq_lfst.sv:177`), which survived sign-off's run of dd5abfa, is now
-  caught by a section of `+test=ssit`.
+  output, worked from the RTL and not proved by a tool.
 - The equivalence check's first-AND case (`make equiv-broken-gate`) ends
-  undecided, a listed miss. CI runs the output-buffer case, which the check
-  finds different.
+  undecided, a listed miss. CI runs the output-buffer case on the ECO's
+  netlist, which the check finds different.
 - Hold at the fast corner is +1.9 ps in sign-off, between two flops of
   the drain buffer, and sign-off reads about 1.3 to 1.8 ps less than the
   flow's own timing on such paths, which the ECO repairs to 3 ps. At the
@@ -217,11 +195,7 @@ The failing cases are `make check-gds-cases`, `check-lef-cases`,
   sustained part of the run.
 - The SSIT's new assertion (no bank written during reset but by a merge
   write issued before it) was seen to fail on a bench built from a copy with
-  the old write enable; that case is not kept as a target. Its first form
-  fired from random power-up states in `make sim-four-state` and was
-  mended in commit 1387382, which `make signoff` did not run whole: its
-  four-state step was run again on the release build, and its synthesized
-  netlist is byte-identical to the release's. The new guards of the
+  the old write enable; that case is not kept as a target. The guards of the
   flow scripts (16 SSIT write-clock gates in the mode reports, 44 macro
   clock pins in the ECO) were not run on a bad input.
 - The reference model holds the drain to an offer in cycle c + 3 after
@@ -255,16 +229,24 @@ The failing cases are `make check-gds-cases`, `check-lef-cases`,
 - `make scan-decode` traces the phase decode in the final netlist only, and
   logically. The synthesized netlist is not traced, and the timing of the
   enables is left to sign-off's shift mode.
+- The shift from traffic in `+test=shift` fails the RTL of release 1.3
+  only with `dc_ready` at 1 during the shift, so that committed stores
+  keep draining; with `dc_ready` at 0 the four-state run of it passed on
+  that RTL. It runs at depth 44 only, since `make sim-depths` takes the
+  fill, workload and random runs. The scan-loaded flag was not run on a
+  sequence that applies `rst_n` during shift.
 - The GDS holds no layout of the register files, since the kit ships none.
 - The DRC deck ran on 63 of the die's 315 windows, as sign-off chooses them.
-- CI took 1,264 s in a dry run of commit 1387382 on a clean checkout with
-  an empty HOME and the machine otherwise idle, and 1,976 s beside a whole
-  sign-off run; the 30-minute bound holds on a quiet machine only.
+- CI took 955 s in a dry run of commit 2e52912 on a clean checkout with
+  an empty HOME, beside the main sign-off run of `make signoff`. Release
+  1.3's dry runs took 1,264 s on an idle machine and up to 1,976 s beside
+  sign-off runs, so the 30-minute bound has little margin on a busy one.
 - `duplicates` lists repeated runs, mostly in the bench and the models, the
   load and store arrays' port lists, the two register-file wrappers, the
   new input-gate blocks of four modules (same shape), the two directed
-  `rn_ready` sections of `+test=full`, and a few short ones among the check
-  scripts.
+  `rn_ready` sections of `+test=full`, the seven instances of the
+  scan-loaded flag (one module, the same connections in each unit), and a
+  few short ones among the check scripts.
 
 ## Using the repository
 
