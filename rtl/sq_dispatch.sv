@@ -10,6 +10,7 @@ module sq_dispatch
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
+  input  logic                                 scan_loaded,
 
   // Rename pins
   input  logic [Slots-1:0]                     rn_valid,
@@ -383,16 +384,6 @@ module sq_dispatch
       rn_resp_dep_pos <= dep_pos;
     end
   end
-
-  // Keep the checks off in scan-loaded state
-  logic scan_loaded;
-
-  sq_scan_loaded u_scan_loaded (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .scan_loaded (scan_loaded)
-  );
 
   // Check that rename keeps to rn_ready and to the flush rule
   assert property (@(posedge clk) disable iff (!rst_n || scan_loaded)

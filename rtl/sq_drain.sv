@@ -11,6 +11,7 @@ module sq_drain
   input  logic                                      clk,
   input  logic                                      rst_n,
   input  logic                                      scan_en,
+  input  logic                                      scan_loaded,
 
   // Committed stores, and the stores retiring in the commit input flops
   input  logic [PosWidth-1:0]                       commit_pos,
@@ -309,16 +310,6 @@ module sq_drain
   end
 
   assign drain_valid = offer_valid & dc_ready;
-
-  // Keep the checks off in scan-loaded state
-  logic scan_loaded;
-
-  sq_scan_loaded u_scan_loaded (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .scan_loaded (scan_loaded)
-  );
 
   // Check that only committed stores leave
   assert property (@(posedge clk) disable iff (!rst_n || scan_loaded)

@@ -10,6 +10,7 @@ module sq_lfst
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
+  input  logic                                 scan_loaded,
 
   // Slots in cycle 3, after the flush kill
   input  logic [Slots-1:0]                     slot_valid,
@@ -195,16 +196,6 @@ module sq_lfst
       entry_enable[s] = entry_update[s] || entry_clear[s] || !rst_n;
     end
   end
-
-  // Keep the checks off in scan-loaded state
-  logic scan_loaded;
-
-  sq_scan_loaded u_scan_loaded (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .scan_loaded (scan_loaded)
-  );
 
   // Entries, each behind its own gate. The gate opens only for an update, a
   // clear or reset, so the valid bit takes the update.

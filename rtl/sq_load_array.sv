@@ -10,6 +10,7 @@ module sq_load_array
   input  logic [3:0]                                   group_clk,
   input  logic                                         rst_n,
   input  logic                                         scan_en,
+  input  logic                                         scan_loaded,
 
   // Allocation, cycle 1
   input  logic [Slots-1:0]                             alloc_valid,
@@ -93,16 +94,6 @@ module sq_load_array
   logic [QUEUE_DEPTH-1:0]      free_now;
 
   assign pointer_clk = group_clk[LoadArrayGroup];
-
-  // Keep the checks off in scan-loaded state
-  logic scan_loaded;
-
-  sq_scan_loaded u_scan_loaded (
-    .clk         (pointer_clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .scan_loaded (scan_loaded)
-  );
 
   // Sort the group's loads into lanes by the low index bits, as in the SQ
   always_comb begin

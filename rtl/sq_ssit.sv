@@ -6,6 +6,7 @@ module sq_ssit
   input  logic                                      clk,
   input  logic                                      rst_n,
   input  logic                                      scan_en,
+  input  logic                                      scan_loaded,
 
   // Lookup, slots in cycle 1 and entries in cycle 3
   input  logic [Slots-1:0]                          slot_valid,
@@ -364,16 +365,6 @@ module sq_ssit
       end
     end
   end
-
-  // Keep the checks off in scan-loaded state
-  logic scan_loaded;
-
-  sq_scan_loaded u_scan_loaded (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .scan_loaded (scan_loaded)
-  );
 
   // Check the merge queue and the write port sharing
   assert property (@(posedge clk) disable iff (!rst_n || scan_loaded)

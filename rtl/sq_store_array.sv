@@ -11,6 +11,7 @@ module sq_store_array
   input  logic [3:0]                                              group_clk,
   input  logic                                                    rst_n,
   input  logic                                                    scan_en,
+  input  logic                                                    scan_loaded,
 
   // Allocation, cycle 1
   input  logic [Slots-1:0]                                        alloc_valid,
@@ -127,16 +128,6 @@ module sq_store_array
 
   assign input_clk   = group_clk[StoreInputGroup];
   assign pointer_clk = group_clk[StoreArrayGroup];
-
-  // Keep the checks off in scan-loaded state
-  logic scan_loaded;
-
-  sq_scan_loaded u_scan_loaded (
-    .clk         (pointer_clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .scan_loaded (scan_loaded)
-  );
 
   // Register the store-address pins
   always_ff @(posedge input_clk) begin

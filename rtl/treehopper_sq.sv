@@ -215,6 +215,16 @@ module treehopper_sq
   assign rename_clk    = group_clk[RenameGroup];
   assign violation_clk = group_clk[ViolationGroup];
 
+  // Keep the checks off in scan-loaded state
+  logic scan_loaded;
+
+  sq_scan_loaded u_scan_loaded (
+    .clk         (group_clk[LoadPipeGroup]),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .scan_loaded (scan_loaded)
+  );
+
   // Rename
   sq_dispatch #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -222,6 +232,7 @@ module treehopper_sq
     .clk              (rename_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .scan_loaded      (scan_loaded),
     .rn_valid         (rn_valid),
     .rn_store         (rn_store),
     .rn_pc            (rn_pc),
@@ -267,6 +278,7 @@ module treehopper_sq
     .clk               (rename_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
+    .scan_loaded       (scan_loaded),
     .slot_valid        (slot_valid),
     .slot_pc           (slot_pc),
     .slot_ssit_index   (slot_ssit_index),
@@ -287,6 +299,7 @@ module treehopper_sq
     .clk            (rename_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
+    .scan_loaded    (scan_loaded),
     .slot_valid     (pred_valid),
     .slot_store     (pred_store),
     .slot_sq_pos    (pred_sq_pos),
@@ -362,6 +375,7 @@ module treehopper_sq
     .group_clk         (group_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
+    .scan_loaded       (scan_loaded),
     .alloc_valid       (alloc_valid),
     .alloc_store       (alloc_store),
     .alloc_sq_pos      (alloc_sq_pos),
@@ -433,6 +447,7 @@ module treehopper_sq
     .clk          (group_clk[DrainGroup]),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .scan_loaded  (scan_loaded),
     .commit_pos   (commit_pos),
     .commit_valid (commit_valid),
     .commit_store (commit_store),
@@ -463,6 +478,7 @@ module treehopper_sq
     .group_clk        (group_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .scan_loaded      (scan_loaded),
     .alloc_valid      (alloc_valid),
     .alloc_store      (alloc_store),
     .alloc_lq_pos     (alloc_lq_pos),
@@ -592,16 +608,6 @@ module treehopper_sq
     .reg_error    (reg_error),
     .reg_rdata    (reg_rdata),
     .reg_in_reset (reg_in_reset)
-  );
-
-  // Keep the checks off in scan-loaded state
-  logic scan_loaded;
-
-  sq_scan_loaded u_scan_loaded (
-    .clk         (group_clk[LoadPipeGroup]),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .scan_loaded (scan_loaded)
   );
 
   // Check that a forward reads a store whose data has arrived. An entry
