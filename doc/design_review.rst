@@ -488,15 +488,15 @@ release 1.4.
        judged on states that operation never reaches. After traffic with a
        violation due, shift stopped the RTL simulation at the store array's
        first pointer check.
-     - Each unit that holds assertions has a flag that is set while
-       ``scan_en`` is 1 and cleared on a clock edge in reset, and every
-       disable condition reads it. Only assertions read the flag, and
-       synthesis removes it. The SSIT's reset assertion holds from any
+     - A flag at the top is set while ``scan_en`` is 1 and cleared on a
+       clock edge in reset, and each unit that holds assertions takes it on
+       a port, where every disable condition reads it. Only assertions read
+       the flag, and synthesis removes it. The SSIT's reset assertion holds from any
        state and keeps ``rst_n`` alone.
      - ``+test=shift``: after its power shift, traffic with a violation in
        flight, 160 shift edges with the assertions on, both resets and a
        checked run. It failed on the RTL before the flag, in Verilator and
-       in Poppy.
+       in the four-state simulator.
    * - N8
      - low
      - CI judged the slack of the ECO's database but proved the routed
@@ -510,7 +510,7 @@ release 1.4.
 Surviving mutants
 -----------------
 
-The mutant at ``sq_load_array.sv:155`` (line 145 in release 1.3, 144 before it) keeps LQ entry 36 live when it is
+The mutant at ``sq_load_array.sv:146`` (line 145 in release 1.3, 144 before it) keeps LQ entry 36 live when it is
 the head and exactly one load retires. The head still advances, so the
 stale entry holds a position older than the head, with its old wrap bit,
 address and executed bit. The store check selects an entry only when it is
@@ -526,7 +526,7 @@ again, and that allocation sets the entry live, clears its executed bit and
 writes a new wrap bit, as it would for a freed entry. ``fl_viol_valid``,
 ``fl_viol_rob``, the merges and ``rn_ready`` therefore cannot differ.
 
-The mutant at ``sq_store_array.sv:196`` (line 186 in release 1.3, 165 before it) writes the SQ prediction lane of
+The mutant at ``sq_store_array.sv:187`` (line 186 in release 1.3, 165 before it) writes the SQ prediction lane of
 rename slot 1 whenever stage 3 holds a store bit in slot 1 with its
 prediction valid low. This happens in three cases:
 

@@ -412,7 +412,7 @@ Power and IR drop
 -----------------
 
 These figures are from the release 1.4 sign-off runs (release-1.4, commit
-2e52912). The limit is 3% of the supply at 1.25 times the measured power,
+1348bf2). The limit is 3% of the supply at 1.25 times the measured power,
 which is 2.4% at the power itself. Sign-off counts each register file at
 its stated power (2.0 mW for a 128 x 64 and 1.5 mW for a 64 x 64) on top
 of its own Liberty power, so the drops are upper bounds at that macro

@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 is at commit 2e52912. It mends the RTL's assertions, which
+Release 1.4 is at commit 1348bf2. It mends the RTL's assertions, which
 stopped an RTL simulation of scan shift, and makes CI prove the last
 netlist of its flow equal to the RTL. The assertions are not synthesized:
 the synthesized netlist is byte-identical to that of release 1.3, and so
@@ -40,12 +40,23 @@ in the pipeline then happen in shift, so the run keeps ``dc_ready`` at 1.
 Verilator failed at each of the seeds 1 to 11.
 
 A module of its own, ``sq_scan_loaded``, sets a flag while ``scan_en`` is 1
-and clears it on a clock edge with ``rst_n`` low. Each of the seven units
-that hold assertions has one, clocked by its assertions' clock, and every
-disable condition reads ``!rst_n || scan_loaded``. The assertions stay on
-in operation and in capture after both resets on ``test_clk``. The SSIT's
-reset assertion checks reset from any state and keeps its form. Only
-assertions read the flag, so synthesis removes it.
+and clears it on a clock edge with ``rst_n`` low. The top holds one,
+clocked by the load-pipe group clock, and passes it to the six units that
+hold assertions (``sq_store_array``, ``sq_load_array``, ``sq_lfst``,
+``sq_dispatch``, ``sq_drain`` and ``sq_ssit``). Every disable condition,
+the top's own included, reads ``!rst_n || scan_loaded``. Each group clock
+runs in every reset cycle in operation and in capture, so the flag clears
+on the first reset edge after shift. The assertions stay on in operation
+and in capture after both resets on ``test_clk``. The SSIT's reset
+assertion checks reset from any state and keeps its form. Only assertions
+read the flag, so synthesis removes it.
+
+Commit 9f8b2b7 held a copy of the flag in each of the seven units, clocked
+by each unit's assertions' clock. The seven copies were the same ten lines,
+which the duplicate search listed, so commit 1348bf2 keeps the one at the
+top. A copy of 1348bf2 with the flag tied to 0 stops ``+test=shift`` at the
+store array's first pointer check at 20,834 ns, as the RTL of release 1.3
+does.
 
 CI's equivalence check
 ----------------------
@@ -72,8 +83,8 @@ proves the ECO's netlist, on the build of commit 7758c45:
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` rebuilt 2e52912 from a clean
-checkout (synthesis to GDS in 305 s), and all 34 of its steps passed. Its
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt 1348bf2 from a clean
+checkout (synthesis to GDS in 288 s), and all 34 of its steps passed. Its
 final DEF and netlist are byte-identical to those of the development build
 of 7758c45, whose synthesized netlist is the one of release 1.3. The main
 run and the shift configuration's whole run passed::
@@ -84,7 +95,11 @@ run and the shift configuration's whole run passed::
 The worst-offset run gave its IR items (3.75% VDD and 3.11% VSS), a miss by
 design of that case, and ``make release`` on the same build passed
 (SIGNOFF PASS treehopper_sq: 30 passed). The summary that ``make signoff``
-printed and the lines of the runs are in ``excerpts/release_1_4.txt``. The
+printed and the lines of the runs are in ``excerpts/release_1_4.txt``.
+The same run on the tree of 9f8b2b7, with a copy of the flag in each unit,
+passed all 34 steps and ``make release`` too, with the same figures but for
+the time of the RTL runs (15.2 s). It ran on a checkout of that tree made
+before the commit's message was reworded. The
 four-state step ran the new shift sequence without an assertion failure,
 and sign-off's gate-level runs took it on the synthesized and the final
 netlist from three random starts and from all ones.
@@ -98,7 +113,7 @@ traffic after it stays out. The window of release 1.3 ended with the run.
 
    * - Figure
      - Release 1.3 (72df442)
-     - Release 1.4 (2e52912)
+     - Release 1.4 (1348bf2)
    * - Placed cells without taps
      - 81,221
      - 81,221
@@ -131,14 +146,14 @@ traffic after it stays out. The window of release 1.3 ended with the run.
      - 98.5%, 97.8%
    * - RTL runs in sign-off (s)
      - 24.4
-     - 15.2
+     - 13.3
    * - Steps of ``make signoff`` passed
      - 31 of 34
      - 34 of 34
 
 The three survivors are those of release 1.3. The two control survivors
-moved to ``sq_load_array.sv:155`` and ``sq_store_array.sv:196``, ten lines
-down, with the scan-loaded flag's instance above them.
+moved to ``sq_load_array.sv:146`` and ``sq_store_array.sv:187``, one line
+down, below the flag's port.
 
 What was not run or stays open
 ------------------------------
@@ -153,10 +168,8 @@ What was not run or stays open
   workload and random runs to depths 32, 64 and 72, and not the shift run.
 - The flag was not run on a sequence that applies ``rst_n`` during shift;
   it stays set until a clock edge with ``rst_n`` low and ``scan_en`` at 0.
-- ``duplicates`` lists the flag's seven instances, one module with the
-  same connections in each unit.
-- CI's dry run of 2e52912 (clean checkout, empty HOME) passed in 955 s
+- CI's dry run of 1348bf2 (clean checkout, empty HOME) passed in 861 s
   beside the main sign-off run, with ``make equiv`` and ``make
-  equiv-broken`` on the ECO's netlist (equal in 16 s, and the failing case
-  found different). The commits after 2e52912 change documents and the
-  recorded figures only.
+  equiv-broken`` on the ECO's netlist (equal in 17 s, and the failing case
+  found different in 121 s); that of 9f8b2b7 passed in 955 s. The
+  commits after 1348bf2 change documents only.

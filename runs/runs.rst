@@ -312,7 +312,7 @@ Records of the runs that decided something follow the table.
      - 12,295
      - `release 1.3`_
    * - release-1.4
-     - 2e52912
+     - 1348bf2
      - 44
      - make signoff: SIGNOFF PASS for both configurations, 34 of 34 steps, and make release; layout byte-identical to release 1.3
      - +47.1 (func, SS)

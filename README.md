@@ -17,7 +17,7 @@ store-data macros in the west, and the keep-out in the southeast corner.
 
 ## Release 1.4
 
-Release 1.4 is commit 2e52912 ([record](runs/release_1_4.rst)). It keeps
+Release 1.4 is commit 1348bf2 ([record](runs/release_1_4.rst)). It keeps
 the design and the layout of release 1.3 (commit 72df442,
 [record](runs/release_1_3.rst)) and changes these:
 
@@ -36,7 +36,7 @@ the design and the layout of release 1.3 (commit 72df442,
 Assertions are not synthesized, so the synthesized netlist is the one of
 release 1.3, and the clean rebuild gave a final DEF and netlist
 byte-identical to those of the development build of 7758c45.
-`make signoff SIGNOFF_FLAGS=--record` rebuilt 2e52912 from a clean
+`make signoff SIGNOFF_FLAGS=--record` rebuilt 1348bf2 from a clean
 checkout and signed it off:
 
     SIGNOFF PASS treehopper_sq: 29 passed; not applicable: frozen, antenna, levels, faults, record
@@ -45,20 +45,23 @@ checkout and signed it off:
 All 34 steps of `make signoff` passed, the worst-offset run among them,
 which gave its IR items (they miss the limit by design of that case).
 `make release` on the same build passed its bars: SIGNOFF PASS
-treehopper_sq: 30 passed.
+treehopper_sq: 30 passed. Commit 9f8b2b7, which held a copy of the
+scan-loaded flag in each of the seven units, was signed off the same way
+first, with all 34 steps, `make release` and the same figures; 1348bf2
+keeps one flag for the block and passes it to the units.
 Releases 1.3, 1.2 (commit 2df6b7b, [record](runs/release_1_2.rst)), 1.1
 (commit 2e3c6a5, [record](runs/release_1_1.rst)) and 1.0 (commit 7853977)
 rebuild from their commits with `make signoff`. The commits after
-2e52912 change documents and the recorded figures only.
+1348bf2 change documents only.
 
-Every figure below comes from the runs of 2e52912: `release-1.4` in the
+Every figure below comes from the runs of 1348bf2: `release-1.4` in the
 Run column means its main sign-off run, and `treehopper_sq-shift` and
 `treehopper_sq-offset` its runs of the shift and worst-offset
 configurations. The block is one level, so sign-off's own timing is flat
-timing. The figures of the main run equal those of release 1.3, whose
-record gives the power analysis of the SSIT's writes during reset.
+timing. The figures of the main run equal those of release 1.3, but for
+the time of the RTL runs, and release 1.3's record gives the power analysis of the SSIT's writes during reset.
 
-Closed on 2e52912: every check of the main sign-off run and of the shift
+Closed on 1348bf2: every check of the main sign-off run and of the shift
 configuration, the goals, `make release`, the worst-offset run and every
 step of `make signoff`.
 `signoff/pending` holds no sign-off item, only the project's own row on the
@@ -100,7 +103,7 @@ no layout in the kit, so their timing and power are estimates.
 | Static IR drop, shift, at the offset | 2.4% | 0.88% VDD, 0.98% VSS | `treehopper_sq-shift` |
 | Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 90.0% (18 of 20) | release-1.4 |
 | Lines and branches covered | 90% | 98.5%, 97.8% | release-1.4 |
-| Bench, twelve runs together | under 40 s | 15.2 s (sign-off's figure of the RTL runs; 24.4 s in release 1.3's run) | release-1.4 |
+| Bench, twelve runs together | under 40 s | 13.3 s (sign-off's figure of the RTL runs; 24.4 s in release 1.3's run) | release-1.4 |
 | Scan flops on one shift edge | 27% (26% planned) | 25.13%, 25.04%, 24.77%, 25.06% | release-1.4, `make scan-report` |
 | Chain balance | 2% | 866 to 867 flops in each of 16 chains | release-1.4, `make scan-report` |
 | SLVT share of cells | 32% | 2.39% | release-1.4, `make scan-report` |
@@ -155,11 +158,11 @@ way an integrator uses it, and each check was seen to fail on a bad copy.
 | Scan-chain description | `treehopper_sq_scan.txt` | traced in the final netlist and compared with the stitched chains, then read by the shift simulation (`make scan-sim`) | pass: 16 chains, 13,858 flops, 4 lockup latches, agreeing with the stitched chains; failing cases: flops swapped, a parity flipped, an unread line, an open SI pin |
 | IR reports, both workloads | `ir/treehopper_sq_ir.txt`, `ir/*.png` | drawn from sign-off's power and IR runs; the supply and the worst node are held to sign-off's item | written for both workloads; failing cases: a missing rail item, a node below the reported worst, a cut file |
 
-The voltage maps of 2e52912 are committed as `doc/images/ir_*.png`,
-written by `scripts/ir_report.py` in the views step of its `make signoff`
-and reduced to 64 colours as `make doc-ir-maps` does. The workload's maps
-are pixel for pixel those of release 1.3, and the shift maps differ in 61
-and 5 pixels. The picture at the top is the routed layout, drawn by `make
+The voltage maps are committed as `doc/images/ir_*.png`, written by
+`scripts/ir_report.py` in the views step of the `make signoff` of 9f8b2b7
+and reduced to 64 colours as `make doc-ir-maps` does; the run of 1348bf2
+gave the same pixels. The workload's maps are pixel for pixel those of
+release 1.3, and the shift maps differ in 61 and 5 pixels. The picture at the top is the routed layout, drawn by `make
 doc-picture` from a build whose final DEF is byte-identical to the
 release's.
 
@@ -174,9 +177,9 @@ The failing cases are `make check-gds-cases`, `check-lef-cases`,
   16,384 sweeps of 129 cycles each, about 2.1 million cycles or 420 to 530 s
   of the bench, against 40 s for the whole bench. `signoff/pending` lists it
   as a project row.
-- Two control mutants of earlier releases survive: `sq_load_array.sv:155`
+- Two control mutants of earlier releases survive: `sq_load_array.sv:146`
   (LQ entry 36 kept live when it is the head and one load retires) and
-  `sq_store_array.sv:196` (`pred_valid[1]` stuck at 1). The review document
+  `sq_store_array.sv:187` (`pred_valid[1]` stuck at 1). The review document
   gives, under Surviving mutants, why no legal input shows either at an
   output, worked from the RTL and not proved by a tool.
 - The equivalence check's first-AND case (`make equiv-broken-gate`) ends
@@ -237,16 +240,15 @@ The failing cases are `make check-gds-cases`, `check-lef-cases`,
   sequence that applies `rst_n` during shift.
 - The GDS holds no layout of the register files, since the kit ships none.
 - The DRC deck ran on 63 of the die's 315 windows, as sign-off chooses them.
-- CI took 955 s in a dry run of commit 2e52912 on a clean checkout with
+- CI took 861 s in a dry run of commit 1348bf2 on a clean checkout with
   an empty HOME, beside the main sign-off run of `make signoff`. Release
   1.3's dry runs took 1,264 s on an idle machine and up to 1,976 s beside
   sign-off runs, so the 30-minute bound has little margin on a busy one.
 - `duplicates` lists repeated runs, mostly in the bench and the models, the
   load and store arrays' port lists, the two register-file wrappers, the
   new input-gate blocks of four modules (same shape), the two directed
-  `rn_ready` sections of `+test=full`, the seven instances of the
-  scan-loaded flag (one module, the same connections in each unit), and a
-  few short ones among the check scripts.
+  `rn_ready` sections of `+test=full`, and a few short ones among the
+  check scripts.
 
 ## Using the repository
 
