@@ -54,8 +54,11 @@ release 1.4.
        of that set waited on a position that a younger store reused, which
        can deadlock the core.
      - A flush kills every rename stage at or beyond a restored tail, with
-       its LFST update and prediction. An LFST entry that is not older
-       than the reader's SQ position predicts nothing.
+       its prediction and any LFST update that it has not yet made. For a
+       flush at the pins in cycle f, the group at f - 3 has made its update,
+       and the flush clears that entry.
+       An LFST entry that is not older than the reader's SQ position
+       predicts nothing.
      - Model runs ``pipe_rename`` and ``pipe_stage2_kill`` to
        ``pipe_stage4_kill``. ``+test=flush`` (a flush one to six cycles
        after a store of a trained set), in which the reference model checks

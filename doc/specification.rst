@@ -140,8 +140,10 @@ These invariants hold, and the pipeline model checks them:
 2. Data valid rises on the same edge as the macro write, so a load that sees
    it reads the written word.
 3. A flush squashes queue entries by position. Every rename stage whose
-   operation lies at or beyond a restored tail is killed, with its LFST
-   update and prediction.
+   operation lies at or beyond a restored tail is killed, with its
+   prediction and any LFST update that it has not yet made. For a flush at
+   the pins in cycle f, the group at f - 3 has made its update, and the
+   flush clears that entry.
 4. A store leaves the search only when cache reads can see it. A store
    drained in cycle c stays searchable through cycle c + w + 2.
 
